@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has its failing case, its severity, the
+fix or the reason for none, and the test or run that covers it. Bench
+runs are named as ``bench:run`` (``lane`` for the lane bench, ``top``
+for the top bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 25 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A block coded as DC then (run 8, size 2) writes zigzag index 9,
+       word (row 3, columns 0 to 3), in cycle 2, and that word is drained
+       in cycle 3, carrying the new coefficient into the old block and
+       clearing it.
+     - serious
+     - A coefficient whose word is not yet drained waits, and the decoder
+       stalls behind it.
+     - ``lane:zeroruns`` (runs 8 to 15 right after the DC in every block
+       position) and the block register's RTL assertion that no valid
+       entry is written before its word is drained.
+   * - DR-2
+     - With drain priority, a tile of 16 DC-only blocks drains 256 words
+       in 272 cycles, and the reader gets 16 of the 68 reads it needs, so
+       the dense tile it reads takes about 77 cycles a block.
+     - serious
+     - The reader has priority and the drain takes the free cycles.
+     - ``lane:alternate``, with ``block_cycles`` at most 66.
+   * - DR-3
+     - EOB and ZRL both have size 0, and a block ending at index 63 has no
+       EOB, so a loop that switches tables late decodes the next DC with
+       the AC table. A one-cycle bubble per block gives 1,057 cycles a
+       tile against 1,056.
+     - serious
+     - The loop reads the whole symbol, finds the block end beside the
+       pointer adder and registers the next table.
+     - ``lane:dense`` (blocks ending at 63, EOB after ZRL) and
+       ``lane:workload`` at 66 cycles a block.
+   * - DR-4
+     - A level DMA request cannot cover chunks in flight. A DMA that
+       follows a two-cycle-old request sends a chunk to a full buffer, and
+       the shared ready stalls all four lanes for over 700 cycles. A DMA
+       that never over-sends gets 21 bits a cycle, under the 26 needed.
+     - serious
+     - Credit flow control on ``dma_credit[k]``, two credits per
+       separation after reset, one per freed two-beat slot.
+     - ``top:workload`` with a 12-cycle credit round trip and one
+       separation on DC-only tiles, and the bench's assertion that the
+       stream never stalls while credits are held.
+   * - DR-5
+     - Reading and refilling each word halves the segment drain, so four
+       separations need 97 to 129% of the W channel.
+     - serious
+     - Each word is read once, and no fill pass exists: bytes outside
+       the band are replaced while draining.
+     - ``top:offset10`` with ``m_axi_wready`` low a tenth of the time.
+   * - DR-6
+     - A bad header or a length one word short stops a lane until a core
+       reset, which clears every lane's tables, and the open segment never
+       finishes.
+     - serious
+     - The lane resynchronizes on the next valid ``BAND_FIRST`` header and
+       sends an abandon beat in order. The top abandons that band and
+       reports it. The other separations run on.
+     - ``lane:errors`` and ``top:errors``.
+   * - DR-7
+     - Under a core reset alone the read data can change after the
+       acknowledge is seen, and a reset pulse shorter than a ``pclk``
+       period is missed, so a request raised before it is executed after.
+     - moderate
+     - The core reset is held 16 cycles, the read-data register has no
+       reset, and the core takes a request only after seeing it low since
+       its reset.
+     - ``top:core_reset`` (mid-traffic and mid-transfer, a 5 ns pulse,
+       an access in the first cycle after the reset ends).
+   * - DR-8
+     - A fill at reset used the background value from reset, before
+       software set it, so band 0 differed from later bands.
+     - moderate
+     - No fill pass. The background is latched at each band's first tile.
+     - ``top:offset16`` with a non-zero background.
+   * - DR-9
+     - Lane area was understated. About 4,900 storage flops at 63.5 um2
+       put the cells near 0.44 mm2, so the planned outline ran at 68%, and
+       four chains of 1,250 could not hold the flops.
+     - serious
+     - Lane core near 1,320 by 880 um, top about 5.5 by 2.75 mm, six
+       chains of at most 1,000 flops. The synthesized area sets the
+       outline.
+     - First synthesis of each level, with its cell area and flop count,
+       in the run records.
+   * - DR-10
+     - The symbol loop had negative slack on the plan's own figures: the
+       scan flop's setup is 0.35 to 0.41 ns at the slow corner, the clock
+       derate costs about 0.04 ns more, and a serial shift after the array
+       read costs about 1.7 ns.
+     - serious
+     - Candidate indexes and shifted windows are formed in parallel with
+       the compares, and only the magnitude shift follows the read. The
+       budget uses Liberty setup and clock derates.
+     - The Huffman unit synthesized and placed alone at the slow corner
+       with scan flops, 0.25 ns uncertainty and 5% derates, then in the
+       placed lane (run records).
+   * - DR-11
+     - East-west TopMetal2 straps cannot via down to east-west Metal5 and
+       Metal1, so the top's grid could not reach its own rows or SRAMs.
+     - moderate
+     - North-south TopMetal1 straps over the top's own area join them.
+     - Top floorplan and grid run with a clean ``check_power_grid`` and
+       the sign-off grid check.
+   * - DR-12
+     - At the tree's clock slews the SRAM address hold is 1.0 to 1.07 ns
+       at the slow corner and 0.35 to 0.39 ns at the fast corner, and a
+       flop with one delay cell misses it at both.
+     - moderate
+     - Two delay cells per SRAM input, about 37,500 um2 over 16 macros.
+     - Hold at both corners after the tree, and hold-buffer area per
+       level, in the run records.
+   * - DR-13
+     - With an offset of 28, tile 1 finishes segment 0 and tile 3 spills
+       into segment 2, which reuses segment 0's half. Draining whole
+       segments leaves segment 0 only tile 2's 1,056 cycles against 1,152
+       needed by four separations, 69 cycles a block.
+     - serious
+     - Lines are finished, drained and released one at a time.
+     - ``top:offset28``, and ``top:workload`` with ``block_cycles``.
+   * - DR-14
+     - With 540 tiles at an offset of 40, tile 538 writes the first 8
+       columns of the last segment but carries no last-tile flag, and the
+       top knows no band width, so a fill before the first write either
+       leaves 24 stale columns or erases tile 538's columns.
+     - serious
+     - No fill pass. Bytes outside the band's first and last pixel are
+       replaced with the latched background while draining.
+     - ``top:lastseg``.
+   * - DR-15
+     - At a band end with an offset of 28 the last two segments finish
+       together, and the next band's first tile needs half 0. Draining
+       both whole segments first makes the lane wait up to about 2,300
+       cycles.
+     - serious
+     - Lines drain as they finish, and at a band end the half that the
+       next band needs first goes first.
+     - ``top:offset28`` across a band change.
+   * - DR-16
+     - Records are whole 64-bit words but beats are 128 bits. A page
+       ending on an odd word count needs a filler word, which the lane
+       takes as a bad header, abandoning a good band.
+     - serious
+     - ``s_axis_tkeep`` qualifies each word, and the serializer sends only
+       valid words. Records may start in either half of a beat.
+     - ``top:tkeep``.
+   * - DR-17
+     - A bad header of band N+1 arrives while band N's last tile is still
+       being written. Told at once, the top abandons good band N, and with
+       band N+1's end lost, every later band lands 32 lines too high.
+     - serious
+     - The abandon travels on the pixel link behind earlier tiles, and
+       the header's band number places each band.
+     - ``lane:errors`` (abandon beat in order) and ``top:errors`` (next
+       band exact).
+   * - DR-18
+     - An APB reset during a write that the core has not yet taken clears
+       the address and data that the core then captures, so the core
+       writes zeros or a mixture to a register.
+     - moderate
+     - The access is held in APB-side registers without reset, loaded only
+       when a new request is raised and kept until the core is done.
+     - ``top:apb_reset``.
+
+Two smaller points were folded into the plan without a separate test:
+the transposed read needs a 32-coefficient input buffer in the
+transform, and each segment's drain address uses the band address
+latched for that segment.
