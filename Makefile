@@ -13,7 +13,7 @@ export PLATFORM_DIR
 
 # Run-time platform
 
-platform: $(PLATFORM_DIR)/config.mk
+platform: $(PLATFORM_DIR)/manifest.txt
 
-$(PLATFORM_DIR)/config.mk: scripts/kit_setup.py
+$(PLATFORM_DIR)/manifest.txt: scripts/kit_setup.py
 	$(PYTHON) scripts/kit_setup.py --out $(PLATFORM_DIR)

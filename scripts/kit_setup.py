@@ -94,6 +94,12 @@ def main():
         fail(f"broken links {broken}")
     macros = sorted(view.stem for view in (out / "lef").glob("RM_IHPSG13_*.lef"))
     print(f"kit_setup: macro set {' '.join(macros)}")
+
+    # Record the macro set
+    lines = [f"removed {name}" for name in removed]
+    lines += [f"added {folder}/{name}" for folder, name in added]
+    lines += [f"macro {name}" for name in macros]
+    (out / "manifest.txt").write_text("\n".join(lines) + "\n")
     print(f"kit_setup: PASS {out}")
 
 
