@@ -1,0 +1,1 @@
+# Euonymus-RIE reference model
