@@ -221,6 +221,7 @@ class Tile:
     values: numpy.ndarray
     pixels: numpy.ndarray
     error: str = None
+    error_block: int = None
 
 
 @dataclass
@@ -288,5 +289,5 @@ def run_lane(words, registers):
         if decoded.error:
             result.decode_errors += 1
         pixels = tile_pixels(decoded.values, registers.quant, header.rotation)
-        result.events.append(Tile(header, decoded.values, pixels, decoded.error))
+        result.events.append(Tile(header, decoded.values, pixels, decoded.error, decoded.error_block))
     return result
