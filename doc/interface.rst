@@ -409,8 +409,9 @@ At a decode error the lane pulses ``status_decode_error`` and sets
 ``STATUS.DECODE_ERROR``. The symbol in error contributes nothing. The
 coefficients already placed in the current block stay, and every other
 coefficient of the tile is zero, so the tile keeps its 128 pixel beats.
-The lane then skips to the next header by the ``LENGTH`` field. The
-unread-word error is found after the last block, so it changes no pixel.
+The lane then skips to the next header by the ``LENGTH`` field, so a
+tile has at most one decode error. The unread-word error is found after
+the last block, so it changes no pixel.
 
 Bad headers
 ~~~~~~~~~~~
@@ -420,6 +421,7 @@ pulses ``status_header_error``, sets ``STATUS.HEADER_ERROR``, sends one
 abandon beat on the pixel link after all beats of earlier tiles, and
 enters resynchronization. There it takes and drops every word until a
 valid header with ``BAND_FIRST`` set, which starts a tile as usual.
+Words dropped during resynchronization raise no further error.
 ``STATUS.RESYNC`` reads 1 during resynchronization.
 
 Arithmetic
@@ -658,7 +660,11 @@ half which still holds an unwritten line of another segment waits, with
 
 An abandon beat ends the open band: its unfinished lines are not
 written, ``SEP_STATUS.ABANDONED`` is set and ``SEP_ABANDONED`` counts
-it. Finished lines are still written. Tiles that arrive while no band is
+it. Finished lines are still written. An abandon beat while no band is
+open drops nothing but is counted and reported all the same, since the
+band it belonged to was lost before its first tile. A ``BAND_FIRST``
+tile that arrives while a band is open first abandons that band in the
+same way. Tiles that arrive while no band is
 open, because no ``BAND_FIRST`` tile has started one since the last band
 ended, was abandoned or the separation was enabled, are dropped.
 
@@ -743,7 +749,9 @@ with ``apb_pslverr`` at 1 and has no effect. Byte addresses:
      - ``clk``
      - read, write 1 to clear
      - Bit 0 ``DECODE_ERROR``, bit 1 ``HEADER_ERROR``, bit 2
-       ``AXI_ERROR``, bit 3 ``OVERFLOW``, bit 4 ``ABANDONED``.
+       ``AXI_ERROR``, bit 3 ``OVERFLOW``, bit 4 ``ABANDONED``. Bits 0
+       and 1 are set by the lane's ``status_decode_error`` and
+       ``status_header_error`` pulses.
    * - 0x011C + 0x40k
      - ``SEP_ABANDONED``
      - ``clk``

@@ -134,14 +134,12 @@ class BandWriter:
             self.open = False
 
     def _abandon(self):
-        if not self.open:
-            raise ValueError("abandon beat with no open band")
         self.open = False
         self.abandoned += 1
 
     def _open(self, header):
         if self.open:
-            raise ValueError("band start inside an open band")
+            self._abandon()
         band = header.band & 0xF
         if band != self.band:
             self.address += ((band - self.band) % 16) * LINES * self.separation.pitch
