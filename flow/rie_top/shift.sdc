@@ -1,0 +1,100 @@
+# Top timing, scan shift mode
+
+# Core clock at the shift rate
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB clock at the shift rate
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.25 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test pins
+# Hold scan enable high, so that every flop shifts.
+set_case_analysis 1 [get_ports scan_en]
+# Hold test mode high, so that the resets bypass their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Core scan chains
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 29} {incr bit} {
+  lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core_outside -max 20.0 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 20.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# APB scan chain
+set_input_delay {*}$apb_outside -max 20.0 [get_ports {scan_in[29]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[29]}]
+set_output_delay {*}$apb_outside -max 20.0 [get_ports {scan_out[29]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[29]}]
+
+# DMA stream and credits
+set stream_inputs [get_ports -filter "direction == input" s_axis_*]
+set stream_outputs [get_ports {s_axis_tready dma_credit[*]}]
+set_input_delay {*}$core_outside -max 3.4 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 3.4 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# AXI4 write master
+set axi_inputs [get_ports -filter "direction == input" m_axi_*]
+set axi_outputs [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core_outside -max 3.8 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 3.8 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+
+# APB slave and interrupt
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_input_delay {*}$apb_outside -max 10.0 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Asynchronous resets
+# Give the raw resets their own clocks, so that each bound below counts from an edge.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+# Bound the raw core reset to half the shift period. Test mode takes it past the
+# synchronizer to every core register, and the tester holds it still while the
+# clock runs.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+# Drop the raw core reset's removal check, since the tester changes it only while the clock is stopped.
+set_false_path -hold -from [get_ports rst_n]
+# Bound the raw APB reset to half the shift period, for the same reason.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
+# Drop the raw APB reset's removal check, since the tester changes it only while the clock is stopped.
+set_false_path -hold -from [get_ports presetn]
+
+# APB crossing
+# Bound paths from pclk to clk to half the shift period. Each domain shifts on
+# its own clock and no chain crosses, so only capture uses these paths.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Drop hold from pclk to clk, since the clocks are asynchronous.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Bound paths from clk to pclk to half the shift period, for the same reason.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Drop hold from clk to pclk, since the clocks are asynchronous.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
