@@ -2,14 +2,11 @@
 
 PYTHON ?= python3
 OPENROAD ?= openroad
-NUM_CORES := 8
-export NUM_CORES
-
 BUILD := $(CURDIR)/build
-PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
-export PLATFORM_DIR
 
-.PHONY: platform
+include flow/common/platform.mk
+
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-place
 
 # Run-time platform
 
@@ -17,3 +14,40 @@ platform: $(PLATFORM_DIR)/manifest.txt
 
 $(PLATFORM_DIR)/manifest.txt: scripts/kit_setup.py
 	$(PYTHON) scripts/kit_setup.py --out $(PLATFORM_DIR)
+
+# Lane flow
+
+LANE := $(BUILD)/rie_lane
+LANE_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rie_lane.json'))['files']))")
+LANE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rie_lane/config.mk WORK_HOME=$(LANE)/orfs
+LANE_RESULTS := $(LANE)/orfs/results/$(PLATFORM)/rie_lane/base
+STAGE_SCRIPTS := flow/common/open.tcl flow/common/tracks.tcl
+
+define lane_stage
+	mkdir -p $(LANE)/logs
+	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LANE)/logs/$(1).log flow/rie_lane/$(1).tcl
+endef
+
+lane-synth: $(LANE)/1_synth.odb
+
+$(LANE)/1_synth.odb: $(PLATFORM_DIR)/manifest.txt $(LANE_SOURCES) designs/rie_lane.json flow/common/platform.mk flow/rie_lane/config.mk flow/rie_lane/func.sdc
+	$(LANE_ORFS) clean_synth
+	$(LANE_ORFS) synth
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE)/1_synth.v
+	cp $(LANE_RESULTS)/1_synth.odb $@
+
+lane-floorplan: $(LANE)/2_floorplan.odb
+
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb $(STAGE_SCRIPTS) flow/rie_lane/floorplan.tcl flow/rie_lane/pins.tcl
+	$(call lane_stage,floorplan)
+
+lane-pdn: $(LANE)/3_pdn.odb
+
+$(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/rie_lane/pdn.tcl
+	$(call lane_stage,pdn)
+
+lane-place: $(LANE)/4_place.odb
+
+$(LANE)/4_place.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl flow/rie_lane/pins.tcl
+	$(call lane_stage,place)

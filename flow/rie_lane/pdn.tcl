@@ -1,0 +1,40 @@
+# Lane power grid
+
+read_db $::env(STAGE_DIR)/2_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Metal1 rails run east-west under the north-south TopMetal1 straps, which are
+# the lane's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid
+# The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross them
+# and carry them up to TopMetal1.
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $srams} {
+    lappend srams [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+write_db $::env(STAGE_DIR)/3_pdn.odb
