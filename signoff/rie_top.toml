@@ -1,0 +1,89 @@
+# rie_top sign-off
+include = "signoff/rie_top.limits.toml"
+design = "designs/rie_top.json"
+
+[files]
+synth = "build/rie_top/1_synth.v"
+odb = "build/rie_top/6_final.odb"
+gds = "build/rie_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/rie_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rie_top/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rie_lane"
+lef = "build/rie_lane/rie_lane.lef"
+gds = "build/rie_lane/6_final.gds"
+lib = { slow = "build/rie_lane/rie_lane_slow.lib", typical = "build/rie_lane/rie_lane_typ.lib", fast = "build/rie_lane/rie_lane_fast.lib" }
+
+# Scan port budgets, half the period of each chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped at the floorplan and stitched into chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode takes each reset past its synchronizer to every register, and the tester changes it only while the clocks are stopped"
+
+# APB crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb/request", "u_regs/acknowledge", "u_reset/hold_done", "u_regs/irq_level"]
+reason = "four-phase request and acknowledge, the core reset state and the interrupt, each a single register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb/hold_*"]
+reason = "the access is held in APB-side registers from before the request rises until the core has acknowledged it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/response_*"]
+reason = "the response is held in core registers from before the acknowledge rises until the APB side has seen it"
