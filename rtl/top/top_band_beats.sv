@@ -1,0 +1,132 @@
+// Segment drain beat assembly
+module top_band_beats (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic read_start,
+  input  logic [7:0] read_keep,
+  input  logic [7:0] read_background,
+  input  logic read_odd,
+  input  logic read_last,
+  input  logic [63:0] read_data,
+  output logic read_allowed,
+  output logic beat_valid,
+  input  logic beat_ready,
+  output logic [127:0] beat_data,
+  output logic beat_last
+);
+
+  localparam int WORD_CREDITS = 4;
+
+  logic issue_valid;
+  logic [7:0] issue_keep;
+  logic [7:0] issue_background;
+  logic issue_odd;
+  logic issue_last;
+  logic memory_valid;
+  logic [7:0] memory_keep;
+  logic [7:0] memory_background;
+  logic memory_odd;
+  logic memory_last;
+  logic capture_valid;
+  logic [63:0] capture_data;
+  logic [7:0] capture_keep;
+  logic [7:0] capture_background;
+  logic capture_odd;
+  logic capture_last;
+  logic [63:0] word_data;
+
+  logic [1:0] entry_valid;
+  logic [1:0][127:0] entry_data;
+  logic [1:0] entry_last;
+  logic write_pointer;
+  logic read_pointer;
+  logic [2:0] words_held;
+  logic pop;
+
+  // Read information pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      memory_valid <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      issue_valid <= read_start;
+      memory_valid <= issue_valid;
+      capture_valid <= memory_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_keep <= read_keep;
+    issue_background <= read_background;
+    issue_odd <= read_odd;
+    issue_last <= read_last;
+    memory_keep <= issue_keep;
+    memory_background <= issue_background;
+    memory_odd <= issue_odd;
+    memory_last <= issue_last;
+    capture_keep <= memory_keep;
+    capture_background <= memory_background;
+    capture_odd <= memory_odd;
+    capture_last <= memory_last;
+  end
+
+  // Capture the macro output
+  // The macro's output is slow, so it goes straight into this register with no enable or other logic in front.
+  always_ff @(posedge clk) begin
+    capture_data <= read_data;
+  end
+
+  // Replace bytes outside the band
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      word_data[8*i +: 8] = capture_keep[i] ? capture_data[8*i +: 8] : capture_background;
+    end
+  end
+
+  // Beat entries
+  assign pop = beat_valid && beat_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      if (pop) begin
+        entry_valid[read_pointer] <= 1'b0;
+        read_pointer <= !read_pointer;
+      end
+      if (capture_valid && capture_odd) begin
+        entry_valid[write_pointer] <= 1'b1;
+        write_pointer <= !write_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_valid && !capture_odd) begin
+      entry_data[write_pointer][63:0] <= word_data;
+    end
+    if (capture_valid && capture_odd) begin
+      entry_data[write_pointer][127:64] <= word_data;
+      entry_last[write_pointer] <= capture_last;
+    end
+  end
+
+  // Word credits
+  // Every word counts from its read until its beat leaves, so a read is only started when its word has a place.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_held <= 3'd0;
+    end else begin
+      words_held <= words_held + {2'b00, read_start} - (pop ? 3'd2 : 3'd0);
+    end
+  end
+
+  assign read_allowed = (words_held < 3'(WORD_CREDITS)) || pop;
+  assign beat_valid = entry_valid[read_pointer];
+  assign beat_data = entry_data[read_pointer];
+  assign beat_last = entry_last[read_pointer];
+
+endmodule

@@ -1,0 +1,701 @@
+// Band segment writer
+module top_band_writer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable,
+  input  logic [10:0] offset,
+  input  logic [7:0] background,
+  input  logic [31:6] base,
+  input  logic [23:6] pitch,
+  input  logic [3:0] band,
+  input  logic pix_valid,
+  output logic pix_ready,
+  input  logic [63:0] pix_data,
+  input  logic pix_first,
+  input  logic pix_last,
+  input  logic [15:0] pix_tag,
+  output logic burst_valid,
+  input  logic burst_ready,
+  output logic [31:6] burst_addr,
+  output logic beat_valid,
+  input  logic beat_ready,
+  output logic [127:0] beat_data,
+  output logic beat_last,
+  output logic abandoned
+);
+
+  typedef enum logic [2:0] {
+    TILE_IDLE,
+    TILE_SETUP,
+    TILE_DECODE,
+    TILE_WRITE_FIRST,
+    TILE_WRITE_SECOND,
+    TILE_POP,
+    TILE_DROP
+  } tile_state_t;
+
+  localparam logic [5:0] LINES = 6'd32;
+
+  logic flush;
+  logic [2:0] shift;
+  logic has_second;
+
+  // Input skid
+  logic head_valid;
+  logic head_pop;
+  logic [63:0] head_data;
+  logic head_first;
+  logic head_last;
+  logic [15:0] head_tag;
+
+  // Band state
+  logic band_open;
+  logic [25:0] band_address;
+  logic [3:0] band_number;
+  logic [7:0] band_background;
+  logic band_busy;
+  logic [3:0] band_delta;
+  logic [1:0] band_step;
+  logic band_phase;
+  logic band_carry;
+  logic [25:0] band_addend;
+
+  // Tile state
+  tile_state_t tile_state;
+  logic [1:0] setup_step;
+  logic tile_band_first;
+  logic tile_band_last;
+  logic [15:0] tile_position;
+  logic [9:0] tile_segment;
+  logic [9:0] next_segment;
+  logic [5:0] last_high;
+  logic last_next;
+  logic open_first;
+  logic open_next;
+  logic [6:0] beat_count;
+
+  // Decoded beat
+  logic [4:0] decode_line;
+  logic first_rel;
+  logic [2:0] first_word;
+  logic first_finish;
+  logic second_rel;
+  logic [2:0] second_word;
+  logic second_finish;
+
+  // Segment slots, two per half
+  logic [3:0] slot_closed;
+  logic [5:0] slot_finished [4];
+  logic [5:0] slot_drained [4];
+  logic [25:0] slot_address [4];
+  logic [5:0] slot_low [4];
+  logic [5:0] slot_high [4];
+  logic [7:0] slot_background [4];
+  logic [2:0] slot_stamp [4];
+  logic [3:0] slot_active;
+  logic [1:0] fill_generation;
+  logic [1:0] fill_open;
+  logic [9:0] fill_segment [2];
+  logic [2:0] open_count;
+  logic open_pending;
+  logic [1:0] open_slot;
+  logic open_carry;
+  logic advance_low;
+  logic advance_high;
+  logic advance_carry;
+  logic [13:0] open_sum;
+  logic [13:0] advance_sum;
+
+  // Drain order
+  logic priority_active;
+  logic priority_half;
+  logic [1:0] drain_choice [2];
+  logic [1:0] line_ready;
+  logic half_one_older;
+  logic pick_half;
+  logic [1:0] picked_slot;
+  logic select;
+
+  // Drain engine
+  logic drain_busy;
+  logic drain_stale;
+  logic [1:0] drain_slot;
+  logic [4:0] drain_line;
+  logic [3:0] drain_word;
+  logic burst_valid_q;
+  logic [25:0] burst_address_q;
+  logic read_wanted;
+  logic read_allowed;
+  logic read_issue;
+  logic [7:0] read_keep;
+
+  // Placement write
+  logic write_wanted;
+  logic write_rel;
+  logic [2:0] write_word;
+  logic write_finish;
+  logic write_half;
+  logic write_is_open;
+  logic [1:0] write_fill_slot;
+  logic [1:0] write_old_slot;
+  logic [1:0] write_finish_slot;
+  logic write_old_held;
+  logic write_fill_held;
+  logic engine_holds;
+  logic write_go;
+  logic write_issue;
+  logic [9:0] open_segment;
+  logic [5:0] open_low;
+  logic [5:0] open_high;
+  logic [5:0] finished_next;
+  logic close_all;
+  logic abandon_event;
+
+  // Segment buffer port
+  logic memory_enable;
+  logic memory_write;
+  logic memory_read;
+  logic [8:0] memory_address;
+  logic memory_second;
+  logic [63:0] memory_wdata;
+  logic [2:0] source_byte;
+  logic [63:0] memory_wmask;
+  logic [63:0] memory_rdata;
+
+  logic abandoned_q;
+
+  assign flush = !enable;
+  assign shift = offset[2:0];
+  assign has_second = (shift != 3'd0);
+  assign tile_segment = tile_position[15:6];
+
+  top_band_skid u_skid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .flush    (flush),
+    .in_valid (pix_valid),
+    .in_ready (pix_ready),
+    .in_data  (pix_data),
+    .in_first (pix_first),
+    .in_last  (pix_last),
+    .in_tag   (pix_tag),
+    .out_valid(head_valid),
+    .out_ready(head_pop),
+    .out_data (head_data),
+    .out_first(head_first),
+    .out_last (head_last),
+    .out_tag  (head_tag)
+  );
+
+  // Slot status
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_active[i] = !(slot_closed[i] && (slot_drained[i] == slot_finished[i]));
+    end
+  end
+
+  // Placement write check
+  // A write may use a line only once the other segment in that half has drained it, and it opens a new segment only into a free slot.
+  always_comb begin
+    write_wanted = (tile_state == TILE_WRITE_FIRST) || (tile_state == TILE_WRITE_SECOND);
+    if (tile_state == TILE_WRITE_SECOND) begin
+      write_rel = second_rel;
+      write_word = second_word;
+      write_finish = second_finish;
+    end else begin
+      write_rel = first_rel;
+      write_word = first_word;
+      write_finish = first_finish;
+    end
+    write_half = tile_segment[0] ^ write_rel;
+    write_is_open = write_rel ? open_next : open_first;
+    write_fill_slot = {write_half, fill_generation[write_half]};
+    write_old_slot = {write_half, !fill_generation[write_half]};
+    write_finish_slot = write_is_open ? write_fill_slot : write_old_slot;
+    write_old_held = (slot_drained[write_old_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[write_old_slot]);
+    write_fill_held = (slot_drained[write_fill_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[write_fill_slot]);
+    engine_holds = drain_busy && !drain_word[3] && (drain_slot[1] == write_half) && (drain_line == decode_line);
+    if (write_is_open) begin
+      write_go = !write_old_held && !engine_holds;
+    end else begin
+      write_go = !slot_active[write_old_slot] && !write_fill_held && !engine_holds;
+    end
+    write_issue = write_wanted && write_go;
+    open_segment = write_rel ? next_segment : tile_segment;
+    open_low = (tile_band_first && !write_rel) ? tile_position[5:0] : 6'd0;
+    open_high = (tile_band_last && (write_rel == last_next)) ? last_high : 6'd63;
+    finished_next = (write_is_open ? slot_finished[write_fill_slot] : 6'd0) + 6'd1;
+  end
+
+  // Drain line choice
+  // Each half drains its older segment first. Between halves the older segment goes first, except around a band end, where the half that the next band's first tile needs goes first.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      if (slot_active[{h[0], !fill_generation[h]}]) begin
+        drain_choice[h] = {h[0], !fill_generation[h]};
+      end else begin
+        drain_choice[h] = {h[0], fill_generation[h]};
+      end
+      line_ready[h] = (slot_drained[drain_choice[h]] < slot_finished[drain_choice[h]]);
+    end
+    half_one_older = 1'((slot_stamp[drain_choice[1]] - slot_stamp[drain_choice[0]]) >> 2);
+    if (line_ready[0] && line_ready[1]) begin
+      pick_half = priority_active ? priority_half : half_one_older;
+    end else begin
+      pick_half = line_ready[1];
+    end
+    picked_slot = drain_choice[pick_half];
+    select = enable && !drain_busy && (line_ready != 2'b00) && !(open_pending && (open_slot == picked_slot));
+  end
+
+  // Drain read check
+  always_comb begin
+    read_wanted = drain_busy && !drain_word[3];
+    read_issue = read_wanted && read_allowed && !write_issue;
+    for (int j = 0; j < 8; j++) begin
+      read_keep[j] = ({drain_word[2:0], 3'(j)} >= slot_low[drain_slot]) && ({drain_word[2:0], 3'(j)} <= slot_high[drain_slot]);
+    end
+  end
+
+  // Band events
+  always_comb begin
+    abandon_event = (tile_state == TILE_IDLE) && head_valid && head_first && head_last && band_open;
+    close_all = 1'b0;
+    if ((tile_state == TILE_IDLE) && head_valid && head_first && !head_last && head_tag[10]) begin
+      close_all = 1'b1;
+    end
+    if (abandon_event) begin
+      close_all = 1'b1;
+    end
+    if ((tile_state == TILE_POP) && (beat_count == 7'd127) && tile_band_last) begin
+      close_all = 1'b1;
+    end
+  end
+
+  // Head pop
+  always_comb begin
+    head_pop = 1'b0;
+    case (tile_state)
+      TILE_IDLE: head_pop = head_valid && (!head_first || head_last);
+      TILE_POP: head_pop = 1'b1;
+      TILE_DROP: head_pop = head_valid;
+      default: head_pop = 1'b0;
+    endcase
+  end
+
+  // Band address step
+  assign band_addend = 26'({pitch, 5'b00000}) << band_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_address <= 26'd0;
+      band_number <= 4'd0;
+      band_busy <= 1'b0;
+      band_delta <= 4'd0;
+      band_step <= 2'd0;
+      band_phase <= 1'b0;
+      band_carry <= 1'b0;
+    end else if (flush) begin
+      band_address <= base;
+      band_number <= band;
+      band_busy <= 1'b0;
+    end else if ((tile_state == TILE_IDLE) && head_valid && head_first && !head_last && head_tag[10]) begin
+      // Start a band
+      band_number <= head_tag[15:12];
+      band_delta <= head_tag[15:12] - band_number;
+      band_busy <= (head_tag[15:12] != band_number);
+      band_step <= 2'd0;
+      band_phase <= 1'b0;
+    end else if (band_busy) begin
+      // Add 32 lines of pitch per skipped band, low half then high half
+      if (!band_phase) begin
+        {band_carry, band_address[12:0]} <= {1'b0, band_address[12:0]} + (band_delta[band_step] ? {1'b0, band_addend[12:0]} : 14'd0);
+        band_phase <= 1'b1;
+      end else begin
+        band_address[25:13] <= band_address[25:13] + (band_delta[band_step] ? band_addend[25:13] : 13'd0) + {12'd0, band_carry};
+        band_phase <= 1'b0;
+        band_step <= band_step + 2'd1;
+        if (band_step == 2'd3) begin
+          band_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Tile sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_state <= TILE_IDLE;
+      setup_step <= 2'd0;
+      band_open <= 1'b0;
+      band_background <= 8'd0;
+      tile_band_first <= 1'b0;
+      tile_band_last <= 1'b0;
+      tile_position <= 16'd0;
+      next_segment <= 10'd0;
+      last_high <= 6'd0;
+      last_next <= 1'b0;
+      beat_count <= 7'd0;
+      decode_line <= 5'd0;
+      first_rel <= 1'b0;
+      first_word <= 3'd0;
+      first_finish <= 1'b0;
+      second_rel <= 1'b0;
+      second_word <= 3'd0;
+      second_finish <= 1'b0;
+      priority_active <= 1'b0;
+      priority_half <= 1'b0;
+      abandoned_q <= 1'b0;
+    end else if (flush) begin
+      tile_state <= TILE_IDLE;
+      band_open <= 1'b0;
+      priority_active <= 1'b0;
+      abandoned_q <= 1'b0;
+    end else begin
+      abandoned_q <= abandon_event;
+      case (tile_state)
+        TILE_IDLE: begin
+          if (abandon_event) begin
+            band_open <= 1'b0;
+            priority_active <= 1'b1;
+            priority_half <= offset[6];
+          end
+          if (head_valid && head_first && !head_last) begin
+            tile_band_first <= head_tag[10];
+            tile_band_last <= head_tag[11];
+            tile_position <= {head_tag[9:0], 5'b00000} + {5'b00000, offset};
+            beat_count <= 7'd0;
+            setup_step <= 2'd0;
+            if (head_tag[10]) begin
+              band_open <= 1'b1;
+              band_background <= background;
+              tile_state <= TILE_SETUP;
+            end else if (band_open) begin
+              tile_state <= TILE_SETUP;
+            end else begin
+              tile_state <= TILE_DROP;
+            end
+          end
+        end
+        TILE_SETUP: begin
+          setup_step <= setup_step + 2'd1;
+          if (setup_step == 2'd0) begin
+            next_segment <= tile_segment + 10'd1;
+            {last_next, last_high} <= {1'b0, tile_position[5:0]} + 7'd31;
+          end
+          if (setup_step == 2'd1) begin
+            if (tile_band_first) begin
+              priority_active <= 1'b1;
+              priority_half <= tile_segment[0];
+            end else if (tile_band_last) begin
+              priority_active <= 1'b1;
+              priority_half <= offset[6];
+            end
+          end
+          if (setup_step == 2'd2) begin
+            setup_step <= 2'd2;
+            if (!band_busy) begin
+              tile_state <= TILE_DECODE;
+            end
+          end
+        end
+        TILE_DECODE: begin
+          if (head_valid) begin
+            decode_line <= {beat_count[6:5], beat_count[2:0]};
+            {first_rel, first_word} <= {1'b0, tile_position[5:3]} + {2'b00, beat_count[4:3]};
+            first_finish <= ((tile_position[5:3] + beat_count[4:3]) == 3'd7) || (tile_band_last && (beat_count[4:3] == 2'd3) && !has_second);
+            second_rel <= ({1'b0, tile_position[5:3]} + {2'b00, beat_count[4:3]}) >= 4'd7;
+            second_word <= tile_position[5:3] + {1'b0, beat_count[4:3]} + 3'd1;
+            second_finish <= tile_band_last && (beat_count[4:3] == 2'd3);
+            tile_state <= TILE_WRITE_FIRST;
+          end
+        end
+        TILE_WRITE_FIRST: begin
+          if (write_issue) begin
+            tile_state <= has_second ? TILE_WRITE_SECOND : TILE_POP;
+          end
+        end
+        TILE_WRITE_SECOND: begin
+          if (write_issue) begin
+            tile_state <= TILE_POP;
+          end
+        end
+        TILE_POP: begin
+          beat_count <= beat_count + 7'd1;
+          if (beat_count == 7'd127) begin
+            tile_state <= TILE_IDLE;
+            if (tile_band_last) begin
+              band_open <= 1'b0;
+            end
+            if (tile_band_first) begin
+              priority_active <= tile_band_last;
+              priority_half <= offset[6];
+            end
+          end else begin
+            tile_state <= TILE_DECODE;
+          end
+        end
+        TILE_DROP: begin
+          if (head_valid) begin
+            beat_count <= beat_count + 7'd1;
+            if (beat_count == 7'd127) begin
+              tile_state <= TILE_IDLE;
+            end
+          end
+        end
+        default: tile_state <= TILE_IDLE;
+      endcase
+    end
+  end
+
+  // Segment slot state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_closed <= 4'b1111;
+      for (int i = 0; i < 4; i++) begin
+        slot_finished[i] <= 6'd0;
+        slot_drained[i] <= 6'd0;
+        slot_low[i] <= 6'd0;
+        slot_high[i] <= 6'd63;
+        slot_background[i] <= 8'd0;
+        slot_stamp[i] <= 3'd0;
+      end
+      fill_generation <= 2'b00;
+      fill_open <= 2'b00;
+      fill_segment[0] <= 10'd0;
+      fill_segment[1] <= 10'd0;
+      open_first <= 1'b0;
+      open_next <= 1'b0;
+      open_count <= 3'd0;
+    end else if (flush) begin
+      slot_closed <= 4'b1111;
+      for (int i = 0; i < 4; i++) begin
+        slot_finished[i] <= 6'd0;
+        slot_drained[i] <= 6'd0;
+      end
+      fill_open <= 2'b00;
+      open_first <= 1'b0;
+      open_next <= 1'b0;
+    end else begin
+      // Close every filling segment
+      // Lines not finished by then are dropped.
+      if (close_all) begin
+        slot_closed[{1'b0, fill_generation[0]}] <= 1'b1;
+        slot_closed[{1'b1, fill_generation[1]}] <= 1'b1;
+        fill_open <= 2'b00;
+        open_first <= 1'b0;
+        open_next <= 1'b0;
+      end
+
+      // Match the tile's segments with the open ones
+      if ((tile_state == TILE_SETUP) && (setup_step == 2'd1)) begin
+        open_first <= fill_open[tile_segment[0]] && (fill_segment[tile_segment[0]] == tile_segment);
+        open_next <= fill_open[!tile_segment[0]] && (fill_segment[!tile_segment[0]] == next_segment);
+        if (tile_band_last && !last_next && fill_open[tile_segment[0]] && (fill_segment[tile_segment[0]] == tile_segment)) begin
+          slot_high[{tile_segment[0], fill_generation[tile_segment[0]]}] <= last_high;
+        end
+        if (tile_band_last && last_next && fill_open[!tile_segment[0]] && (fill_segment[!tile_segment[0]] == next_segment)) begin
+          slot_high[{!tile_segment[0], fill_generation[!tile_segment[0]]}] <= last_high;
+        end
+      end
+
+      // Open a segment
+      if (write_issue && !write_is_open) begin
+        slot_closed[write_old_slot] <= 1'b0;
+        slot_drained[write_old_slot] <= 6'd0;
+        slot_low[write_old_slot] <= open_low;
+        slot_high[write_old_slot] <= open_high;
+        slot_background[write_old_slot] <= band_background;
+        slot_stamp[write_old_slot] <= open_count;
+        slot_closed[write_fill_slot] <= 1'b1;
+        fill_generation[write_half] <= !fill_generation[write_half];
+        fill_open[write_half] <= 1'b1;
+        fill_segment[write_half] <= open_segment;
+        open_count <= open_count + 3'd1;
+        if (write_rel) begin
+          open_next <= 1'b1;
+        end else begin
+          open_first <= 1'b1;
+        end
+      end
+
+      // Count finished lines
+      if (write_issue) begin
+        if (write_finish) begin
+          slot_finished[write_finish_slot] <= finished_next;
+        end else if (!write_is_open) begin
+          slot_finished[write_finish_slot] <= 6'd0;
+        end
+        if (write_finish && (finished_next == LINES)) begin
+          slot_closed[write_finish_slot] <= 1'b1;
+          fill_open[write_half] <= 1'b0;
+          if (write_rel) begin
+            open_next <= 1'b0;
+          end else begin
+            open_first <= 1'b0;
+          end
+        end
+      end
+
+      // Release a drained line
+      if (read_issue && (drain_word == 4'd7) && !drain_stale) begin
+        slot_drained[drain_slot] <= slot_drained[drain_slot] + 6'd1;
+      end
+    end
+  end
+
+  // Segment addresses
+  // Each slot keeps the address of its next line to drain. The 26-bit sums are split into two 13-bit steps on consecutive cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_pending <= 1'b0;
+      open_slot <= 2'd0;
+      open_carry <= 1'b0;
+      advance_low <= 1'b0;
+      advance_high <= 1'b0;
+      advance_carry <= 1'b0;
+    end else begin
+      open_pending <= write_issue && !write_is_open;
+      advance_low <= select;
+      advance_high <= advance_low;
+      if (write_issue && !write_is_open) begin
+        open_slot <= write_old_slot;
+        open_carry <= open_sum[13];
+      end
+      if (advance_low) begin
+        advance_carry <= advance_sum[13];
+      end
+    end
+  end
+
+  assign open_sum = {1'b0, band_address[12:0]} + {4'd0, open_segment};
+  assign advance_sum = {1'b0, slot_address[drain_slot][12:0]} + {1'b0, pitch[18:6]};
+
+  always_ff @(posedge clk) begin
+    if (write_issue && !write_is_open) begin
+      slot_address[write_old_slot][12:0] <= open_sum[12:0];
+    end
+    if (open_pending) begin
+      slot_address[open_slot][25:13] <= band_address[25:13] + {12'd0, open_carry};
+    end
+    if (advance_low) begin
+      slot_address[drain_slot][12:0] <= advance_sum[12:0];
+    end
+    if (advance_high) begin
+      slot_address[drain_slot][25:13] <= slot_address[drain_slot][25:13] + {8'd0, pitch[23:19]} + {12'd0, advance_carry};
+    end
+  end
+
+  // Drain engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_busy <= 1'b0;
+      drain_stale <= 1'b0;
+      drain_slot <= 2'd0;
+      drain_line <= 5'd0;
+      drain_word <= 4'd0;
+      burst_valid_q <= 1'b0;
+      burst_address_q <= 26'd0;
+    end else begin
+      if (select) begin
+        drain_busy <= 1'b1;
+        drain_slot <= picked_slot;
+        drain_line <= slot_drained[picked_slot][4:0];
+        drain_word <= 4'd0;
+        burst_valid_q <= 1'b1;
+        burst_address_q <= slot_address[picked_slot];
+      end
+      if (read_issue) begin
+        drain_word <= drain_word + 4'd1;
+      end
+      if (burst_valid_q && burst_ready) begin
+        burst_valid_q <= 1'b0;
+      end
+      if (drain_busy && drain_word[3] && !burst_valid_q) begin
+        drain_busy <= 1'b0;
+        drain_stale <= 1'b0;
+      end else if (flush && drain_busy) begin
+        // Finish a line already started, but leave the cleared slots alone
+        drain_stale <= 1'b1;
+      end
+    end
+  end
+
+  // Port command
+  // Placement writes go first, and drain reads take the free cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+      memory_read <= 1'b0;
+    end else begin
+      memory_enable <= write_issue || read_issue;
+      memory_write <= write_issue;
+      memory_read <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    memory_second <= (tile_state == TILE_WRITE_SECOND);
+    if (write_issue) begin
+      memory_address <= {write_half, decode_line, write_word};
+    end else begin
+      memory_address <= {drain_slot[1], drain_line, drain_word[2:0]};
+    end
+  end
+
+  // Rotate the beat to its byte position
+  // The head beat stays in the skid until the cycle after its last write command, so the data pins see it when the macro samples.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      source_byte = 3'(j) - shift;
+      memory_wdata[8*j +: 8] = head_data[8*source_byte +: 8];
+      memory_wmask[8*j +: 8] = {8{memory_second ? (3'(j) < shift) : (3'(j) >= shift)}};
+    end
+  end
+
+  rie_sram_512x64 u_buffer (
+    .clk   (clk),
+    .enable(memory_enable),
+    .write (memory_write),
+    .read  (memory_read),
+    .addr  (memory_address),
+    .wdata (memory_wdata),
+    .wmask (memory_wmask),
+    .rdata (memory_rdata)
+  );
+
+  top_band_beats u_beats (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .read_start     (read_issue),
+    .read_keep      (read_keep),
+    .read_background(slot_background[drain_slot]),
+    .read_odd       (drain_word[0]),
+    .read_last      (drain_word[2:0] == 3'd7),
+    .read_data      (memory_rdata),
+    .read_allowed   (read_allowed),
+    .beat_valid     (beat_valid),
+    .beat_ready     (beat_ready),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last)
+  );
+
+  assign burst_valid = burst_valid_q;
+  assign burst_addr = burst_address_q;
+  assign abandoned = abandoned_q;
+
+  // Checks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      if (write_issue && write_finish) begin
+        assert ({1'b0, decode_line} == (finished_next - 6'd1));
+      end
+      if (select) begin
+        assert (slot_drained[picked_slot] < slot_finished[picked_slot]);
+      end
+    end
+  end
+
+endmodule
