@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/platform.mk
 
-.PHONY: platform lane-synth lane-floorplan lane-pdn lane-place
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-place lane-check
 
 # Run-time platform
 
@@ -51,3 +51,7 @@ lane-place: $(LANE)/4_place.odb
 
 $(LANE)/4_place.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl flow/rie_lane/pins.tcl
 	$(call lane_stage,place)
+
+lane-check: $(LANE)/4_place.odb
+	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_place.def
+	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb

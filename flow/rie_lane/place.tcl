@@ -60,6 +60,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 
 write_db $::env(STAGE_DIR)/4_place.odb
+write_def $::env(STAGE_DIR)/4_place.def
 
 # Save the layout picture
 save_image -width 600 $::env(STAGE_DIR)/4_place.png
