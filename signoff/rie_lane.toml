@@ -71,17 +71,16 @@ output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 30
 
+# Clock driver
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
 # Port budgets in scan shift, half the shift period each way
 [[timing.port]]
-name = "scan_in*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 30
