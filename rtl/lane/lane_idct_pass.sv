@@ -24,6 +24,9 @@ module lane_idct_pass #(
   };
 
   // Constant sum over the inputs of one parity whose bit is set
+  // These 16-entry two's complement tables take fewer cells than 8-entry
+  // offset-binary tables, whose sign handling costs more than the entries
+  // it saves at four inputs, and far fewer than shift-add multipliers.
   function automatic logic signed [14:0] table_sum(
     input logic [1:0] output_index,
     input logic parity,
