@@ -1,0 +1,362 @@
+// Core registers
+module top_regs (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic request,
+  input  logic [15:0] hold_address,
+  input  logic hold_write,
+  input  logic [3:0] hold_strobe,
+  input  logic [31:0] hold_wdata,
+  output logic acknowledge,
+  output logic [31:0] response_data,
+  output logic response_error,
+  output logic irq_level,
+  output logic [3:0] enable,
+  output logic [3:0][10:0] offset,
+  output logic [3:0][7:0] background,
+  output logic [3:0][31:6] base,
+  output logic [3:0][23:6] pitch,
+  output logic [3:0][3:0] band,
+  input  logic [3:0] decode_error,
+  input  logic [3:0] header_error,
+  input  logic [3:0] axi_error,
+  input  logic [3:0] overflow,
+  input  logic [3:0] abandoned,
+  output logic [3:0] cfg_req,
+  output logic [3:0] cfg_write,
+  output logic [3:0][9:0] cfg_addr,
+  output logic [3:0][31:0] cfg_wdata,
+  input  logic [3:0] cfg_ack,
+  input  logic [3:0][31:0] cfg_rdata,
+  input  logic [3:0] cfg_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    EXECUTE,
+    LANE,
+    ANSWER
+  } state_t;
+
+  localparam logic [15:0] PENDING_ADDRESS = 16'h0010;
+  localparam logic [15:0] IRQ_ENABLE_ADDRESS = 16'h0014;
+
+  localparam logic [2:0] CTRL_INDEX = 3'd0;
+  localparam logic [2:0] OFFSET_INDEX = 3'd1;
+  localparam logic [2:0] BACKGROUND_INDEX = 3'd2;
+  localparam logic [2:0] BASE_INDEX = 3'd3;
+  localparam logic [2:0] PITCH_INDEX = 3'd4;
+  localparam logic [2:0] BAND_INDEX = 3'd5;
+  localparam logic [2:0] STATUS_INDEX = 3'd6;
+  localparam logic [2:0] ABANDONED_INDEX = 3'd7;
+
+  logic request_sync;
+  logic armed;
+  logic dropped;
+  state_t state;
+
+  logic [15:0] access_address;
+  logic access_write;
+  logic [3:0] access_strobe;
+  logic [31:0] access_wdata;
+
+  logic aligned;
+  logic full_strobe;
+  logic pending_hit;
+  logic irq_enable_hit;
+  logic separation_hit;
+  logic lane_hit;
+  logic [1:0] separation;
+  logic [2:0] index;
+  logic [1:0] lane;
+  logic writable;
+  logic register_hit;
+  logic strobe_refused;
+  logic refused;
+  logic lane_issue;
+  logic [31:0] read_value;
+  logic finish;
+  logic [31:0] finish_data;
+  logic finish_error;
+
+  logic [3:0] irq_enable;
+  logic [3:0][4:0] status;
+  logic [3:0][7:0] abandoned_count;
+  logic [3:0] pending;
+  logic [3:0] decode_error_register;
+  logic [3:0] header_error_register;
+
+  logic [3:0] lane_ack;
+  logic [3:0][31:0] lane_rdata;
+  logic [3:0] lane_error;
+
+  // Synchronize request
+  // It reads 1 through a core reset, so that only a real low request arms
+  // the core: a request raised before the reset is never taken after it.
+  rie_sync2 #(
+    .RESET_VALUE(1'b1)
+  ) u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request),
+    .q    (request_sync)
+  );
+
+  // Copy the held access
+  // The APB side keeps the held registers still from raising the request
+  // until the acknowledge, so they are sampled here without a synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_address <= 16'd0;
+      access_write <= 1'b0;
+      access_strobe <= 4'd0;
+      access_wdata <= 32'd0;
+    end else if (state == IDLE && armed && request_sync) begin
+      access_address <= hold_address;
+      access_write <= hold_write;
+      access_strobe <= hold_strobe;
+      access_wdata <= hold_wdata;
+    end
+  end
+
+  // Decode the access
+  assign aligned = access_address[1:0] == 2'd0;
+  assign full_strobe = access_strobe == 4'hF;
+  assign pending_hit = access_address == PENDING_ADDRESS;
+  assign irq_enable_hit = access_address == IRQ_ENABLE_ADDRESS;
+  assign separation_hit = access_address[15:8] == 8'h01 && !access_address[5] && aligned;
+  assign lane_hit = access_address[15:14] == 2'b10 && aligned;
+  assign separation = access_address[7:6];
+  assign index = access_address[4:2];
+  assign lane = access_address[13:12];
+
+  always_comb begin
+    writable = 1'b0;
+    if (irq_enable_hit) begin
+      writable = 1'b1;
+    end else if (separation_hit) begin
+      case (index)
+        CTRL_INDEX: writable = 1'b1;
+        BACKGROUND_INDEX: writable = 1'b1;
+        STATUS_INDEX: writable = 1'b1;
+        OFFSET_INDEX: writable = !enable[separation];
+        BASE_INDEX: writable = !enable[separation];
+        PITCH_INDEX: writable = !enable[separation];
+        BAND_INDEX: writable = !enable[separation];
+        default: writable = 1'b0;
+      endcase
+    end
+  end
+
+  assign register_hit = pending_hit || irq_enable_hit || separation_hit;
+  assign strobe_refused = access_write && !full_strobe;
+  assign refused = !(register_hit || lane_hit)
+                || strobe_refused
+                || (access_write && register_hit && !writable);
+  assign lane_issue = state == EXECUTE && lane_hit && !strobe_refused;
+
+  // Select read data
+  always_comb begin
+    read_value = 32'd0;
+    if (pending_hit) begin
+      read_value[3:0] = pending;
+    end else if (irq_enable_hit) begin
+      read_value[3:0] = irq_enable;
+    end else if (separation_hit) begin
+      case (index)
+        CTRL_INDEX: read_value[0] = enable[separation];
+        OFFSET_INDEX: read_value[10:0] = offset[separation];
+        BACKGROUND_INDEX: read_value[7:0] = background[separation];
+        BASE_INDEX: read_value[31:6] = base[separation];
+        PITCH_INDEX: read_value[23:6] = pitch[separation];
+        BAND_INDEX: read_value[3:0] = band[separation];
+        STATUS_INDEX: read_value[4:0] = status[separation];
+        ABANDONED_INDEX: read_value[7:0] = abandoned_count[separation];
+        default: read_value = 32'd0;
+      endcase
+    end
+  end
+
+  // Finish the access
+  always_comb begin
+    finish = 1'b0;
+    finish_data = 32'd0;
+    finish_error = 1'b0;
+    if (state == EXECUTE && !lane_issue) begin
+      finish = 1'b1;
+      finish_data = (access_write || refused) ? 32'd0 : read_value;
+      finish_error = refused;
+    end else if (state == LANE && lane_ack[lane]) begin
+      finish = 1'b1;
+      finish_data = (access_write || lane_error[lane]) ? 32'd0 : lane_rdata[lane];
+      finish_error = lane_error[lane];
+    end
+  end
+
+  // Run the crossing
+  // A request that falls before the core finishes was dropped by an APB
+  // reset, so the core completes the access and sends no acknowledge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      armed <= 1'b0;
+      dropped <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_sync) begin
+        armed <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          dropped <= 1'b0;
+          if (armed && request_sync) begin
+            state <= EXECUTE;
+          end
+        end
+        EXECUTE, LANE: begin
+          if (!request_sync) begin
+            dropped <= 1'b1;
+          end
+          if (finish && (dropped || !request_sync)) begin
+            state <= IDLE;
+          end else if (finish) begin
+            state <= ANSWER;
+            acknowledge <= 1'b1;
+          end else begin
+            state <= LANE;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            state <= IDLE;
+            acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the response
+  // The response has no reset, so it cannot change under an APB side that
+  // has already seen the acknowledge when a core reset arrives.
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      response_data <= finish_data;
+      response_error <= finish_error;
+    end
+  end
+
+  // Write core registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= 4'd0;
+      enable <= 4'd0;
+      offset <= '0;
+      background <= '0;
+      base <= '0;
+      pitch <= '0;
+      band <= '0;
+    end else if (state == EXECUTE && access_write && !refused) begin
+      if (irq_enable_hit) begin
+        irq_enable <= access_wdata[3:0];
+      end
+      if (separation_hit) begin
+        case (index)
+          CTRL_INDEX: enable[separation] <= access_wdata[0];
+          OFFSET_INDEX: offset[separation] <= access_wdata[10:0];
+          BACKGROUND_INDEX: background[separation] <= access_wdata[7:0];
+          BASE_INDEX: base[separation] <= access_wdata[31:6];
+          PITCH_INDEX: pitch[separation] <= access_wdata[23:6];
+          BAND_INDEX: band[separation] <= access_wdata[3:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Register lane status pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_error_register <= 4'd0;
+      header_error_register <= 4'd0;
+    end else begin
+      decode_error_register <= decode_error;
+      header_error_register <= header_error;
+    end
+  end
+
+  // Update separation status
+  // A status event in the cycle of a write 1 to clear wins, so no event is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+      abandoned_count <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        logic [4:0] clear;
+        logic [4:0] events;
+        clear = 5'd0;
+        if (state == EXECUTE && access_write && !refused && separation_hit
+            && index == STATUS_INDEX && separation == 2'(k)) begin
+          clear = access_wdata[4:0];
+        end
+        events = {abandoned[k], overflow[k], axi_error[k], header_error_register[k], decode_error_register[k]};
+        status[k] <= (status[k] & ~clear) | events;
+        if (abandoned[k] && abandoned_count[k] != 8'hFF) begin
+          abandoned_count[k] <= abandoned_count[k] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Compute interrupt
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pending[k] = |status[k];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_level <= 1'b0;
+    end else begin
+      irq_level <= |(irq_enable & pending);
+    end
+  end
+
+  // Issue lane requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_req <= 4'd0;
+      cfg_write <= 4'd0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        cfg_req[k] <= 1'b0;
+        if (lane_issue && lane == 2'(k)) begin
+          cfg_req[k] <= 1'b1;
+          cfg_write[k] <= access_write;
+          cfg_addr[k] <= access_address[11:2];
+          cfg_wdata[k] <= access_wdata;
+        end
+      end
+    end
+  end
+
+  // Register lane responses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_ack <= 4'd0;
+      lane_error <= 4'd0;
+    end else begin
+      lane_ack <= cfg_ack;
+      lane_error <= cfg_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_rdata <= cfg_rdata;
+  end
+
+endmodule
