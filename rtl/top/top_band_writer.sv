@@ -50,6 +50,7 @@ module top_band_writer (
 
   // Band state
   logic band_open;
+  logic band_parity;
   logic [25:0] band_address;
   logic [3:0] band_number;
   logic [7:0] band_background;
@@ -92,6 +93,7 @@ module top_band_writer (
   logic [5:0] slot_high [4];
   logic [7:0] slot_background [4];
   logic [2:0] slot_stamp [4];
+  logic [3:0] slot_band;
   logic [3:0] slot_active;
   logic [1:0] fill_generation;
   logic [1:0] fill_open;
@@ -112,6 +114,7 @@ module top_band_writer (
   logic [1:0] drain_choice [2];
   logic [1:0] line_ready;
   logic half_one_older;
+  logic same_band;
   logic pick_half;
   logic [1:0] picked_slot;
   logic select;
@@ -228,7 +231,7 @@ module top_band_writer (
   end
 
   // Drain line choice
-  // Each half drains its older segment first. Between halves the older segment goes first, except around a band end, where the half that the next band's first tile needs goes first.
+  // Each half drains its older segment first. Between halves the older segment goes first. Around a band end, when both halves hold segments of one band, the half that the next band's first tile needs goes first.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       if (slot_active[{h[0], !fill_generation[h]}]) begin
@@ -239,8 +242,9 @@ module top_band_writer (
       line_ready[h] = (slot_drained[drain_choice[h]] < slot_finished[drain_choice[h]]);
     end
     half_one_older = 1'((slot_stamp[drain_choice[1]] - slot_stamp[drain_choice[0]]) >> 2);
+    same_band = (slot_band[drain_choice[0]] == slot_band[drain_choice[1]]);
     if (line_ready[0] && line_ready[1]) begin
-      pick_half = priority_active ? priority_half : half_one_older;
+      pick_half = (priority_active && same_band) ? priority_half : half_one_older;
     end else begin
       pick_half = line_ready[1];
     end
@@ -328,6 +332,7 @@ module top_band_writer (
       tile_state <= TILE_IDLE;
       setup_step <= 2'd0;
       band_open <= 1'b0;
+      band_parity <= 1'b0;
       band_background <= 8'd0;
       tile_band_first <= 1'b0;
       tile_band_last <= 1'b0;
@@ -368,6 +373,7 @@ module top_band_writer (
             setup_step <= 2'd0;
             if (head_tag[10]) begin
               band_open <= 1'b1;
+              band_parity <= !band_parity;
               band_background <= background;
               tile_state <= TILE_SETUP;
             end else if (band_open) begin
@@ -460,6 +466,7 @@ module top_band_writer (
         slot_background[i] <= 8'd0;
         slot_stamp[i] <= 3'd0;
       end
+      slot_band <= 4'b0000;
       fill_generation <= 2'b00;
       fill_open <= 2'b00;
       fill_segment[0] <= 10'd0;
@@ -507,6 +514,7 @@ module top_band_writer (
         slot_high[write_old_slot] <= open_high;
         slot_background[write_old_slot] <= band_background;
         slot_stamp[write_old_slot] <= open_count;
+        slot_band[write_old_slot] <= band_parity;
         slot_closed[write_fill_slot] <= 1'b1;
         fill_generation[write_half] <= !fill_generation[write_half];
         fill_open[write_half] <= 1'b1;
