@@ -25,6 +25,7 @@ module lane_backend (
 
   logic read_tile_valid;
   logic [18:0] read_tile_info;
+  logic write_started;
   logic read_tile_release;
   logic read_request;
   logic [7:0] read_addr;
@@ -57,6 +58,7 @@ module lane_backend (
     .tile_info        (tile_info),
     .read_tile_valid  (read_tile_valid),
     .read_tile_info   (read_tile_info),
+    .write_started    (write_started),
     .read_tile_release(read_tile_release),
     .read_request     (read_request),
     .read_addr        (read_addr),
@@ -69,6 +71,7 @@ module lane_backend (
     .flush            (flush),
     .read_tile_valid  (read_tile_valid),
     .read_tile_info   (read_tile_info),
+    .write_started    (write_started),
     .read_tile_release(read_tile_release),
     .read_request     (read_request),
     .read_addr        (read_addr),

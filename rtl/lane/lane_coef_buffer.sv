@@ -17,6 +17,7 @@ module lane_coef_buffer (
   // Reader side
   output logic        read_tile_valid,
   output logic [18:0] read_tile_info,
+  output logic        write_started,
   input  logic        read_tile_release,
   input  logic        read_request,
   input  logic [7:0]  read_addr,
@@ -48,18 +49,26 @@ module lane_coef_buffer (
       half_full <= 2'b00;
       write_half <= 1'b0;
       read_half <= 1'b0;
+      write_started <= 1'b0;
       half_info[0] <= '0;
       half_info[1] <= '0;
     end else if (flush) begin
       half_full <= 2'b00;
       write_half <= 1'b0;
       read_half <= 1'b0;
+      write_started <= 1'b0;
     end else begin
+      // Note a tile part way through its drain
+      if (drain_accept) begin
+        write_started <= 1'b1;
+      end
+
       // Hand a filled half to the reader
       if (tile_push && tile_space) begin
         half_full[write_half] <= 1'b1;
         half_info[write_half] <= tile_info;
         write_half <= !write_half;
+        write_started <= 1'b0;
       end
 
       // Take a half back after its last read

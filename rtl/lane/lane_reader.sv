@@ -8,6 +8,7 @@ module lane_reader (
   // Coefficient buffer
   input  logic        read_tile_valid,
   input  logic [18:0] read_tile_info,
+  input  logic        write_started,
   output logic        read_tile_release,
   output logic        read_request,
   output logic [7:0]  read_addr,
@@ -62,7 +63,9 @@ module lane_reader (
   logic [2:0] next_slot;
   logic boundary;
   logic forced;
-  logic work_waiting;
+  logic next_known;
+  logic pipeline_busy;
+  logic hold;
   logic next_beat;
   logic [2:0] beats_needed;
   logic start;
@@ -132,7 +135,14 @@ module lane_reader (
   assign forced = next_slot == 3'd3 || next_slot == 3'd7;
   assign output_token = next_slot == 3'd0 ? token_column : token_output;
   assign next_beat = output_token.valid && (!output_token.abandon || next_slot == 3'd0);
-  assign work_waiting = token_row.valid || token_column.valid || token_output.valid || tile_active || read_tile_valid;
+  assign next_known = tile_active || read_tile_valid;
+  assign pipeline_busy = token_row.valid || token_column.valid || token_output.valid;
+
+  // Hold slot 6 when no next block is known yet
+  // While the writer is part way through a tile, waiting here starts that
+  // tile as soon as it is handed over rather than a whole step later. With
+  // nothing in flight the back end simply idles here.
+  assign hold = next_slot == 3'd6 && !next_known && (write_started || !pipeline_busy);
 
   always_comb begin
     beats_needed = {2'b00, next_beat};
@@ -146,7 +156,7 @@ module lane_reader (
     if (boundary) begin
       if (forced) begin
         start = 1'b1;
-      end else if (beat_free >= beats_needed && (next_slot != 3'd6 || work_waiting)) begin
+      end else if (beat_free >= beats_needed && !hold) begin
         start = 1'b1;
       end
     end
