@@ -19,7 +19,7 @@ module top_apb (
   input  logic acknowledge,
   input  logic [31:0] response_data,
   input  logic response_error,
-  input  logic core_reset_n,
+  input  logic core_reset_done,
   input  logic core_irq,
   output logic irq
 );
@@ -54,7 +54,7 @@ module top_apb (
   ) u_core_reset_status_sync (
     .clk  (pclk),
     .rst_n(1'b1),
-    .d    (core_reset_n),
+    .d    (core_reset_done),
     .q    (core_running)
   );
 

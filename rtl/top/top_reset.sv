@@ -6,6 +6,7 @@ module top_reset (
   input  logic presetn,
   input  logic test_mode,
   output logic core_reset_n,
+  output logic core_reset_done,
   output logic lane_reset_n,
   output logic apb_reset_n
 );
@@ -42,12 +43,13 @@ module top_reset (
   end
 
   assign core_reset_n = test_mode ? rst_n : hold_done;
+  assign core_reset_done = hold_done;
 
   // Register lane reset
   // The lanes time their reset as an ordinary input, so this flop has no reset
   // of its own and both edges of the lane reset fall on a clk edge.
   always_ff @(posedge clk) begin
-    lane_reset_register <= core_reset_n;
+    lane_reset_register <= hold_done;
   end
 
   assign lane_reset_n = test_mode ? rst_n : lane_reset_register;
