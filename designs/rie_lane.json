@@ -12,27 +12,59 @@
     "rtl/lane/lane_regs.sv",
     "rtl/lane/lane_coef_buffer.sv",
     "rtl/lane/lane_reader.sv",
+    "rtl/lane/lane_idct_pass.sv",
+    "rtl/lane/lane_idct_transpose.sv",
     "rtl/lane/lane_idct.sv",
     "rtl/lane/lane_pix_tx.sv",
+    "rtl/lane/lane_backend.sv",
     "rtl/lane/rie_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.474, "target_ns": 8.474}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "rie_lane_tb",
-    "files": ["tb/rie_lane_tb.sv"],
+    "files": [
+      "tb/rie_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=rot0"]
+    "plusargs": [
+      "+test=rot0"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/lane.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rie_lane/config.mk", "sdc": ["flow/rie_lane/func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rie_lane/config.mk",
+    "sdc": [
+      "flow/rie_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,14 +12,19 @@
     "rtl/lane/lane_regs.sv",
     "rtl/lane/lane_coef_buffer.sv",
     "rtl/lane/lane_reader.sv",
+    "rtl/lane/lane_idct_pass.sv",
+    "rtl/lane/lane_idct_transpose.sv",
     "rtl/lane/lane_idct.sv",
     "rtl/lane/lane_pix_tx.sv",
+    "rtl/lane/lane_backend.sv",
     "rtl/lane/rie_lane.sv",
     "rtl/top/top_reset.sv",
     "rtl/top/top_apb.sv",
     "rtl/top/top_regs.sv",
     "rtl/top/top_router.sv",
     "rtl/top/top_serializer.sv",
+    "rtl/top/top_band_beats.sv",
+    "rtl/top/top_band_skid.sv",
     "rtl/top/top_band_writer.sv",
     "rtl/top/top_axi_master.sv",
     "rtl/top/rie_top.sv"

@@ -537,9 +537,14 @@ An abandon beat is a single beat with both ``pix_first`` and
 than 128 beats, so the two cannot be confused.
 
 With ``pix_ready`` held at 1 and words offered on every cycle, a lane
-delivers each block within 66 cycles on average over a tile of dense
-blocks (64 nonzero coefficients with the longest codes), and never
-needs more than 66 cycles for a block in a steady stream of tiles.
+sends each tile of a steady stream within 1,056 cycles of the one before
+it, which is 66 cycles a block, whatever the tile holds, dense blocks of
+64 nonzero coefficients with the longest codes included. The rate is
+held per tile, not per block: the lane reads a tile only once it has
+been decoded whole, so the blocks at a tile boundary can be further
+apart than those inside a tile. The benches measure ``block_cycles`` as
+the largest interval between the starts of consecutive tiles, divided
+by 16 and rounded up.
 
 Lane configuration bus
 ----------------------
