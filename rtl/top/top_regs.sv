@@ -81,6 +81,8 @@ module top_regs (
 
   logic [3:0] irq_enable;
   logic [3:0][4:0] status;
+  logic [3:0][4:0] status_clear;
+  logic [3:0][4:0] status_event;
   logic [3:0][7:0] abandoned_count;
   logic [3:0] pending;
   logic [3:0] decode_error_register;
@@ -287,21 +289,24 @@ module top_regs (
 
   // Update separation status
   // A status event in the cycle of a write 1 to clear wins, so no event is lost.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      status_clear[k] = 5'd0;
+      if (state == EXECUTE && access_write && !refused && separation_hit
+          && index == STATUS_INDEX && separation == 2'(k)) begin
+        status_clear[k] = access_wdata[4:0];
+      end
+      status_event[k] = {abandoned[k], overflow[k], axi_error[k], header_error_register[k], decode_error_register[k]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
       abandoned_count <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        logic [4:0] clear;
-        logic [4:0] events;
-        clear = 5'd0;
-        if (state == EXECUTE && access_write && !refused && separation_hit
-            && index == STATUS_INDEX && separation == 2'(k)) begin
-          clear = access_wdata[4:0];
-        end
-        events = {abandoned[k], overflow[k], axi_error[k], header_error_register[k], decode_error_register[k]};
-        status[k] <= (status[k] & ~clear) | events;
+        status[k] <= (status[k] & ~status_clear[k]) | status_event[k];
         if (abandoned[k] && abandoned_count[k] != 8'hFF) begin
           abandoned_count[k] <= abandoned_count[k] + 8'd1;
         end
