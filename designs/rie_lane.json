@@ -44,7 +44,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=rot0"
+      "+test=rot0",
+      "+test=rot90",
+      "+test=rot180",
+      "+test=rot270",
+      "+test=dense",
+      "+test=zeroruns",
+      "+test=alternate",
+      "+test=errors",
+      "+test=stalls",
+      "+test=config",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

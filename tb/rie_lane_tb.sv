@@ -1,0 +1,1062 @@
+// Lane testbench
+
+module rie_lane_tb;
+
+  // Sizes and limits
+  localparam int MAX_WORDS = 32768;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_CFG = 1024;
+  localparam int BLOCK_LIMIT = 66;
+  localparam int ACK_LIMIT = 8;
+  localparam int IDLE_LIMIT = 8;
+  localparam int ERROR_LIMIT = 40;
+  localparam int PROGRESS_LIMIT = 6000;
+  localparam int TAIL_CYCLES = 300;
+  localparam logic [63:0] BLANK_ROW = 64'h8080_8080_8080_8080;
+  localparam string CASE_FILES [4] = '{"words.hex", "beats.hex", "cfg.hex", "expect.hex"};
+  localparam logic [9:0] UNMAPPED [19] = '{10'h002, 10'h003, 10'h005, 10'h021, 10'h03F, 10'h0A0, 10'h0AF, 10'h0C0,
+                                           10'h0C1, 10'h0FF, 10'h1B0, 10'h1C0, 10'h1FF, 10'h200, 10'h240, 10'h280,
+                                           10'h290, 10'h300, 10'h3FF};
+
+  // Register addresses
+  localparam logic [9:0] STATUS = 10'h000;
+  localparam logic [9:0] PARAM = 10'h001;
+  localparam logic [9:0] QUANT = 10'h040;
+  localparam logic [9:0] DC_CODE = 10'h080;
+  localparam logic [9:0] AC_CODE = 10'h090;
+  localparam logic [9:0] SYMBOL = 10'h100;
+
+  // Clock and reset
+  real period_ns = 8.474;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Lane ports
+  logic tile_valid = 1'b0;
+  logic [63:0] tile_data = '0;
+  logic pix_ready = 1'b0;
+  logic cfg_enable = 1'b0;
+  logic cfg_req = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [9:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [5:0] scan_in = '0;
+  wire tile_ready;
+  wire pix_valid;
+  wire [63:0] pix_data;
+  wire pix_first;
+  wire pix_last;
+  wire [15:0] pix_tag;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  wire cfg_error;
+  wire status_decode_error;
+  wire status_header_error;
+  wire status_idle;
+  wire [5:0] scan_out;
+
+  rie_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tile_valid(tile_valid),
+    .tile_ready(tile_ready),
+    .tile_data(tile_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_first(pix_first),
+    .pix_last(pix_last),
+    .pix_tag(pix_tag),
+    .cfg_enable(cfg_enable),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_error(cfg_error),
+    .status_decode_error(status_decode_error),
+    .status_header_error(status_header_error),
+    .status_idle(status_idle),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  logic [63:0] case_words [0:MAX_WORDS];
+  logic [83:0] case_beats [0:MAX_BEATS];
+  logic [47:0] case_cfg [0:MAX_CFG];
+  logic [31:0] case_expect [0:8];
+  int case_word_count = 0;
+  int case_beat_count = 0;
+  int case_cfg_count = 0;
+  int case_decode_errors = 0;
+  int case_header_errors = 0;
+  int case_tiles = 0;
+  int case_dense_tiles = 0;
+
+  // Stream under test
+  logic [63:0] source_words [0:MAX_WORDS-1];
+  logic [83:0] expected_beats [0:MAX_BEATS-1];
+  int source_count = 0;
+  int expected_count = 0;
+  bit sending = 1'b0;
+  bit stall_mode = 1'b0;
+  int offered_index = -1;
+
+  // Monitor state
+  longint cycle = 0;
+  longint watchdog_limit = 64'd300000;
+  longint last_progress = 0;
+  bit reset_seen = 1'b0;
+  int reset_edges = 0;
+  int disabled_edges = 0;
+  int words_taken = 0;
+  int beats_taken = 0;
+  int beat_mismatches = 0;
+  int decode_pulses = 0;
+  int header_pulses = 0;
+  logic last_decode_pulse = 1'b0;
+  logic last_header_pulse = 1'b0;
+  logic last_pix_valid = 1'b0;
+  logic last_pix_ready = 1'b0;
+  logic [63:0] last_pix_data = '0;
+  logic [15:0] last_pix_tag = '0;
+  logic last_pix_first = 1'b0;
+  logic last_pix_last = 1'b0;
+  bit last_link_live = 1'b0;
+
+  // Register requests
+  localparam logic [1:0] ACCEPT = 2'd0;
+  localparam logic [1:0] REFUSE = 2'd1;
+  localparam logic [1:0] FETCH = 2'd2;
+  typedef struct packed {
+    logic write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [1:0] outcome;
+    logic [31:0] value;
+  } request_t;
+  request_t requests [$];
+  request_t request;
+  bit request_busy = 1'b0;
+  logic [31:0] fetched = '0;
+  bit cfg_outstanding = 1'b0;
+  bit cfg_done = 1'b0;
+  int cfg_wait = 0;
+  logic [31:0] cfg_result = '0;
+  logic cfg_refused = 1'b0;
+
+  // Block timing
+  int tiles_seen = 0;
+  int tile_beat = 0;
+  int abandons_seen = 0;
+  longint block_start = 0;
+  int block_tile = 0;
+  bit block_open = 1'b0;
+  int block_worst = 0;
+  int block_intervals = 0;
+  longint tile_start [0:1023];
+  bit tile_after_abandon [0:1023];
+  bit abandon_pending = 1'b0;
+
+  // Results
+  int errors = 0;
+  int checks = 0;
+  string test;
+  int seed = 0;
+  logic [31:0] random_state = 32'h1;
+
+  // Report one failure
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == ERROR_LIMIT)
+      $display("ERROR: further errors are counted, not printed");
+  endfunction
+
+  // Count one passed check
+  function automatic void pass();
+    checks++;
+  endfunction
+
+  // Draw a random word
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // Draw true with a percentage
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  // Format a beat
+  function automatic string beat_text(logic first, logic last, logic [15:0] tag, logic [63:0] data);
+    return $sformatf("first %0d last %0d tag %04h data %016h", first, last, tag, data);
+  endfunction
+
+  // End the run
+  task automatic finish_bench();
+    $display("");
+    $display("Summary of test %s (seed %0d)", test, seed);
+    $display("  checks passed  %0d", checks);
+    $display("  errors         %0d", errors);
+    $display("  cycles         %0d", cycle);
+    if (errors == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Monitor both links, the register bus and the status outputs
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    // Track reset and enable
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+      reset_edges = reset_edges + 1;
+      disabled_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (cfg_enable)
+        disabled_edges = 0;
+      else
+        disabled_edges = disabled_edges + 1;
+    end
+
+    if (reset_seen && (rst_n || reset_edges >= 3)) begin
+
+      // Check for unknown control outputs
+      if ($isunknown({tile_ready, pix_valid, cfg_ack, status_decode_error, status_header_error, status_idle}))
+        fail("control output is unknown");
+      if (pix_valid && $isunknown({pix_first, pix_last, pix_tag, pix_data}))
+        fail("pixel beat holds unknown bits");
+      if (cfg_ack && $isunknown({cfg_error, cfg_rdata}))
+        fail("register response holds unknown bits");
+
+      // Check the quiet outputs in reset
+      if (!rst_n) begin
+        if (tile_ready)
+          fail("tile_ready is 1 in reset");
+        if (pix_valid)
+          fail("pix_valid is 1 in reset");
+        if (cfg_ack)
+          fail("cfg_ack is 1 in reset");
+        if (status_decode_error || status_header_error)
+          fail("status pulse in reset");
+      end
+    end
+
+    if (rst_n && reset_seen) begin
+
+      // Check the pixel hold rule
+      if (last_link_live && disabled_edges == 0 && last_pix_valid && !last_pix_ready) begin
+        if (!pix_valid)
+          fail("pix_valid dropped before pix_ready");
+        else if (pix_data !== last_pix_data || pix_tag !== last_pix_tag || pix_first !== last_pix_first || pix_last !== last_pix_last)
+          fail("pixel beat changed while waiting for pix_ready");
+      end
+
+      // Take a record word
+      if (tile_valid && tile_ready) begin
+        if (disabled_edges >= 3)
+          fail("record word taken while cfg_enable is 0");
+        if (words_taken >= source_count)
+          fail("record word taken beyond the stream");
+        else if (tile_data !== source_words[words_taken])
+          fail("bench offered a word out of order");
+        words_taken = words_taken + 1;
+        last_progress = cycle;
+      end
+
+      // Take a pixel beat
+      if (pix_valid && pix_ready) begin
+        if (disabled_edges >= 3)
+          fail("pixel beat sent while cfg_enable is 0");
+        if (beats_taken >= expected_count) begin
+          fail($sformatf("extra pixel beat %0d: %s", beats_taken, beat_text(pix_first, pix_last, pix_tag, pix_data)));
+        end else if ({2'b00, pix_first, pix_last, pix_tag, pix_data} !== expected_beats[beats_taken]) begin
+          beat_mismatches = beat_mismatches + 1;
+          fail($sformatf("beat %0d differs: expected %s, got %s", beats_taken,
+                         beat_text(expected_beats[beats_taken][81], expected_beats[beats_taken][80],
+                                   expected_beats[beats_taken][79:64], expected_beats[beats_taken][63:0]),
+                         beat_text(pix_first, pix_last, pix_tag, pix_data)));
+        end
+        beats_taken = beats_taken + 1;
+        last_progress = cycle;
+
+        // Time the blocks
+        if (pix_first && pix_last) begin
+          abandons_seen = abandons_seen + 1;
+          abandon_pending = 1'b1;
+          block_open = 1'b0;
+        end else begin
+          if (pix_first) begin
+            tiles_seen = tiles_seen + 1;
+            tile_beat = 0;
+            if (tiles_seen <= 1024) begin
+              tile_start[tiles_seen - 1] = cycle;
+              tile_after_abandon[tiles_seen - 1] = abandon_pending;
+            end
+            abandon_pending = 1'b0;
+          end else begin
+            tile_beat = tile_beat + 1;
+          end
+          if (tile_beat == 64 && status_idle)
+            fail("status_idle is 1 in the middle of a tile");
+          if (tile_beat % 8 == 0) begin
+            if (block_open && block_tile >= 2 && tiles_seen >= 2) begin
+              block_intervals = block_intervals + 1;
+              if (cycle - block_start > block_worst)
+                block_worst = int'(cycle - block_start);
+            end
+            block_start = cycle;
+            block_tile = tiles_seen;
+            block_open = 1'b1;
+          end
+        end
+      end
+
+      // Count the status pulses
+      if (status_decode_error) begin
+        decode_pulses = decode_pulses + 1;
+        if (last_decode_pulse)
+          fail("status_decode_error is longer than one cycle");
+      end
+      if (status_header_error) begin
+        header_pulses = header_pulses + 1;
+        if (last_header_pulse)
+          fail("status_header_error is longer than one cycle");
+      end
+
+      // Check the idle lane while disabled
+      if (disabled_edges > IDLE_LIMIT) begin
+        if (!status_idle)
+          fail($sformatf("status_idle is 0 more than %0d cycles after cfg_enable fell", IDLE_LIMIT));
+        if (pix_valid)
+          fail($sformatf("pix_valid is 1 more than %0d cycles after cfg_enable fell", IDLE_LIMIT));
+      end
+
+      // Follow the register request
+      if (cfg_outstanding)
+        cfg_wait = cfg_wait + 1;
+      if (cfg_ack) begin
+        if (!cfg_outstanding) begin
+          fail("cfg_ack without a request");
+        end else begin
+          if (cfg_wait > ACK_LIMIT)
+            fail($sformatf("cfg_ack %0d cycles after the request", cfg_wait));
+          cfg_result = cfg_rdata;
+          cfg_refused = cfg_error;
+          cfg_done = 1'b1;
+          cfg_outstanding = 1'b0;
+        end
+      end else if (cfg_outstanding && cfg_wait > ACK_LIMIT) begin
+        fail($sformatf("no cfg_ack within %0d cycles of a request", ACK_LIMIT));
+        cfg_outstanding = 1'b0;
+        cfg_done = 1'b1;
+        cfg_refused = 1'bx;
+      end
+      if (cfg_req) begin
+        if (cfg_outstanding)
+          fail("bench sent a request while one is pending");
+        cfg_outstanding = 1'b1;
+        cfg_wait = 0;
+      end
+    end else begin
+      cfg_outstanding = 1'b0;
+    end
+
+    // Keep this cycle for the next
+    last_link_live = rst_n && disabled_edges == 0;
+    last_pix_valid = pix_valid;
+    last_pix_ready = pix_ready;
+    last_pix_data = pix_data;
+    last_pix_tag = pix_tag;
+    last_pix_first = pix_first;
+    last_pix_last = pix_last;
+    last_decode_pulse = rst_n && status_decode_error;
+    last_header_pulse = rst_n && status_header_error;
+
+    // Stop a hung run
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", watchdog_limit));
+      finish_bench();
+    end
+  end
+
+  // Drive both links a quarter period after the edge
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    if (tile_valid && words_taken > offered_index)
+      tile_valid = 1'b0;
+    if (!tile_valid) begin
+      if (sending && words_taken < source_count && !(stall_mode && chance(30))) begin
+        tile_valid = 1'b1;
+        tile_data = source_words[words_taken];
+        offered_index = words_taken;
+      end else begin
+        tile_data = {random32(), random32()};
+      end
+    end
+    if (stall_mode)
+      pix_ready = !chance(30);
+    else
+      pix_ready = 1'b1;
+
+    // Judge the answered request
+    if (request_busy && cfg_done) begin
+      request = requests.pop_front();
+      request_busy = 1'b0;
+      cfg_done = 1'b0;
+      if (request.outcome == REFUSE) begin
+        if (cfg_refused !== 1'b1)
+          fail($sformatf("%s of %08h at %03h not refused", request.write ? "write" : "read", request.data,
+                         request.address));
+        else
+          pass();
+      end else if (cfg_refused !== 1'b0) begin
+        fail($sformatf("%s of %08h at %03h refused", request.write ? "write" : "read", request.data,
+                       request.address));
+      end else if (request.outcome == FETCH) begin
+        fetched = cfg_result;
+      end else if (!request.write && cfg_result !== request.value) begin
+        fail($sformatf("read of %03h gave %08h, expected %08h", request.address, cfg_result, request.value));
+      end else begin
+        pass();
+      end
+    end
+
+    // Send the next request for one cycle
+    if (!rst_n) begin
+      cfg_req = 1'b0;
+      request_busy = 1'b0;
+    end else if (cfg_req) begin
+      cfg_req = 1'b0;
+    end else if (!request_busy && requests.size() > 0) begin
+      cfg_req = 1'b1;
+      cfg_write = requests[0].write;
+      cfg_addr = requests[0].address;
+      cfg_wdata = requests[0].data;
+      request_busy = 1'b1;
+      cfg_done = 1'b0;
+    end
+    if (!cfg_req) begin
+      cfg_write = random32() % 2;
+      cfg_addr = random32();
+      cfg_wdata = random32();
+    end
+  end
+
+  // Advance one cycle
+  task automatic tick();
+    @(negedge clk);
+  endtask
+
+  // Clear the stream and its counters
+  task automatic clear_stream();
+    tile_valid = 1'b0;
+    sending = 1'b0;
+    source_count = 0;
+    expected_count = 0;
+    words_taken = 0;
+    beats_taken = 0;
+    offered_index = -1;
+    beat_mismatches = 0;
+    decode_pulses = 0;
+    header_pulses = 0;
+    tiles_seen = 0;
+    tile_beat = 0;
+    abandons_seen = 0;
+    abandon_pending = 1'b0;
+    block_open = 1'b0;
+    block_worst = 0;
+    block_intervals = 0;
+    last_progress = cycle;
+  endtask
+
+  // Stream a loaded case
+  task automatic stream_case();
+    clear_stream();
+    for (int i = 0; i < case_word_count; i++)
+      source_words[i] = case_words[i + 1];
+    for (int i = 0; i < case_beat_count; i++)
+      expected_beats[i] = case_beats[i + 1];
+    source_count = case_word_count;
+    expected_count = case_beat_count;
+    sending = 1'b1;
+  endtask
+
+  // Add a word to the stream
+  function automatic void add_word(logic [63:0] word);
+    source_words[source_count] = word;
+    source_count++;
+  endfunction
+
+  // Add an expected beat
+  function automatic void add_beat(logic first, logic last, logic [15:0] tag, logic [63:0] data);
+    expected_beats[expected_count] = {2'b00, first, last, tag, data};
+    expected_count++;
+  endfunction
+
+  // Build a header word
+  function automatic logic [63:0] header(int rotation, bit band_first, bit band_last, int column, int band, int length);
+    return {16'hA5E1, rotation[1:0], band_first, band_last, 2'b00, column[9:0], band[11:0], 8'h00, length[11:0]};
+  endfunction
+
+  // Expect a tile of zero coefficients
+  function automatic void add_blank_tile(bit band_first, bit band_last, int column, int band);
+    logic [15:0] tag;
+    tag = {band[3:0], band_last, band_first, column[9:0]};
+    for (int beat = 0; beat < 128; beat++)
+      add_beat(beat == 0, beat == 127, tag, BLANK_ROW);
+  endfunction
+
+  // Read a case from tests/cases
+  task automatic load_case(string name);
+    string folder;
+    int handle;
+    folder = {"tests/cases/", name, "/"};
+    $display("loading case %s", folder);
+    foreach (case_words[i])
+      case_words[i] = '1;
+    foreach (case_beats[i])
+      case_beats[i] = '1;
+    foreach (case_cfg[i])
+      case_cfg[i] = '1;
+    foreach (case_expect[i])
+      case_expect[i] = '1;
+    foreach (CASE_FILES[i]) begin
+      handle = $fopen({folder, CASE_FILES[i]}, "r");
+      if (handle == 0) begin
+        fail({"cannot read ", folder, CASE_FILES[i]});
+        finish_bench();
+      end
+      $fclose(handle);
+    end
+    $readmemh({folder, "words.hex"}, case_words);
+    $readmemh({folder, "beats.hex"}, case_beats);
+    $readmemh({folder, "cfg.hex"}, case_cfg);
+    $readmemh({folder, "expect.hex"}, case_expect);
+
+    // Check the entry counts
+    case_word_count = int'(case_words[0]);
+    case_beat_count = int'(case_beats[0]);
+    case_cfg_count = int'(case_cfg[0]);
+    if (case_words[0] >= MAX_WORDS || case_words[0] == 0 || case_words[case_word_count + 1] !== '1)
+      fail({name, "/words.hex: bad entry count"});
+    if (case_beats[0] >= MAX_BEATS || case_beats[0] == 0 || case_beats[case_beat_count][83:82] != 2'b00
+        || case_beats[case_beat_count + 1] !== '1)
+      fail({name, "/beats.hex: bad entry count"});
+    if (case_cfg[0] >= MAX_CFG || case_cfg[0] == 0 || case_cfg[case_cfg_count][47:42] != 6'b0
+        || case_cfg[case_cfg_count + 1] !== '1)
+      fail({name, "/cfg.hex: bad entry count"});
+    if (case_expect[0] != 4 || case_expect[4] === '1)
+      fail({name, "/expect.hex: bad entry count"});
+    case_decode_errors = int'(case_expect[1]);
+    case_header_errors = int'(case_expect[2]);
+    case_tiles = int'(case_expect[3]);
+    case_dense_tiles = int'(case_expect[4]);
+    $display("  %0d words, %0d beats, %0d register writes, %0d tiles (%0d dense), %0d decode and %0d header errors expected",
+             case_word_count, case_beat_count, case_cfg_count, case_tiles, case_dense_tiles,
+             case_decode_errors, case_header_errors);
+    if (errors > 0)
+      finish_bench();
+  endtask
+
+  // Hold the lane in reset
+  task automatic reset_lane(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_enable = 1'b0;
+    repeat (cycles) tick();
+    rst_n = 1'b1;
+  endtask
+
+  // Queue a write that must be accepted
+  function automatic void write_ok(logic [9:0] address, logic [31:0] data);
+    requests.push_back({1'b1, address, data, ACCEPT, 32'h0});
+  endfunction
+
+  // Queue a write that must be refused
+  function automatic void write_refused(logic [9:0] address, logic [31:0] data);
+    requests.push_back({1'b1, address, data, REFUSE, 32'h0});
+  endfunction
+
+  // Queue a read with its expected value
+  function automatic void read_check(logic [9:0] address, logic [31:0] value);
+    requests.push_back({1'b0, address, 32'h0, ACCEPT, value});
+  endfunction
+
+  // Queue a read that must be refused
+  function automatic void read_refused(logic [9:0] address);
+    requests.push_back({1'b0, address, 32'h0, REFUSE, 32'h0});
+  endfunction
+
+  // Queue a read whose value the test needs
+  function automatic void fetch(logic [9:0] address);
+    requests.push_back({1'b0, address, 32'h0, FETCH, 32'h0});
+  endfunction
+
+  // Wait until every queued request is answered
+  task automatic drain();
+    longint start;
+    longint budget;
+    start = cycle;
+    budget = 64'(requests.size() + 1) * (ACK_LIMIT + 4) + 100;
+    while (requests.size() > 0 || request_busy) begin
+      tick();
+      if (cycle - start > budget) begin
+        fail("register requests stopped");
+        requests.delete();
+        return;
+      end
+    end
+  endtask
+
+  // Load the case's tables
+  task automatic load_tables();
+    $display("loading %0d table entries", case_cfg_count);
+    for (int i = 1; i <= case_cfg_count; i++)
+      write_ok(case_cfg[i][41:32], case_cfg[i][31:0]);
+    drain();
+  endtask
+
+  // Wait for the stream to finish
+  task automatic wait_stream(string what);
+    longint start;
+    longint budget;
+    start = cycle;
+    budget = 4000 + 64'(source_count) * 8 + 64'(expected_count) * 24;
+    while (beats_taken < expected_count || words_taken < source_count) begin
+      tick();
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("%s: no word or beat for %0d cycles (%0d of %0d words, %0d of %0d beats)", what,
+                       PROGRESS_LIMIT, words_taken, source_count, beats_taken, expected_count));
+        return;
+      end
+      if (cycle - start > budget) begin
+        fail($sformatf("%s: time-out after %0d cycles (%0d of %0d words, %0d of %0d beats)", what, budget,
+                       words_taken, source_count, beats_taken, expected_count));
+        return;
+      end
+      if (errors >= ERROR_LIMIT)
+        return;
+    end
+    repeat (TAIL_CYCLES) tick();
+    $display("  %s: %0d words taken, %0d beats compared, %0d differ, in %0d cycles", what, words_taken,
+             beats_taken, beat_mismatches, cycle - start);
+    if (beats_taken == 0)
+      fail({what, ": no beat compared"});
+    else if (beats_taken == expected_count && beat_mismatches == 0)
+      pass();
+    if (!status_idle)
+      fail({what, ": status_idle is 0 after the stream"});
+  endtask
+
+  // Compare the status pulses and the tile count
+  task automatic check_case_counts(string what);
+    if (decode_pulses != case_decode_errors)
+      fail($sformatf("%s: %0d decode error pulses, expected %0d", what, decode_pulses, case_decode_errors));
+    else
+      pass();
+    if (header_pulses != case_header_errors)
+      fail($sformatf("%s: %0d header error pulses, expected %0d", what, header_pulses, case_header_errors));
+    else
+      pass();
+    if (tiles_seen != case_tiles)
+      fail($sformatf("%s: %0d tiles seen, expected %0d", what, tiles_seen, case_tiles));
+    else
+      pass();
+    $display("  %s: %0d decode and %0d header error pulses, %0d tiles, %0d abandon beats", what, decode_pulses,
+             header_pulses, tiles_seen, abandons_seen);
+  endtask
+
+  // Compare the status register with the case's outcome
+  task automatic check_status(string what);
+    logic [31:0] value;
+    logic resync;
+    resync = expected_count > 0 && expected_beats[expected_count - 1][81] && expected_beats[expected_count - 1][80];
+    value = {28'h0, 1'b1, resync, case_header_errors > 0, case_decode_errors > 0};
+    $display("  %s: STATUS should read %0h", what, value);
+    read_check(STATUS, value);
+    drain();
+  endtask
+
+  // Report the block timing
+  task automatic report_blocks(bit figure);
+    longint interval;
+    longint worst;
+    int intervals;
+    int block_cycles;
+    worst = 0;
+    intervals = 0;
+    for (int tile = 1; tile < tiles_seen && tile < 1024; tile++) begin
+      if (!tile_after_abandon[tile]) begin
+        interval = tile_start[tile] - tile_start[tile - 1];
+        $display("  tile %0d starts %0d cycles after tile %0d", tile, interval, tile - 1);
+        intervals++;
+        if (interval > worst)
+          worst = interval;
+      end
+    end
+    block_cycles = int'((worst + 15) / 16);
+    $display("  longest tile interval %0d cycles, %0d cycles a block", worst, block_cycles);
+    $display("  longest interval between block starts after the first tile %0d cycles (%0d measured)", block_worst,
+             block_intervals);
+    if (figure)
+      $display("FIGURE block_cycles %0d", block_cycles);
+    if (intervals == 0)
+      fail("no tile interval measured");
+    else if (block_cycles > BLOCK_LIMIT)
+      fail($sformatf("tiles took %0d cycles a block, limit %0d", block_cycles, BLOCK_LIMIT));
+    else
+      pass();
+  endtask
+
+  // Run one case from reset to the last beat
+  task automatic run_case(string name, bit stalls, bit timing, bit figure);
+    load_case(name);
+    stall_mode = stalls;
+    stream_case();
+    $display("resetting the lane with the first word offered");
+    reset_lane(10);
+    load_tables();
+    if (stalls)
+      $display("enabling the lane and streaming %s with stalls on both links", name);
+    else
+      $display("enabling the lane and streaming %s at full rate", name);
+    cfg_enable = 1'b1;
+    wait_stream(name);
+    check_case_counts(name);
+    if (timing)
+      report_blocks(figure);
+    check_status(name);
+    if (case_dense_tiles == 0 && name == "lane_dense")
+      fail("the dense case has no dense tile");
+  endtask
+
+  // Expected value of a table register after a write
+  function automatic logic [31:0] stored(logic [9:0] address, logic [31:0] data);
+    int length;
+    if (address >= DC_CODE && address < AC_CODE + 16) begin
+      length = int'(address[3:0]) + 1;
+      return {data[31:16], data[15:0] & 16'((32'h1 << length) - 1)};
+    end
+    return {24'h0, data[7:0]};
+  endfunction
+
+  // Check the register map
+  task automatic check_registers(output int symbols);
+    logic [31:0] value;
+    logic [31:0] shadow [0:1023];
+    logic [9:0] table_addresses [$];
+    logic [9:0] address;
+
+    // Read the reset values
+    $display("checking reset values, PARAM and the table map");
+    read_check(STATUS, 32'h8);
+    fetch(PARAM);
+    drain();
+    value = fetched;
+    symbols = int'(value[7:0]);
+    $display("  PARAM reads %08h, HUFF_SYMBOLS %0d", value, symbols);
+    if (value[31:8] != 0 || symbols < 96 || symbols > 176)
+      fail($sformatf("PARAM %08h is outside 96 to 176", value));
+    else
+      pass();
+    for (int k = 0; k < 64; k++)
+      table_addresses.push_back(QUANT + 10'(k));
+    for (int length = 0; length < 16; length++) begin
+      table_addresses.push_back(DC_CODE + 10'(length));
+      table_addresses.push_back(AC_CODE + 10'(length));
+    end
+    for (int i = 0; i < symbols; i++)
+      table_addresses.push_back(SYMBOL + 10'(i));
+    foreach (table_addresses[i])
+      read_check(table_addresses[i], 32'h0);
+
+    // Write every table entry and read it back
+    $display("writing %0d table entries and reading them back", table_addresses.size());
+    foreach (table_addresses[i]) begin
+      address = table_addresses[i];
+      value = random32();
+      shadow[address] = stored(address, value);
+      write_ok(address, value);
+    end
+    foreach (table_addresses[i])
+      read_check(table_addresses[i], shadow[table_addresses[i]]);
+
+    // Refuse writes off the map and to read-only registers
+    $display("checking refused requests");
+    foreach (UNMAPPED[i]) begin
+      write_refused(UNMAPPED[i], random32());
+      read_refused(UNMAPPED[i]);
+    end
+    write_refused(PARAM, 32'hFFFF_FFFF);
+    write_refused(PARAM, 32'h0);
+    for (int i = symbols; i < 176; i++)
+      write_refused(SYMBOL + 10'(i), random32() | 32'h1);
+    read_check(PARAM, {24'h0, 8'(symbols)});
+    drain();
+
+    // Refuse table writes while enabled
+    $display("checking table writes while cfg_enable is 1");
+    cfg_enable = 1'b1;
+    repeat (4) tick();
+    read_check(PARAM, {24'h0, 8'(symbols)});
+    for (int k = 0; k < 4; k++) begin
+      write_refused(QUANT + 10'(random32() % 64), random32());
+      write_refused(DC_CODE + 10'(random32() % 16), random32());
+      write_refused(AC_CODE + 10'(random32() % 16), random32());
+      write_refused(SYMBOL + 10'(random32() % symbols), random32());
+    end
+    write_refused(QUANT, ~shadow[QUANT]);
+    write_refused(QUANT + 10'd63, ~shadow[QUANT + 10'd63]);
+    write_refused(DC_CODE + 10'd15, ~shadow[DC_CODE + 10'd15]);
+    write_refused(AC_CODE, ~shadow[AC_CODE]);
+    write_refused(SYMBOL + 10'(symbols - 1), ~shadow[SYMBOL + 10'(symbols - 1)]);
+    write_refused(SYMBOL, ~shadow[SYMBOL]);
+
+    // Read all tables again
+    $display("checking that refused writes had no effect");
+    foreach (table_addresses[i])
+      read_check(table_addresses[i], shadow[table_addresses[i]]);
+    read_check(PARAM, {24'h0, 8'(symbols)});
+    read_check(STATUS, 32'h8);
+    drain();
+  endtask
+
+  // Raise both sticky bits with bench-made records and clear them
+  task automatic check_status_clear();
+    $display("checking STATUS with a short payload, a bad header and resynchronization");
+    clear_stream();
+    add_word(header(0, 1'b1, 1'b0, 5, 3, 0));
+    add_blank_tile(1'b1, 1'b0, 5, 3);
+    add_word(64'h0);
+    add_beat(1'b1, 1'b1, 16'h0, 64'h0);
+    add_word(header(1, 1'b0, 1'b0, 6, 3, 0));
+    sending = 1'b1;
+    wait_stream("short payload and bad header");
+    if (decode_pulses != 1 || header_pulses != 1)
+      fail($sformatf("%0d decode and %0d header error pulses, expected 1 and 1", decode_pulses, header_pulses));
+    else
+      pass();
+    read_check(STATUS, 32'hF);
+
+    // Clear one bit at a time
+    write_ok(STATUS, 32'h0);
+    read_check(STATUS, 32'hF);
+    write_ok(STATUS, 32'h1);
+    read_check(STATUS, 32'hE);
+    write_ok(STATUS, 32'hC);
+    read_check(STATUS, 32'hE);
+    write_ok(STATUS, 32'h2);
+    read_check(STATUS, 32'hC);
+    write_ok(STATUS, 32'hFFFF_FFFF);
+    read_check(STATUS, 32'hC);
+    drain();
+
+    // Leave resynchronization at a band start
+    clear_stream();
+    add_word(header(2, 1'b1, 1'b1, 1023, 12'hFFF, 0));
+    add_blank_tile(1'b1, 1'b1, 1023, 12'hFFF);
+    sending = 1'b1;
+    wait_stream("band start after resynchronization");
+    if (decode_pulses != 1 || header_pulses != 0)
+      fail($sformatf("%0d decode and %0d header error pulses, expected 1 and 0", decode_pulses, header_pulses));
+    else
+      pass();
+    read_check(STATUS, 32'h9);
+    write_ok(STATUS, 32'h1);
+    read_check(STATUS, 32'h8);
+    drain();
+  endtask
+
+  // Drop the enable in the middle of a tile
+  task automatic check_disable(string name);
+    int drop_at;
+    int idle_after;
+    longint start;
+    $display("checking cfg_enable dropped in the middle of a tile");
+    drop_at = 40 + int'(random32() % 40);
+    stall_mode = 1'b0;
+    stream_case();
+    while (beats_taken < drop_at && errors < ERROR_LIMIT) begin
+      tick();
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail("no beat before the drop");
+        return;
+      end
+    end
+    cfg_enable = 1'b0;
+    tile_valid = 1'b0;
+    sending = 1'b0;
+    start = cycle;
+    idle_after = -1;
+    for (int i = 0; i < 40; i++) begin
+      tick();
+      if (idle_after < 0 && status_idle && !pix_valid)
+        idle_after = int'(cycle - start);
+    end
+    $display("  dropped after %0d beats, idle %0d cycles later", beats_taken, idle_after);
+    if (idle_after < 0 || idle_after > IDLE_LIMIT)
+      fail("lane not idle after cfg_enable fell");
+    else
+      pass();
+    read_check(STATUS, 32'h8);
+    drain();
+
+    // Offer the first word while disabled
+    stream_case();
+    repeat (30) tick();
+    if (words_taken != 0)
+      fail("word taken while disabled");
+    else
+      pass();
+
+    // Run the case again from its first word
+    $display("enabling the lane and streaming %s again", name);
+    cfg_enable = 1'b1;
+    wait_stream({name, " after the drop"});
+    check_case_counts({name, " after the drop"});
+    check_status({name, " after the drop"});
+  endtask
+
+  // Reset the lane in the middle of a tile
+  task automatic check_reset(string name);
+    int reset_at;
+    $display("checking a reset in the middle of a tile");
+    reset_at = 60 + int'(random32() % 40);
+    stream_case();
+    while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
+      tick();
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail("no beat before the reset");
+        return;
+      end
+    end
+    rst_n = 1'b0;
+    cfg_enable = 1'b0;
+    tile_valid = 1'b0;
+    sending = 1'b0;
+    repeat (3) tick();
+    stream_case();
+    repeat (5) tick();
+
+    // Check the cleared tables from the first cycle after reset
+    rst_n = 1'b1;
+    read_check(QUANT + 10'd1, 32'h0);
+    read_check(STATUS, 32'h8);
+    for (int k = 0; k < 64; k += 7)
+      read_check(QUANT + 10'(k), 32'h0);
+    for (int length = 0; length < 16; length++) begin
+      read_check(DC_CODE + 10'(length), 32'h0);
+      read_check(AC_CODE + 10'(length), 32'h0);
+    end
+    for (int i = 0; i < 96; i += 5)
+      read_check(SYMBOL + 10'(i), 32'h0);
+    drain();
+    if (words_taken != 0)
+      fail("word taken in or after reset while disabled");
+
+    // Reload and run the case
+    load_tables();
+    $display("enabling the lane and streaming %s after the reset", name);
+    cfg_enable = 1'b1;
+    wait_stream({name, " after the reset"});
+    check_case_counts({name, " after the reset"});
+    check_status({name, " after the reset"});
+  endtask
+
+  // Run the register test
+  task automatic run_config(string name);
+    int symbols;
+    load_case(name);
+    stall_mode = 1'b0;
+    clear_stream();
+    $display("resetting the lane");
+    reset_lane(10);
+    check_registers(symbols);
+    check_status_clear();
+
+    // Clear the tables and load the case's while disabled
+    $display("disabling the lane, clearing the tables and loading %s", name);
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+    for (int k = 0; k < 64; k++)
+      write_ok(QUANT + 10'(k), 32'h0);
+    for (int length = 0; length < 16; length++) begin
+      write_ok(DC_CODE + 10'(length), 32'h0);
+      write_ok(AC_CODE + 10'(length), 32'h0);
+    end
+    for (int i = 0; i < symbols; i++)
+      write_ok(SYMBOL + 10'(i), 32'h0);
+    drain();
+    load_tables();
+    cfg_enable = 1'b1;
+    check_disable(name);
+    check_reset(name);
+  endtask
+
+  // Choose the run
+  initial begin
+    int hash;
+    string case_name;
+    bit stalls;
+    bit timing;
+    bit figure;
+    if (!$value$plusargs("test=%s", test))
+      test = "rot0";
+    hash = 17;
+    for (int i = 0; i < test.len(); i++)
+      hash = hash * 31 + test[i];
+    seed = hash & 32'h7FFF_FFFF;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'(seed) ^ 32'h9E37_79B9;
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("lane bench: test %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "rot0", "rot90", "rot180", "rot270", "zeroruns", "errors", "dense", "alternate": begin
+        case_name = {"lane_", test};
+        timing = test == "dense" || test == "alternate";
+      end
+      "stalls", "workload": begin
+        case_name = "lane_workload";
+        stalls = test == "stalls";
+        timing = test == "workload";
+        figure = test == "workload";
+      end
+      "config":
+        case_name = "lane_rot90";
+      default:
+        fail({"unknown test ", test});
+    endcase
+    if (test == "config")
+      run_config(case_name);
+    else if (case_name != "")
+      run_case(case_name, stalls, timing, figure);
+    finish_bench();
+  end
+
+endmodule
