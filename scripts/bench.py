@@ -15,7 +15,10 @@ SRAM_MODELS = [
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
-CELL_MODEL = "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+CELL_MODELS = [
+    "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+]
 
 
 def kit_root():
@@ -42,7 +45,7 @@ def build(design, bench, out, root, repo):
     rtl = design["files"]
     sources = [str(root / model) for model in SRAM_MODELS]
     if uses_kit_cell(rtl):
-        sources.append(str(root / CELL_MODEL))
+        sources += [str(root / model) for model in CELL_MODELS]
     sources += rtl + bench["files"]
     missing = [name for name in rtl + bench["files"] if not (repo / name).is_file()]
     if missing:
