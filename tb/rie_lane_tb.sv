@@ -531,9 +531,10 @@ module rie_lane_tb;
   endfunction
 
   // Read a case from tests/cases
-  task automatic load_case(string name);
+  task automatic load_case(string name, output bit loaded);
     string folder;
     int handle;
+    loaded = 1'b0;
     folder = {"tests/cases/", name, "/"};
     $display("loading case %s", folder);
     foreach (case_words[i])
@@ -548,7 +549,7 @@ module rie_lane_tb;
       handle = $fopen({folder, CASE_FILES[i]}, "r");
       if (handle == 0) begin
         fail({"cannot read ", folder, CASE_FILES[i]});
-        finish_bench();
+        return;
       end
       $fclose(handle);
     end
@@ -578,8 +579,7 @@ module rie_lane_tb;
     $display("  %0d words, %0d beats, %0d register writes, %0d tiles (%0d dense), %0d decode and %0d header errors expected",
              case_word_count, case_beat_count, case_cfg_count, case_tiles, case_dense_tiles,
              case_decode_errors, case_header_errors);
-    if (errors > 0)
-      finish_bench();
+    loaded = errors == 0;
   endtask
 
   // Hold the lane in reset
@@ -734,7 +734,10 @@ module rie_lane_tb;
 
   // Run one case from reset to the last beat
   task automatic run_case(string name, bit stalls, bit timing, bit figure);
-    load_case(name);
+    bit loaded;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
     stall_mode = stalls;
     stream_case();
     $display("resetting the lane with the first word offered");
@@ -990,7 +993,10 @@ module rie_lane_tb;
   // Run the register test
   task automatic run_config(string name);
     int symbols;
-    load_case(name);
+    bit loaded;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
     stall_mode = 1'b0;
     clear_stream();
     $display("resetting the lane");
