@@ -354,9 +354,11 @@ module lane_dequant (
     end
 
     // Check the drain order against the block register
-    assert property (@(posedge clk) (write_fire && write_place) |-> !pending[write_word])
-        else $error("coefficient written into a word that has not drained");
-    assert property (@(posedge clk) (write_fire && write_place) |-> !present[write_position])
-        else $error("coefficient written over a valid entry");
+    always_ff @(posedge clk) begin
+        if (write_fire && write_place) begin
+            assert (!pending[write_word]) else $error("coefficient written into a word that has not drained");
+            assert (!present[write_position]) else $error("coefficient written over a valid entry");
+        end
+    end
 
 endmodule

@@ -6,11 +6,15 @@ root=$(cd "$unit/../../.." && pwd)
 work=$root/build/unit_huffman
 results=$work/results/ihp-sg13g2/huffman_unit/base
 
+# Let repair resize buffers and inverters, which have no footprint in the
+# kit's Liberty, so the platform's footprint rule would keep them at size 1.
+overrides="MATCH_CELL_FOOTPRINT=0"
+
 echo "Running synthesis, floorplan and placement"
-make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$unit/config.mk" place
+make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$unit/config.mk" $overrides place
 
 echo "Repairing setup on the placed design"
-make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$unit/config.mk" do-3_6_place_repair_timing
+make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$unit/config.mk" $overrides do-3_6_place_repair_timing
 
 export PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2
 export UNIT_DIR=$unit
