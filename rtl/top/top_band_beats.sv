@@ -3,12 +3,14 @@ module top_band_beats (
   input  logic clk,
   input  logic rst_n,
   input  logic read_start,
-  input  logic [7:0] read_keep,
-  input  logic [7:0] read_background,
-  input  logic read_odd,
-  input  logic read_last,
+  input  logic [2:0] read_word,
   input  logic [63:0] read_data,
   output logic read_allowed,
+  output logic pipeline_empty,
+  output logic capture_valid,
+  output logic [2:0] capture_word,
+  input  logic [7:0] capture_keep,
+  input  logic [7:0] capture_background,
   output logic beat_valid,
   input  logic beat_ready,
   output logic [127:0] beat_data,
@@ -18,19 +20,10 @@ module top_band_beats (
   localparam int WORD_CREDITS = 4;
 
   logic issue_valid;
-  logic [7:0] issue_keep;
-  logic [7:0] issue_background;
-  logic issue_odd;
-  logic issue_last;
+  logic [2:0] issue_word;
   logic memory_valid;
-  logic [7:0] memory_keep;
-  logic [7:0] memory_background;
-  logic memory_odd;
-  logic memory_last;
-  logic capture_valid;
+  logic [2:0] memory_word;
   logic [63:0] capture_data;
-  logic [7:0] capture_keep;
-  logic [7:0] capture_background;
   logic capture_odd;
   logic capture_last;
   logic [63:0] word_data;
@@ -57,19 +50,14 @@ module top_band_beats (
   end
 
   always_ff @(posedge clk) begin
-    issue_keep <= read_keep;
-    issue_background <= read_background;
-    issue_odd <= read_odd;
-    issue_last <= read_last;
-    memory_keep <= issue_keep;
-    memory_background <= issue_background;
-    memory_odd <= issue_odd;
-    memory_last <= issue_last;
-    capture_keep <= memory_keep;
-    capture_background <= memory_background;
-    capture_odd <= memory_odd;
-    capture_last <= memory_last;
+    issue_word <= read_word;
+    memory_word <= issue_word;
+    capture_word <= memory_word;
   end
+
+  assign capture_odd = capture_word[0];
+  assign capture_last = (capture_word == 3'd7);
+  assign pipeline_empty = !issue_valid && !memory_valid && !capture_valid;
 
   // Capture the macro output
   // The macro's output is slow, so it goes straight into this register with no enable or other logic in front.

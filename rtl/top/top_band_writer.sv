@@ -130,7 +130,10 @@ module top_band_writer (
   logic read_wanted;
   logic read_allowed;
   logic read_issue;
-  logic [7:0] read_keep;
+  logic pipeline_empty;
+  logic capture_valid;
+  logic [2:0] capture_word;
+  logic [7:0] capture_keep;
 
   // Placement write
   logic write_wanted;
@@ -256,8 +259,12 @@ module top_band_writer (
   always_comb begin
     read_wanted = drain_busy && !drain_word[3];
     read_issue = read_wanted && read_allowed && !write_issue;
+  end
+
+  // Keep the band's bytes
+  always_comb begin
     for (int j = 0; j < 8; j++) begin
-      read_keep[j] = ({drain_word[2:0], 3'(j)} >= slot_low[drain_slot]) && ({drain_word[2:0], 3'(j)} <= slot_high[drain_slot]);
+      capture_keep[j] = ({capture_word, 3'(j)} >= slot_low[drain_slot]) && ({capture_word, 3'(j)} <= slot_high[drain_slot]);
     end
   end
 
@@ -545,8 +552,8 @@ module top_band_writer (
         end
       end
 
-      // Release a drained line
-      if (read_issue && (drain_word == 4'd7) && !drain_stale) begin
+      // Release a line once its last word has left the macro
+      if (capture_valid && (capture_word == 3'd7) && !drain_stale) begin
         slot_drained[drain_slot] <= slot_drained[drain_slot] + 6'd1;
       end
     end
@@ -619,7 +626,7 @@ module top_band_writer (
       if (burst_valid_q && burst_ready) begin
         burst_valid_q <= 1'b0;
       end
-      if (drain_busy && drain_word[3] && !burst_valid_q) begin
+      if (drain_busy && drain_word[3] && !burst_valid_q && pipeline_empty) begin
         drain_busy <= 1'b0;
         drain_stale <= 1'b0;
       end else if (flush && drain_busy) begin
@@ -676,17 +683,19 @@ module top_band_writer (
   top_band_beats u_beats (
     .clk            (clk),
     .rst_n          (rst_n),
-    .read_start     (read_issue),
-    .read_keep      (read_keep),
-    .read_background(slot_background[drain_slot]),
-    .read_odd       (drain_word[0]),
-    .read_last      (drain_word[2:0] == 3'd7),
-    .read_data      (memory_rdata),
-    .read_allowed   (read_allowed),
-    .beat_valid     (beat_valid),
-    .beat_ready     (beat_ready),
-    .beat_data      (beat_data),
-    .beat_last      (beat_last)
+    .read_start        (read_issue),
+    .read_word         (drain_word[2:0]),
+    .read_data         (memory_rdata),
+    .read_allowed      (read_allowed),
+    .pipeline_empty    (pipeline_empty),
+    .capture_valid     (capture_valid),
+    .capture_word      (capture_word),
+    .capture_keep      (capture_keep),
+    .capture_background(slot_background[drain_slot]),
+    .beat_valid        (beat_valid),
+    .beat_ready        (beat_ready),
+    .beat_data         (beat_data),
+    .beat_last         (beat_last)
   );
 
   assign burst_valid = burst_valid_q;
