@@ -126,7 +126,7 @@ module top_apb (
     end else if (raise) begin
       request <= 1'b1;
     end else begin
-      apb_pready <= apb_pready && apb_psel && !apb_penable;
+      apb_pready <= 1'b0;
     end
   end
 
