@@ -115,11 +115,11 @@ module rie_top (
   );
 
   // Serve APB
+  // apb_pprot is ignored, and apb_penable is not needed by the slave.
   top_apb u_apb (
     .pclk           (pclk),
     .apb_reset_n    (apb_reset_n),
     .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),

@@ -3,7 +3,6 @@ module top_apb (
   input  logic pclk,
   input  logic apb_reset_n,
   input  logic apb_psel,
-  input  logic apb_penable,
   input  logic apb_pwrite,
   input  logic [15:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -69,6 +68,8 @@ module top_apb (
   );
 
   // Decode local registers
+  // Every response is registered at the setup phase or later, so it always
+  // falls in the access phase and apb_penable is not needed.
   assign start = apb_psel && !apb_pready && !request;
   assign local_access = (apb_paddr == ID_ADDRESS) || (apb_paddr == STATUS_ADDRESS);
 
