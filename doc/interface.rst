@@ -617,7 +617,7 @@ beat of a chunk. The top keeps two chunk slots of two beats for each
 separation. After reset, and after a separation is enabled, the DMA
 holds two credits for it. Each chunk costs one credit, and
 ``dma_credit[k]`` pulses for one cycle when a slot of separation ``k``
-has sent all its words to the lane. A DMA that keeps to its credits is
+is freed, which is when its last beat moves into the link serializer. A DMA that keeps to its credits is
 never stalled by ``s_axis_tready``.
 
 The serializer sends the valid words of each beat to the lane, word 0
@@ -833,3 +833,5 @@ Requests that meet
      - The finished lines are written, the rest are dropped.
    * - Two responses with errors for one separation
      - ``AXI_ERROR`` stays set.
+   * - Write 1 to clear a ``SEP_STATUS`` bit in the cycle its event occurs
+     - The event wins, and the bit stays set.
