@@ -51,7 +51,6 @@ module top_axi_master (
   logic [2:0] order_count;
   logic [2:0] order_count_next;
   logic [1:0] order_head_next;
-  logic [1:0] owner;
   logic [1:0] owner_next;
 
   // Data channel
@@ -123,11 +122,14 @@ module top_axi_master (
   end
 
   // Burst order queue
+  // The registered ready is one-hot on the owning writer, so it selects the beat directly.
   always_comb begin
-    owner = order_id[order_head];
     load = |(ready & beat_valid);
-    load_data = beat_data[owner];
-    load_last = beat_last[owner];
+    load_last = |(ready & beat_valid & beat_last);
+    load_data = 128'd0;
+    for (int k = 0; k < 4; k++) begin
+      load_data = load_data | (ready[k] ? beat_data[k] : 128'd0);
+    end
     order_count_next = order_count + {2'b00, address_sent} - {2'b00, load && load_last};
     order_head_next = order_head + {1'b0, load && load_last};
     if (address_sent && (order_count_next == 3'd1)) begin

@@ -28,6 +28,7 @@ module top_band_writer (
     TILE_IDLE,
     TILE_SETUP,
     TILE_DECODE,
+    TILE_CHECK,
     TILE_WRITE_FIRST,
     TILE_WRITE_SECOND,
     TILE_POP,
@@ -136,7 +137,8 @@ module top_band_writer (
   logic [7:0] capture_keep;
 
   // Placement write
-  logic write_wanted;
+  logic [1:0] check_go;
+  logic beat_go;
   logic write_rel;
   logic [2:0] write_word;
   logic write_finish;
@@ -145,10 +147,6 @@ module top_band_writer (
   logic [1:0] write_fill_slot;
   logic [1:0] write_old_slot;
   logic [1:0] write_finish_slot;
-  logic write_old_held;
-  logic write_fill_held;
-  logic engine_holds;
-  logic write_go;
   logic write_issue;
   logic [9:0] open_segment;
   logic [5:0] open_low;
@@ -201,9 +199,37 @@ module top_band_writer (
   end
 
   // Placement write check
-  // A write may use a line only once the other segment in that half has drained it, and it opens a new segment only into a free slot.
+  // A write may use a line only once the other segment in that half has drained it, and it opens a new segment only into a free slot. Both writes of a beat are checked together one cycle ahead, since the first write never changes the outcome for the second.
   always_comb begin
-    write_wanted = (tile_state == TILE_WRITE_FIRST) || (tile_state == TILE_WRITE_SECOND);
+    for (int w = 0; w < 2; w++) begin
+      logic rel;
+      logic half;
+      logic is_open;
+      logic [1:0] fill_slot;
+      logic [1:0] old_slot;
+      logic old_held;
+      logic fill_held;
+      logic engine_on_line;
+      rel = (w == 0) ? first_rel : second_rel;
+      half = tile_segment[0] ^ rel;
+      is_open = rel ? open_next : open_first;
+      fill_slot = {half, fill_generation[half]};
+      old_slot = {half, !fill_generation[half]};
+      old_held = (slot_drained[old_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[old_slot]);
+      fill_held = (slot_drained[fill_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[fill_slot]);
+      engine_on_line = drain_busy && !drain_word[3] && (drain_slot[1] == half) && (drain_line == decode_line);
+      if (is_open) begin
+        check_go[w] = !old_held && !engine_on_line;
+      end else begin
+        check_go[w] = !slot_active[old_slot] && !fill_held && !engine_on_line;
+      end
+    end
+    beat_go = check_go[0] && (!has_second || (second_rel == first_rel) || check_go[1]);
+  end
+
+  // Placement write
+  always_comb begin
+    write_issue = (tile_state == TILE_WRITE_FIRST) || (tile_state == TILE_WRITE_SECOND);
     if (tile_state == TILE_WRITE_SECOND) begin
       write_rel = second_rel;
       write_word = second_word;
@@ -218,15 +244,6 @@ module top_band_writer (
     write_fill_slot = {write_half, fill_generation[write_half]};
     write_old_slot = {write_half, !fill_generation[write_half]};
     write_finish_slot = write_is_open ? write_fill_slot : write_old_slot;
-    write_old_held = (slot_drained[write_old_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[write_old_slot]);
-    write_fill_held = (slot_drained[write_fill_slot] <= {1'b0, decode_line}) && ({1'b0, decode_line} < slot_finished[write_fill_slot]);
-    engine_holds = drain_busy && !drain_word[3] && (drain_slot[1] == write_half) && (drain_line == decode_line);
-    if (write_is_open) begin
-      write_go = !write_old_held && !engine_holds;
-    end else begin
-      write_go = !slot_active[write_old_slot] && !write_fill_held && !engine_holds;
-    end
-    write_issue = write_wanted && write_go;
     open_segment = write_rel ? next_segment : tile_segment;
     open_low = (tile_band_first && !write_rel) ? tile_position[5:0] : 6'd0;
     open_high = (tile_band_last && (write_rel == last_next)) ? last_high : 6'd63;
@@ -420,18 +437,19 @@ module top_band_writer (
             second_rel <= ({1'b0, tile_position[5:3]} + {2'b00, beat_count[4:3]}) >= 4'd7;
             second_word <= tile_position[5:3] + {1'b0, beat_count[4:3]} + 3'd1;
             second_finish <= tile_band_last && (beat_count[4:3] == 2'd3);
+            tile_state <= TILE_CHECK;
+          end
+        end
+        TILE_CHECK: begin
+          if (beat_go) begin
             tile_state <= TILE_WRITE_FIRST;
           end
         end
         TILE_WRITE_FIRST: begin
-          if (write_issue) begin
-            tile_state <= has_second ? TILE_WRITE_SECOND : TILE_POP;
-          end
+          tile_state <= has_second ? TILE_WRITE_SECOND : TILE_POP;
         end
         TILE_WRITE_SECOND: begin
-          if (write_issue) begin
-            tile_state <= TILE_POP;
-          end
+          tile_state <= TILE_POP;
         end
         TILE_POP: begin
           beat_count <= beat_count + 7'd1;
