@@ -79,7 +79,7 @@ module top_axi_master (
   end
 
   // Round-robin grant
-  // A grant is registered, so it is only given when the address register is sure to be free in the next cycle and the order queue has room.
+  // Grant only when the address register will be free next cycle and the order queue has room, because the grant is registered.
   always_comb begin
     address_sent = address_valid && m_axi_awready;
     grant_allowed = (grant == 4'b0000) && (!address_valid || m_axi_awready) && ((order_count + {2'b00, address_valid}) < ORDER_DEPTH);
@@ -122,7 +122,7 @@ module top_axi_master (
   end
 
   // Burst order queue
-  // The registered ready is one-hot on the owning writer, so it selects the beat directly.
+  // Select the beat with the registered ready, which is one-hot on the owning writer.
   always_comb begin
     load = |(ready & beat_valid);
     load_last = |(ready & beat_valid & beat_last);
@@ -158,7 +158,7 @@ module top_axi_master (
   end
 
   // Data register
-  // The ready to the owning writer is registered, so a beat is only invited when the data register is sure to be free.
+  // Invite a beat only when the data register will be free, because the ready is registered.
   always_comb begin
     data_valid_next = load || (data_valid && !m_axi_wready);
   end

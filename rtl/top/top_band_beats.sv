@@ -60,7 +60,7 @@ module top_band_beats (
   assign pipeline_empty = !issue_valid && !memory_valid && !capture_valid;
 
   // Capture the macro output
-  // The macro's output is slow, so it goes straight into this register with no enable or other logic in front.
+  // The macro's output is slow. Nothing, not even an enable, may sit in front of this register.
   always_ff @(posedge clk) begin
     capture_data <= read_data;
   end
@@ -103,7 +103,7 @@ module top_band_beats (
   end
 
   // Word credits
-  // Every word counts from its read until its beat leaves, so a read is only started when its word has a place.
+  // Count each word from its read until its beat leaves, and start a read only when its word has a place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_held <= 3'd0;

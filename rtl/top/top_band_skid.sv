@@ -83,7 +83,7 @@ module top_band_skid (
   end
 
   // Tile tag
-  // Only a tile's first beat needs the tag, and no two such beats are ever held at once, so one register serves both entries.
+  // Only a tile's first beat needs the tag, and two such beats are never held at once. One register serves both entries.
   always_ff @(posedge clk) begin
     if (take && in_first && !in_last) begin
       tag <= in_tag;

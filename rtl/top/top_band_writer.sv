@@ -199,7 +199,7 @@ module top_band_writer (
   end
 
   // Placement write check
-  // A write may use a line only once the other segment in that half has drained it, and it opens a new segment only into a free slot. Both writes of a beat are checked together one cycle ahead, since the first write never changes the outcome for the second.
+  // Wait until the other segment in the half has drained the line, and open a new segment only into a free slot. Both writes of a beat are checked one cycle ahead because the first never changes the outcome for the second.
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       logic rel;
@@ -251,7 +251,7 @@ module top_band_writer (
   end
 
   // Drain line choice
-  // Each half drains its older segment first. Between halves the older segment goes first. Around a band end, when both halves hold segments of one band, the half that the next band's first tile needs goes first.
+  // Drain the older segment first. Around a band end, when both halves hold one band's segments, the half that the next band's first tile needs goes first.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       if (slot_active[{h[0], !fill_generation[h]}]) begin
@@ -578,7 +578,7 @@ module top_band_writer (
   end
 
   // Segment addresses
-  // Each slot keeps the address of its next line to drain. The 26-bit sums are split into two 13-bit steps on consecutive cycles.
+  // Each slot keeps the address of its next line. The 26-bit sums take two 13-bit steps on consecutive cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pending <= 1'b0;
@@ -678,7 +678,7 @@ module top_band_writer (
   end
 
   // Rotate the beat to its byte position
-  // The head beat stays in the skid until the cycle after its last write command, so the data pins see it when the macro samples.
+  // The beat stays in the skid until the cycle after its last write command, when the macro samples the data pins.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       source_byte = 3'(j) - shift;
