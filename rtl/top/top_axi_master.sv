@@ -115,8 +115,10 @@ module top_axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 26'd0;
+    end else if (accept) begin
       address <= burst_addr[accept_id];
     end
   end
@@ -179,6 +181,13 @@ module top_axi_master (
   always_ff @(posedge clk) begin
     if (load) begin
       data <= load_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_last <= 1'b0;
+    end else if (load) begin
       data_last <= load_last;
     end
   end

@@ -29,7 +29,8 @@ module top_band_beats (
   logic [63:0] word_data;
 
   logic [1:0] entry_valid;
-  logic [1:0][127:0] entry_data;
+  logic [63:0] entry_low [2];
+  logic [63:0] entry_high [2];
   logic [1:0] entry_last;
   logic write_pointer;
   logic read_pointer;
@@ -78,6 +79,7 @@ module top_band_beats (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
+      entry_last <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end else begin
@@ -87,6 +89,7 @@ module top_band_beats (
       end
       if (capture_valid && capture_odd) begin
         entry_valid[write_pointer] <= 1'b1;
+        entry_last[write_pointer] <= capture_last;
         write_pointer <= !write_pointer;
       end
     end
@@ -94,11 +97,10 @@ module top_band_beats (
 
   always_ff @(posedge clk) begin
     if (capture_valid && !capture_odd) begin
-      entry_data[write_pointer][63:0] <= word_data;
+      entry_low[write_pointer] <= word_data;
     end
     if (capture_valid && capture_odd) begin
-      entry_data[write_pointer][127:64] <= word_data;
-      entry_last[write_pointer] <= capture_last;
+      entry_high[write_pointer] <= word_data;
     end
   end
 
@@ -114,7 +116,7 @@ module top_band_beats (
 
   assign read_allowed = (words_held < 3'(WORD_CREDITS)) || pop;
   assign beat_valid = entry_valid[read_pointer];
-  assign beat_data = entry_data[read_pointer];
+  assign beat_data = {entry_high[read_pointer], entry_low[read_pointer]};
   assign beat_last = entry_last[read_pointer];
 
 endmodule

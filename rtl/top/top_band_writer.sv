@@ -446,7 +446,11 @@ module top_band_writer (
           end
         end
         TILE_WRITE_FIRST: begin
-          tile_state <= has_second ? TILE_WRITE_SECOND : TILE_POP;
+          if (has_second) begin
+            tile_state <= TILE_WRITE_SECOND;
+          end else begin
+            tile_state <= TILE_POP;
+          end
         end
         TILE_WRITE_SECOND: begin
           tile_state <= TILE_POP;
