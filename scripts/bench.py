@@ -163,9 +163,10 @@ def main():
             failed += 1
             for line in tail:
                 print(f"      | {line}")
-    print(f"runs took {total:.1f} s in all (budget {timeout} s)")
+    over = total > timeout
+    print(f"runs took {total:.1f} s in all, {'over' if over else 'within'} the budget of {timeout} s")
     print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return 1 if failed or over else 0
 
 
 if __name__ == "__main__":

@@ -114,6 +114,12 @@ module rie_lane_tb;
   int expected_count = 0;
   bit sending = 1'b0;
   bit stall_mode = 1'b0;
+  bit ready_low = 1'b0;
+  int ready_run = 0;
+  int low_length = 1;
+  int stream_cycles = 0;
+  int ready_low_cycles = 0;
+  int valid_gap = 0;
   int offered_index = -1;
 
   // Monitor state
@@ -152,6 +158,7 @@ module rie_lane_tb;
   request_t requests [$];
   request_t request;
   bit request_busy = 1'b0;
+  bit reset_ending = 1'b0;
   logic [31:0] fetched = '0;
   bit cfg_outstanding = 1'b0;
   bit cfg_done = 1'b0;
@@ -171,6 +178,11 @@ module rie_lane_tb;
   longint tile_start [0:1023];
   bit tile_after_abandon [0:1023];
   bit abandon_pending = 1'b0;
+
+  // Bench-made payloads
+  logic [63:0] payload_words [0:15];
+  int payload_bits = 0;
+  int crafted_errors = 0;
 
   // Results
   int errors = 0;
@@ -266,6 +278,13 @@ module rie_lane_tb;
     end
 
     if (rst_n && reset_seen) begin
+
+      // Count the stalls
+      if (sending) begin
+        stream_cycles = stream_cycles + 1;
+        if (!pix_ready)
+          ready_low_cycles = ready_low_cycles + 1;
+      end
 
       // Check the pixel hold rule
       if (last_link_live && disabled_edges == 0 && last_pix_valid && !last_pix_ready) begin
@@ -408,8 +427,12 @@ module rie_lane_tb;
     #(period_ns / 4.0);
     if (tile_valid && words_taken > offered_index)
       tile_valid = 1'b0;
+    if (valid_gap > 0)
+      valid_gap--;
+    else if (stall_mode && chance(1))
+      valid_gap = 1 + int'(random32() % 200);
     if (!tile_valid) begin
-      if (sending && words_taken < source_count && !(stall_mode && chance(30))) begin
+      if (sending && words_taken < source_count && valid_gap == 0 && !(stall_mode && chance(30))) begin
         tile_valid = 1'b1;
         tile_data = source_words[words_taken];
         offered_index = words_taken;
@@ -417,10 +440,19 @@ module rie_lane_tb;
         tile_data = {random32(), random32()};
       end
     end
-    if (stall_mode)
-      pix_ready = !chance(30);
-    else
-      pix_ready = 1'b1;
+
+    // Hold pix_ready low for short and long runs, about 30% of the time
+    if (ready_run == 0) begin
+      ready_low = !ready_low;
+      if (ready_low) begin
+        low_length = random32() % 4 == 0 ? 1 + int'(random32() % 400) : 1 + int'(random32() % 4);
+        ready_run = low_length;
+      end else begin
+        ready_run = 1 + int'(random32() % (low_length * 14 / 3 + 1));
+      end
+    end
+    ready_run--;
+    pix_ready = !(stall_mode && ready_low);
 
     // Judge the answered request
     if (request_busy && cfg_done) begin
@@ -445,9 +477,12 @@ module rie_lane_tb;
       end
     end
 
-    // Send the next request for one cycle
+    // Send a write in every reset cycle but the last, which the lane must ignore
     if (!rst_n) begin
-      cfg_req = 1'b0;
+      cfg_req = !reset_ending;
+      cfg_write = 1'b1;
+      cfg_addr = QUANT + 10'd5;
+      cfg_wdata = random32() | 32'h1;
       request_busy = 1'b0;
     end else if (cfg_req) begin
       cfg_req = 1'b0;
@@ -459,7 +494,7 @@ module rie_lane_tb;
       request_busy = 1'b1;
       cfg_done = 1'b0;
     end
-    if (!cfg_req) begin
+    if (!cfg_req && rst_n) begin
       cfg_write = random32() % 2;
       cfg_addr = random32();
       cfg_wdata = random32();
@@ -487,6 +522,8 @@ module rie_lane_tb;
     tile_beat = 0;
     abandons_seen = 0;
     abandon_pending = 1'b0;
+    stream_cycles = 0;
+    ready_low_cycles = 0;
     block_open = 1'b0;
     block_worst = 0;
     block_intervals = 0;
@@ -587,8 +624,11 @@ module rie_lane_tb;
     @(negedge clk);
     rst_n = 1'b0;
     cfg_enable = 1'b0;
-    repeat (cycles) tick();
+    repeat (cycles - 1) tick();
+    reset_ending = 1'b1;
+    tick();
     rst_n = 1'b1;
+    reset_ending = 1'b0;
   endtask
 
   // Queue a write that must be accepted
@@ -640,14 +680,38 @@ module rie_lane_tb;
     drain();
   endtask
 
+  // Read back a table entry as the case loaded it
+  function automatic logic [31:0] loaded_value(logic [9:0] address);
+    for (int i = case_cfg_count; i >= 1; i--)
+      if (case_cfg[i][41:32] == address)
+        return stored(address, case_cfg[i][31:0]);
+    return 32'h0;
+  endfunction
+
+  // Queue a table read or a refused table write
+  function automatic void table_traffic();
+    logic [9:0] address;
+    case (random32() % 3)
+      0: address = QUANT + 10'(random32() % 64);
+      1: address = DC_CODE + 10'(random32() % 32);
+      default: address = SYMBOL + 10'(random32() % 96);
+    endcase
+    if (random32() % 3 == 0)
+      write_refused(address, random32());
+    else
+      read_check(address, loaded_value(address));
+  endfunction
+
   // Wait for the stream to finish
-  task automatic wait_stream(string what);
+  task automatic wait_stream(string what, bit traffic);
     longint start;
     longint budget;
     start = cycle;
     budget = 4000 + 64'(source_count) * 8 + 64'(expected_count) * 24;
     while (beats_taken < expected_count || words_taken < source_count) begin
       tick();
+      if (traffic && cycle % 29 == 0)
+        table_traffic();
       if (cycle - last_progress > PROGRESS_LIMIT) begin
         fail($sformatf("%s: no word or beat for %0d cycles (%0d of %0d words, %0d of %0d beats)", what,
                        PROGRESS_LIMIT, words_taken, source_count, beats_taken, expected_count));
@@ -661,9 +725,12 @@ module rie_lane_tb;
       if (errors >= ERROR_LIMIT)
         return;
     end
+    drain();
     repeat (TAIL_CYCLES) tick();
     $display("  %s: %0d words taken, %0d beats compared, %0d differ, in %0d cycles", what, words_taken,
              beats_taken, beat_mismatches, cycle - start);
+    if (stall_mode)
+      $display("  pix_ready was low in %0d of %0d cycles", ready_low_cycles, stream_cycles);
     if (beats_taken == 0)
       fail({what, ": no beat compared"});
     else if (beats_taken == expected_count && beat_mismatches == 0)
@@ -702,7 +769,7 @@ module rie_lane_tb;
   endtask
 
   // Report the block timing
-  task automatic report_blocks(bit figure);
+  task automatic report_blocks();
     longint interval;
     longint worst;
     int intervals;
@@ -722,8 +789,7 @@ module rie_lane_tb;
     $display("  longest tile interval %0d cycles, %0d cycles a block", worst, block_cycles);
     $display("  longest interval between block starts after the first tile %0d cycles (%0d measured)", block_worst,
              block_intervals);
-    if (figure)
-      $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE block_cycles %0d", block_cycles);
     if (intervals == 0)
       fail("no tile interval measured");
     else if (block_cycles > BLOCK_LIMIT)
@@ -733,7 +799,7 @@ module rie_lane_tb;
   endtask
 
   // Run one case from reset to the last beat
-  task automatic run_case(string name, bit stalls, bit timing, bit figure);
+  task automatic run_case(string name, bit stalls, bit timing);
     bit loaded;
     load_case(name, loaded);
     if (!loaded)
@@ -748,10 +814,12 @@ module rie_lane_tb;
     else
       $display("enabling the lane and streaming %s at full rate", name);
     cfg_enable = 1'b1;
-    wait_stream(name);
+    if (stalls)
+      $display("  reading the tables and trying refused writes while the lane runs");
+    wait_stream(name, stalls);
     check_case_counts(name);
     if (timing)
-      report_blocks(figure);
+      report_blocks();
     check_status(name);
     if (case_dense_tiles == 0 && name == "lane_dense")
       fail("the dense case has no dense tile");
@@ -858,7 +926,7 @@ module rie_lane_tb;
     add_beat(1'b1, 1'b1, 16'h0, 64'h0);
     add_word(header(1, 1'b0, 1'b0, 6, 3, 0));
     sending = 1'b1;
-    wait_stream("short payload and bad header");
+    wait_stream("short payload and bad header", 1'b0);
     if (decode_pulses != 1 || header_pulses != 1)
       fail($sformatf("%0d decode and %0d header error pulses, expected 1 and 1", decode_pulses, header_pulses));
     else
@@ -883,7 +951,7 @@ module rie_lane_tb;
     add_word(header(2, 1'b1, 1'b1, 1023, 12'hFFF, 0));
     add_blank_tile(1'b1, 1'b1, 1023, 12'hFFF);
     sending = 1'b1;
-    wait_stream("band start after resynchronization");
+    wait_stream("band start after resynchronization", 1'b0);
     if (decode_pulses != 1 || header_pulses != 0)
       fail($sformatf("%0d decode and %0d header error pulses, expected 1 and 0", decode_pulses, header_pulses));
     else
@@ -939,7 +1007,7 @@ module rie_lane_tb;
     // Run the case again from its first word
     $display("enabling the lane and streaming %s again", name);
     cfg_enable = 1'b1;
-    wait_stream({name, " after the drop"});
+    wait_stream({name, " after the drop"}, 1'b0);
     check_case_counts({name, " after the drop"});
     check_status({name, " after the drop"});
   endtask
@@ -963,10 +1031,14 @@ module rie_lane_tb;
     sending = 1'b0;
     repeat (3) tick();
     stream_case();
-    repeat (5) tick();
+    repeat (4) tick();
+    reset_ending = 1'b1;
+    tick();
 
     // Check the cleared tables from the first cycle after reset
     rst_n = 1'b1;
+    reset_ending = 1'b0;
+    read_check(QUANT + 10'd5, 32'h0);
     read_check(QUANT + 10'd1, 32'h0);
     read_check(STATUS, 32'h8);
     for (int k = 0; k < 64; k += 7)
@@ -985,9 +1057,188 @@ module rie_lane_tb;
     load_tables();
     $display("enabling the lane and streaming %s after the reset", name);
     cfg_enable = 1'b1;
-    wait_stream({name, " after the reset"});
+    wait_stream({name, " after the reset"}, 1'b0);
     check_case_counts({name, " after the reset"});
     check_status({name, " after the reset"});
+  endtask
+
+  // Zero every table entry
+  task automatic clear_tables(int symbols);
+    for (int k = 0; k < 64; k++)
+      write_ok(QUANT + 10'(k), 32'h0);
+    for (int length = 0; length < 16; length++) begin
+      write_ok(DC_CODE + 10'(length), 32'h0);
+      write_ok(AC_CODE + 10'(length), 32'h0);
+    end
+    for (int i = 0; i < symbols; i++)
+      write_ok(SYMBOL + 10'(i), 32'h0);
+    drain();
+  endtask
+
+  // Append bits to the payload being built
+  function automatic void put_bits(logic [31:0] value, int count);
+    for (int i = count - 1; i >= 0; i--) begin
+      payload_words[payload_bits / 64][63 - payload_bits % 64] = value[i];
+      payload_bits++;
+    end
+  endfunction
+
+  // Start a new payload
+  function automatic void start_payload();
+    payload_bits = 0;
+    foreach (payload_words[i])
+      payload_words[i] = 64'h0;
+  endfunction
+
+  // Send the payload as one record of a blank tile
+  function automatic void add_payload_record(int column, int extra_words, bit error);
+    int length;
+    length = (payload_bits + 63) / 64 + extra_words;
+    add_word(header(column % 4, column == 0, 1'b0, column, 7, length));
+    for (int i = 0; i < length; i++)
+      add_word(i < (payload_bits + 63) / 64 ? payload_words[i] : {random32(), random32()});
+    add_blank_tile(column == 0, 1'b0, column, 7);
+    crafted_errors += int'(error);
+  endfunction
+
+  // Code a tile of 16 blocks with long codes and blocks ending at index 63
+  function automatic void put_tile(int shift);
+    int variant;
+    for (int block = 0; block < 16; block++) begin
+
+      // Put the DC symbol
+      case ((block + shift) % 4)
+        0: begin
+          put_bits(32'h8000, 16);
+          put_bits(32'b101, 3);
+        end
+        1: put_bits(32'h7FFF, 16);
+        2: put_bits(32'b00, 2);
+        default: put_bits(32'b110, 3);
+      endcase
+
+      // Put the AC symbols
+      variant = (block + block / 4 + shift) % 4;
+      case (variant)
+        0: put_bits(32'b0, 1);
+        1: begin
+          repeat (3) put_bits(32'b10, 2);
+          put_bits(32'b110, 3);
+          put_bits(32'b1, 1);
+        end
+        2: begin
+          put_bits(32'b1110, 4);
+          put_bits(32'b1, 1);
+          put_bits(32'b10, 2);
+          put_bits(32'b110, 3);
+          put_bits(32'b0, 1);
+          put_bits(32'b10, 2);
+        end
+        default: begin
+          put_bits(32'b10, 2);
+          put_bits(32'b0, 1);
+        end
+      endcase
+    end
+  endfunction
+
+  // Decode bench-made codes with a zero quantizer, so every tile is blank
+  task automatic check_crafted_tables(int symbols);
+    $display("checking bench-made tables: 16-bit codes, blocks ending at index 63, index limits");
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+    clear_tables(symbols);
+
+    // Write the DC table
+    write_ok(DC_CODE + 10'd1, {8'd1, 8'd0, 16'h0000});
+    write_ok(DC_CODE + 10'd2, {8'd1, 8'(symbols - 1), 16'h0006});
+    write_ok(DC_CODE + 10'd3, {8'd1, 8'(symbols), 16'h000E});
+    write_ok(DC_CODE + 10'd4, {8'd2, 8'hFF, 16'h001E});
+    write_ok(DC_CODE + 10'd15, {8'd2, 8'd1, 16'h7FFF});
+
+    // Write the AC table
+    write_ok(AC_CODE + 10'd0, {8'd1, 8'd3, 16'h0000});
+    write_ok(AC_CODE + 10'd1, {8'd1, 8'd4, 16'h0002});
+    write_ok(AC_CODE + 10'd2, {8'd1, 8'd5, 16'h0006});
+    write_ok(AC_CODE + 10'd3, {8'd1, 8'd6, 16'h000E});
+
+    // Write the symbols
+    write_ok(SYMBOL + 10'd2, 32'h03);
+    write_ok(SYMBOL + 10'd4, 32'hF0);
+    write_ok(SYMBOL + 10'd5, 32'hE1);
+    write_ok(SYMBOL + 10'd6, 32'hF1);
+    drain();
+
+    // Build records with and without errors
+    clear_stream();
+    crafted_errors = 0;
+    start_payload();
+    put_tile(0);
+    add_payload_record(0, 0, 1'b0);
+    start_payload();
+    put_bits(32'b1110, 4);
+    add_payload_record(1, 0, 1'b1);
+    start_payload();
+    put_bits(32'b00, 2);
+    put_bits(32'b0, 1);
+    put_bits(32'b11111, 5);
+    add_payload_record(2, 0, 1'b1);
+    start_payload();
+    put_bits(32'b00, 2);
+    repeat (4) put_bits(32'b10, 2);
+    add_payload_record(3, 0, 1'b1);
+    start_payload();
+    put_tile(1);
+    add_payload_record(4, 0, 1'b0);
+    start_payload();
+    put_tile(2);
+    add_payload_record(5, 1, 1'b1);
+
+    // Fill the payload exactly, leave one word unread, and end a code and two magnitudes early
+    start_payload();
+    repeat (16) put_bits(32'b1100, 4);
+    add_payload_record(6, 0, 1'b0);
+    start_payload();
+    repeat (16) put_bits(32'b1100, 4);
+    add_payload_record(7, 1, 1'b1);
+    start_payload();
+    repeat (15) put_bits(32'b1100, 4);
+    put_bits(32'h8000, 16);
+    put_bits(32'b1010, 4);
+    add_payload_record(8, -1, 1'b1);
+    start_payload();
+    repeat (12) put_bits(32'b1100, 4);
+    put_bits(32'h8000, 16);
+    put_bits(32'b1010, 4);
+    add_payload_record(9, -1, 1'b1);
+    start_payload();
+    repeat (14) put_bits(32'b1100, 4);
+    put_bits(32'b110, 3);
+    put_bits(32'b10, 2);
+    put_bits(32'b110, 3);
+    put_bits(32'b1, 1);
+    add_payload_record(10, -1, 1'b1);
+
+    // Skip two words after an early error
+    start_payload();
+    put_bits(32'b1110, 4);
+    add_payload_record(11, 2, 1'b1);
+    start_payload();
+    put_tile(3);
+    add_payload_record(12, 0, 1'b0);
+
+    // Run them
+    cfg_enable = 1'b1;
+    sending = 1'b1;
+    wait_stream("bench-made tables", 1'b0);
+    if (decode_pulses != crafted_errors || header_pulses != 0)
+      fail($sformatf("%0d decode and %0d header error pulses, expected %0d and 0", decode_pulses, header_pulses,
+                     crafted_errors));
+    else
+      pass();
+    write_ok(STATUS, 32'h1);
+    read_check(STATUS, 32'h8);
+    drain();
   endtask
 
   // Run the register test
@@ -1004,19 +1255,13 @@ module rie_lane_tb;
     check_registers(symbols);
     check_status_clear();
 
+    check_crafted_tables(symbols);
+
     // Clear the tables and load the case's while disabled
     $display("disabling the lane, clearing the tables and loading %s", name);
     cfg_enable = 1'b0;
     repeat (IDLE_LIMIT + 2) tick();
-    for (int k = 0; k < 64; k++)
-      write_ok(QUANT + 10'(k), 32'h0);
-    for (int length = 0; length < 16; length++) begin
-      write_ok(DC_CODE + 10'(length), 32'h0);
-      write_ok(AC_CODE + 10'(length), 32'h0);
-    end
-    for (int i = 0; i < symbols; i++)
-      write_ok(SYMBOL + 10'(i), 32'h0);
-    drain();
+    clear_tables(symbols);
     load_tables();
     cfg_enable = 1'b1;
     check_disable(name);
@@ -1029,7 +1274,6 @@ module rie_lane_tb;
     string case_name;
     bit stalls;
     bit timing;
-    bit figure;
     if (!$value$plusargs("test=%s", test))
       test = "rot0";
     hash = 17;
@@ -1042,6 +1286,9 @@ module rie_lane_tb;
       random_state = 32'h1;
     $display("lane bench: test %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
 
+    case_name = "";
+    stalls = 1'b0;
+    timing = 1'b0;
     case (test)
       "rot0", "rot90", "rot180", "rot270", "zeroruns", "errors", "dense", "alternate": begin
         case_name = {"lane_", test};
@@ -1051,7 +1298,6 @@ module rie_lane_tb;
         case_name = "lane_workload";
         stalls = test == "stalls";
         timing = test == "workload";
-        figure = test == "workload";
       end
       "config":
         case_name = "lane_rot90";
@@ -1061,7 +1307,7 @@ module rie_lane_tb;
     if (test == "config")
       run_config(case_name);
     else if (case_name != "")
-      run_case(case_name, stalls, timing, figure);
+      run_case(case_name, stalls, timing);
     finish_bench();
   end
 
