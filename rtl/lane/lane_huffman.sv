@@ -52,7 +52,11 @@ module lane_huffman #(
     logic        failed;
 
     logic [15:0] match;
-    logic [15:0] shortest;
+    logic        tree_found [5][16];
+    logic [8:0]  tree_index [5][16];
+    logic [3:0]  tree_length [5][16];
+    logic [7:0]  tree_remaining [5][16];
+    logic        found;
     logic [8:0]  candidate [16];
     logic [3:0]  code_length;
     logic [7:0]  code_remaining [16];
@@ -74,6 +78,13 @@ module lane_huffman #(
     logic [15:0] run_beyond;
     logic        fault;
     logic        block_end;
+    logic [5:0]  index_next;
+    logic        table_dc_next;
+
+    // Check that a code lies from the first code up to the limit
+    function automatic logic in_range(input logic [15:0] code, input logic [15:0] first_code, input logic [16:0] limit);
+        return !less_than(code, first_code) && (limit[16] || less_than(code, limit[15:0]));
+    endfunction
 
     // Compare two codes in a tree of bit pairs
     function automatic logic less_than(input logic [15:0] left, input logic [15:0] right);
@@ -90,42 +101,63 @@ module lane_huffman #(
         return less[0];
     endfunction
 
-    // Compare every code length
+    // Compare every code length of both tables
+    // Both tables are compared at once, so that the table select is not in
+    // front of the compares.
     for (genvar length = 1; length <= 16; length++) begin : g_length
-        logic [15:0] first_code;
-        logic [16:0] limit;
-        logic [8:0]  base;
         logic [15:0] code;
+        logic        dc_match;
+        logic        ac_match;
+        logic [8:0]  dc_candidate;
+        logic [8:0]  ac_candidate;
 
-        assign first_code = table_dc ? dc_first_code[16 * (length - 1) +: 16] : ac_first_code[16 * (length - 1) +: 16];
-        assign limit = table_dc ? dc_limit[17 * (length - 1) +: 17] : ac_limit[17 * (length - 1) +: 17];
-        assign base = table_dc ? dc_base[9 * (length - 1) +: 9] : ac_base[9 * (length - 1) +: 9];
         assign code = 16'(window_head[15 -: length]);
+        assign dc_match = in_range(code, dc_first_code[16 * (length - 1) +: 16], dc_limit[17 * (length - 1) +: 17]);
+        assign ac_match = in_range(code, ac_first_code[16 * (length - 1) +: 16], ac_limit[17 * (length - 1) +: 17]);
+        assign dc_candidate = dc_base[9 * (length - 1) +: 9] + code[8:0];
+        assign ac_candidate = ac_base[9 * (length - 1) +: 9] + code[8:0];
 
-        assign match[length - 1] = !less_than(code, first_code) && (limit[16] || less_than(code, limit[15:0]));
-        assign candidate[length - 1] = base + code[8:0];
+        assign match[length - 1] = table_dc ? dc_match : ac_match;
+        assign candidate[length - 1] = table_dc ? dc_candidate : ac_candidate;
         assign code_remaining[length - 1] = {1'b0, merged_count} - 8'(length);
     end
 
-    // Take the shortest matching length
+    // Take the shortest matching length in a tree of pairs
     always_comb begin
-        for (int length = 0; length < 16; length++) begin
-            shortest[length] = match[length] && ((match & ((16'd1 << length) - 16'd1)) == 16'd0) && !table_read;
+        for (int item = 0; item < 16; item++) begin
+            tree_found[0][item] = match[item];
+            tree_index[0][item] = candidate[item];
+            tree_length[0][item] = 4'(item);
+            tree_remaining[0][item] = code_remaining[item];
         end
+        for (int level = 1; level <= 4; level++) begin
+            for (int item = 0; item < 16; item++) begin
+                tree_found[level][item] = 1'b0;
+                tree_index[level][item] = 9'd0;
+                tree_length[level][item] = 4'd0;
+                tree_remaining[level][item] = 8'd0;
+                if (item < (16 >> level)) begin
+                    tree_found[level][item] = tree_found[level - 1][2 * item] || tree_found[level - 1][2 * item + 1];
+                    if (tree_found[level - 1][2 * item]) begin
+                        tree_index[level][item] = tree_index[level - 1][2 * item];
+                        tree_length[level][item] = tree_length[level - 1][2 * item];
+                        tree_remaining[level][item] = tree_remaining[level - 1][2 * item];
+                    end else begin
+                        tree_index[level][item] = tree_index[level - 1][2 * item + 1];
+                        tree_length[level][item] = tree_length[level - 1][2 * item + 1];
+                        tree_remaining[level][item] = tree_remaining[level - 1][2 * item + 1];
+                    end
+                end
+            end
+        end
+        found = tree_found[4][0];
+        code_length = tree_length[4][0];
+        after_code = tree_remaining[4][0];
     end
 
-    // Select the index and the bit count of that length
+    // Address the symbol array
     // A register read takes the array in a cycle where no symbol is decoded.
-    always_comb begin
-        symbol_index = {1'b0, table_read ? table_read_index : 8'd0};
-        code_length = 4'd0;
-        after_code = 8'd0;
-        for (int length = 0; length < 16; length++) begin
-            symbol_index = symbol_index | ({9{shortest[length]}} & candidate[length]);
-            code_length = code_length | ({4{shortest[length]}} & 4'(length));
-            after_code = after_code | ({8{shortest[length]}} & code_remaining[length]);
-        end
-    end
+    assign symbol_index = table_read ? {1'b0, table_read_index} : tree_index[4][0];
 
     // Shift out the code
     assign code_window = (merged << 1) << code_length;
@@ -172,7 +204,7 @@ module lane_huffman #(
     // Find decode errors
     always_comb begin
         fault = 1'b0;
-        if (shortest == 16'd0) begin
+        if (!found) begin
             fault = 1'b1;
         end
         if (symbol_index >= 9'(HUFF_SYMBOLS)) begin
@@ -205,57 +237,66 @@ module lane_huffman #(
     assign finish = (state == DONE);
     assign finish_error = failed;
 
+    // Next coefficient index and table
+    // These ignore decode errors: an error ends the tile, and the next tile
+    // starts them again. A block that ends at index 63, or by a zero run to
+    // 64, wraps the index to 0 by itself.
+    always_comb begin
+        if (end_of_block) begin
+            index_next = 6'd0;
+        end else if (zero_run) begin
+            index_next = index + 6'd16;
+        end else begin
+            index_next = run_next[run];
+        end
+        table_dc_next = block_end;
+    end
+
     // Decoder state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            table_dc <= 1'b1;
-            index <= 6'd0;
-            block <= 4'd0;
             failed <= 1'b0;
         end else if (flush) begin
             state <= IDLE;
-            table_dc <= 1'b1;
-            index <= 6'd0;
-            block <= 4'd0;
             failed <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (tile_start) begin
                         state <= RUN;
-                        table_dc <= 1'b1;
-                        index <= 6'd0;
-                        block <= 4'd0;
                         failed <= 1'b0;
                     end
                 end
                 RUN: begin
-                    if (advance) begin
-                        if (fault) begin
-                            state <= DONE;
-                            failed <= 1'b1;
-                        end else if (block_end) begin
-                            table_dc <= 1'b1;
-                            index <= 6'd0;
-                            block <= block + 4'd1;
-                            if (block == 4'd15) begin
-                                state <= DONE;
-                            end
-                        end else if (table_dc) begin
-                            table_dc <= 1'b0;
-                            index <= 6'd1;
-                        end else if (zero_run) begin
-                            index <= index + 6'd16;
-                        end else begin
-                            index <= run_next[run];
-                        end
+                    if (advance && (fault || (block_end && block == 4'd15))) begin
+                        state <= DONE;
+                        failed <= fault;
                     end
                 end
                 default: begin
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Position in the tile
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_dc <= 1'b1;
+            index <= 6'd0;
+            block <= 4'd0;
+        end else if (state != RUN) begin
+            table_dc <= 1'b1;
+            index <= 6'd0;
+            block <= 4'd0;
+        end else if (advance) begin
+            table_dc <= table_dc_next;
+            index <= index_next;
+            if (block_end) begin
+                block <= block + 4'd1;
+            end
         end
     end
 
