@@ -44,6 +44,11 @@ module lane_dequant (
         0, 2, 4, 6, 8, 1, 3, 10, 12, 5, 7, 14, 9, 11, 13, 15
     };
 
+    // Last zigzag index in each word, in drain order
+    localparam logic [5:0] LAST_INDEX [16] = '{
+        6, 13, 17, 24, 32, 28, 42, 38, 47, 43, 53, 49, 54, 60, 61, 63
+    };
+
     logic        advance;
     logic [5:0]  quant_index;
 
@@ -54,6 +59,8 @@ module lane_dequant (
     logic [15:0] magnitude_value;
     logic [7:0]  magnitude_quant;
     logic [5:0]  magnitude_position;
+    logic [5:0]  magnitude_index;
+    logic        magnitude_dc;
     logic [15:0] prediction;
     logic [10:0] bits_aligned;
     logic [10:0] bits_mask;
@@ -67,6 +74,8 @@ module lane_dequant (
     logic [19:0] product_low;
     logic [19:0] product_high;
     logic [5:0]  product_position;
+    logic [5:0]  product_index;
+    logic        product_dc;
 
     logic        write_valid;
     logic        write_place;
@@ -74,23 +83,23 @@ module lane_dequant (
     logic        write_error;
     logic [15:0] write_value;
     logic [5:0]  write_position;
+    logic [5:0]  write_index;
+    logic        write_dc;
     logic [23:0] product_sum;
     logic [15:0] saturated;
 
     logic [3:0]  write_word;
     logic        write_wait;
     logic        write_fire;
-    logic        drain_start;
 
-    logic        draining;
+    logic        drain_ended;
     logic        filling;
     logic [3:0]  drain_step;
     logic [3:0]  drain_block;
-    logic [3:0]  collect_block;
     logic [15:0] pending;
+    logic [6:0]  progress;
+    logic        step_final;
     logic        have_half;
-    logic [3:0]  current_step;
-    logic [3:0]  current_block;
     logic [3:0]  current_word;
     logic        drain_fire;
     logic        drain_last;
@@ -147,6 +156,8 @@ module lane_dequant (
             magnitude_value <= token_dc ? dc_value : {{4{difference[11]}}, difference};
             magnitude_quant <= table_read_quant;
             magnitude_position <= NATURAL[token_index];
+            magnitude_index <= token_index;
+            magnitude_dc <= token_dc;
         end
     end
 
@@ -169,6 +180,8 @@ module lane_dequant (
             product_low <= $signed(magnitude_value) * $signed({1'b0, magnitude_quant[3:0]});
             product_high <= $signed(magnitude_value) * $signed({1'b0, magnitude_quant[7:4]});
             product_position <= magnitude_position;
+            product_index <= magnitude_index;
+            product_dc <= magnitude_dc;
         end
     end
 
@@ -202,27 +215,29 @@ module lane_dequant (
             write_error <= product_error;
             write_value <= saturated;
             write_position <= product_position;
+            write_index <= product_index;
+            write_dc <= product_dc;
         end
     end
 
     // Wait for the word of an earlier block to drain
-    // A zero run can carry the next block to a word that is still waiting in
-    // the drain order, so the coefficient waits until that word has left.
+    // Once a block has ended, the next block's coefficients go into words that
+    // may still wait in the drain order, so a coefficient waits until its word
+    // has left. A block end waits until the ended block has drained.
     always_comb begin
         write_word = {write_position[5:3], write_position[2]};
         write_wait = 1'b0;
         if (filling) begin
             write_wait = 1'b1;
         end
-        if (write_place && pending[write_word]) begin
+        if (write_place && drain_ended && pending[write_word]) begin
             write_wait = 1'b1;
         end
-        if (write_ends && draining) begin
+        if (write_ends && drain_ended) begin
             write_wait = 1'b1;
         end
         stall = write_valid && write_wait;
         write_fire = write_valid && !write_wait && !table_read;
-        drain_start = write_fire && write_ends;
     end
 
     // Block register entries
@@ -244,15 +259,16 @@ module lane_dequant (
         assign coefficient[entry] = value;
     end
 
-    // Drain step in progress, or the first step of a drain starting now
+    // Drain each word once no later coefficient of its block can reach it
+    // A word is final when the block has ended or its decode has passed the
+    // word's last zigzag index, so a dense block drains while it is decoded.
     always_comb begin
-        current_step = draining ? drain_step : 4'd0;
-        current_block = draining ? drain_block : collect_block;
-        current_word = DRAIN_WORD[current_step];
-        drain_valid = (draining || drain_start) && have_half && info_valid && !info_data[18];
+        current_word = DRAIN_WORD[drain_step];
+        step_final = drain_ended || progress > {1'b0, LAST_INDEX[drain_step]};
+        drain_valid = step_final && have_half && info_valid && !info_data[18];
         drain_fire = drain_valid && drain_ready;
-        drain_last = drain_fire && current_step == 4'd15;
-        drain_addr = {current_block, current_word};
+        drain_last = drain_fire && drain_step == 4'd15;
+        drain_addr = {drain_block, current_word};
         for (int column = 0; column < 4; column++) begin
             drain_data[16 * column +: 16] = present[{current_word, 2'(column)}] ? coefficient[{current_word, 2'(column)}] : 16'd0;
         end
@@ -274,54 +290,60 @@ module lane_dequant (
         end
     end
 
-    // Drain sequence
-    // After a decode error the tile's remaining blocks drain as zeros, one
-    // after the other, and every later coefficient waits until the last starts.
+    // Decode progress of the collecting block
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            draining <= 1'b0;
-            filling <= 1'b0;
-            drain_step <= 4'd0;
-            drain_block <= 4'd0;
-            collect_block <= 4'd0;
-            pending <= 16'd0;
+            progress <= 7'd0;
         end else if (flush) begin
-            draining <= 1'b0;
+            progress <= 7'd0;
+        end else if (write_fire) begin
+            if (write_ends) begin
+                progress <= 7'd0;
+            end else if (write_dc) begin
+                progress <= 7'd1;
+            end else begin
+                progress <= {1'b0, write_index} + 7'd1;
+            end
+        end
+    end
+
+    // Drain sequence, one block after the other
+    // After a decode error the tile's remaining blocks drain as zeros, and
+    // every later coefficient waits until the last of them starts.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_ended <= 1'b0;
             filling <= 1'b0;
             drain_step <= 4'd0;
             drain_block <= 4'd0;
-            collect_block <= 4'd0;
-            pending <= 16'd0;
+            pending <= 16'hFFFF;
+        end else if (flush) begin
+            drain_ended <= 1'b0;
+            filling <= 1'b0;
+            drain_step <= 4'd0;
+            drain_block <= 4'd0;
+            pending <= 16'hFFFF;
         end else begin
+            if (write_fire && write_ends) begin
+                drain_ended <= 1'b1;
+                filling <= write_error && drain_block != 4'd15;
+            end
             if (drain_fire) begin
-                drain_step <= current_step + 4'd1;
+                drain_step <= drain_step + 4'd1;
                 pending[current_word] <= 1'b0;
             end
             if (drain_last) begin
-                draining <= 1'b0;
-            end
-            if (drain_start) begin
-                draining <= 1'b1;
-                drain_step <= drain_fire ? 4'd1 : 4'd0;
-                drain_block <= collect_block;
-                collect_block <= collect_block + 4'd1;
-                pending <= drain_fire ? 16'hFFFE : 16'hFFFF;
-                filling <= write_error && collect_block != 4'd15;
-            end
-            if (drain_last && filling) begin
-                draining <= 1'b1;
-                drain_step <= 4'd0;
-                drain_block <= collect_block;
-                collect_block <= collect_block + 4'd1;
+                drain_block <= drain_block + 4'd1;
                 pending <= 16'hFFFF;
-                filling <= collect_block != 4'd15;
+                drain_ended <= filling;
+                filling <= filling && drain_block != 4'd14;
             end
         end
     end
 
     // Hand the half over after the tile's last drain, or for an abandon entry
     always_comb begin
-        tile_end = drain_last && current_block == 4'd15;
+        tile_end = drain_last && drain_block == 4'd15;
         abandon_push = info_valid && info_data[18] && have_half;
         push = tile_end || abandon_push;
         info_pop = push;
@@ -356,7 +378,8 @@ module lane_dequant (
     // Check the drain order against the block register
     always_ff @(posedge clk) begin
         if (write_fire && write_place) begin
-            assert (!pending[write_word]) else $error("coefficient written into a word that has not drained");
+            assert (!drain_ended || !pending[write_word]) else $error("coefficient written into a word that has not drained");
+            assert (drain_ended || pending[write_word]) else $error("coefficient written into a word of its own block that has drained");
             assert (!present[write_position]) else $error("coefficient written over a valid entry");
         end
     end
