@@ -118,6 +118,8 @@ module top_band_writer (
   logic same_band;
   logic pick_half;
   logic [1:0] picked_slot;
+  logic candidate_valid;
+  logic [1:0] candidate_slot;
   logic select;
 
   // Drain engine
@@ -269,7 +271,19 @@ module top_band_writer (
       pick_half = line_ready[1];
     end
     picked_slot = drain_choice[pick_half];
-    select = enable && !drain_busy && (line_ready != 2'b00) && !(open_pending && (open_slot == picked_slot));
+    select = enable && !drain_busy && candidate_valid && (slot_drained[candidate_slot] < slot_finished[candidate_slot]) && !(open_pending && (open_slot == candidate_slot));
+  end
+
+  // Register the choice
+  // The line is chosen a cycle ahead and checked again when it is taken, since only the drain itself removes a finished line.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_slot <= 2'd0;
+    end else begin
+      candidate_valid <= (line_ready != 2'b00);
+      candidate_slot <= picked_slot;
+    end
   end
 
   // Drain read check
@@ -636,11 +650,11 @@ module top_band_writer (
     end else begin
       if (select) begin
         drain_busy <= 1'b1;
-        drain_slot <= picked_slot;
-        drain_line <= slot_drained[picked_slot][4:0];
+        drain_slot <= candidate_slot;
+        drain_line <= slot_drained[candidate_slot][4:0];
         drain_word <= 4'd0;
         burst_valid_q <= 1'b1;
-        burst_address_q <= slot_address[picked_slot];
+        burst_address_q <= slot_address[candidate_slot];
       end
       if (read_issue) begin
         drain_word <= drain_word + 4'd1;
@@ -732,7 +746,7 @@ module top_band_writer (
         assert ({1'b0, decode_line} == (finished_next - 6'd1));
       end
       if (select) begin
-        assert (slot_drained[picked_slot] < slot_finished[picked_slot]);
+        assert (slot_drained[candidate_slot] < slot_finished[candidate_slot]);
       end
     end
   end
