@@ -35,6 +35,8 @@ module top_band_skid (
   logic spare_from_input;
   logic head_valid_next;
   logic spare_valid_next;
+  logic head_load;
+  logic spare_load;
 
   // Entry moves
   always_comb begin
@@ -45,6 +47,8 @@ module top_band_skid (
     spare_from_input = take && head_valid && !(pop && !spare_valid);
     head_valid_next = head_from_spare || head_from_input || (head_valid && !pop);
     spare_valid_next = spare_from_input || (spare_valid && !pop);
+    head_load = ready && (!head_valid || (pop && !spare_valid));
+    spare_load = ready && head_valid && !(pop && !spare_valid);
   end
 
   // Valid flags and ready
@@ -65,17 +69,18 @@ module top_band_skid (
   end
 
   // Entry data
+  // The data registers load without looking at in_valid, which keeps that late input off their enables. Their valid flags decide.
   always_ff @(posedge clk) begin
     if (head_from_spare) begin
       head_data <= spare_data;
       head_first <= spare_first;
       head_last <= spare_last;
-    end else if (head_from_input) begin
+    end else if (head_load) begin
       head_data <= in_data;
       head_first <= in_first;
       head_last <= in_last;
     end
-    if (spare_from_input) begin
+    if (spare_load) begin
       spare_data <= in_data;
       spare_first <= in_first;
       spare_last <= in_last;
