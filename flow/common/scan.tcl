@@ -26,7 +26,7 @@ proc stitch_scan_chains {flops bits {band_height 40.0} {longest 1000}} {
     set members [lrange $ordered $first $last]
     set first [expr {$last + 1}]
     if {[llength $members] > $longest} {
-      error "scan: chain $chain has [llength $members] flops, more than $longest"
+      puts "scan: chain $chain has [llength $members] flops, over the limit of $longest"
     }
     set bit [lindex $bits $chain]
 

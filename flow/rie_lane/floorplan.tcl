@@ -5,19 +5,14 @@ open_stage $::env(STAGE_DIR)/1_synth.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Spread the tie cells
-# Synthesis gives one tie cell of each kind for the whole lane.
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
-
-# Count cells with the synthesis buffers
-proc cell_totals {block} {
+# Count cells as synthesized
+proc cell_totals {block {skip {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || [string match $skip [$master getName]]} {
       continue
     }
     incr count
@@ -28,11 +23,17 @@ proc cell_totals {block} {
 lassign [cell_totals $block] count area
 puts [format "floorplan: synthesized %d cells, %.0f um2, with buffers" $count $area]
 
+# Spread the tie cells
+# Synthesis gives one tie cell of each kind for many pins, and every flop
+# without a reset ties its reset pin high.
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+
 # Remove the synthesis buffers
 # ABC puts a buffer on most nets, and repair_design buffers from placement instead.
 remove_buffers
-lassign [cell_totals $block] count area
-puts [format "floorplan: synthesized %d cells, %.0f um2, without buffers" $count $area]
+lassign [cell_totals $block sg13g2_tie*] count area
+puts [format "floorplan: synthesized %d cells, %.0f um2, without buffers and tie cells" $count $area]
 
 # Swap flops for scan flops
 # scan_replace crashes on this kit once the power grid is built, so it runs here.
@@ -41,7 +42,7 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCE] ne "NULL"} {
+  if {[$master findMTerm SCD] ne "NULL"} {
     incr scan_flops
   } elseif {[string match sg13g2_df* [$master getName]]} {
     incr plain_flops
@@ -56,9 +57,8 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 foreach inst [$block getInsts] {
-  set pin [$inst findITerm SCE]
-  if {$pin ne "NULL"} {
-    $pin connect $scan_enable
+  if {[$inst findITerm SCD] ne "NULL"} {
+    [$inst findITerm SCE] connect $scan_enable
   }
 }
 
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-puts [format "floorplan: %d cells, %.0f um2, and %d macros, %.0f um2" $cell_count $cell_area [llength $macros] $macro_area]
+puts [format "floorplan: %d cells, %.0f um2, tie and scan cells included, and %d macros, %.0f um2" $cell_count $cell_area [llength $macros] $macro_area]
 
 # Size the outline
 # The die is 3:2 and the core, inside a margin, takes cells and macros at 52%.
