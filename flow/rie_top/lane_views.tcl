@@ -1,0 +1,40 @@
+# Lane views
+
+# Pick the view
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow corner's clock-to-output.
+set view $::env(VIEW)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Write the abstract
+if {$view eq "lef"} {
+  read_db $::env(LANE_DB)
+  write_abstract_lef -bloat_occupied_layers $views/rie_lane.lef
+  puts "views: wrote $views/rie_lane.lef"
+  exit
+}
+
+# Load one corner
+define_corners $view
+foreach library $::env([string toupper $view]_LIB_FILES) {
+  read_liberty -corner $view $library
+}
+read_db $::env(LANE_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Free the test pins
+# Shift paths need their arcs too, so neither scan_en nor test_mode is held.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Estimate wires from placement
+# The lane has no clock tree yet, so its clock stays ideal and the views
+# carry no insertion delay.
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing view
+write_timing_model -scene $view -library_name rie_lane_$view -cell_name rie_lane $views/rie_lane_$view.lib
+puts "views: wrote $views/rie_lane_$view.lib"

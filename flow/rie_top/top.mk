@@ -1,0 +1,67 @@
+# Top flow
+
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place
+
+TOP := $(BUILD)/rie_top
+VIEWS := $(BUILD)/lane_views
+TOP_THREADS := 4
+TOP_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rie_top.json'))['files']))")
+TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rie_top/config.mk WORK_HOME=$(TOP)/orfs NUM_CORES=$(TOP_THREADS)
+TOP_RESULTS := $(TOP)/orfs/results/$(PLATFORM)/rie_top/base
+TOP_STAGE_SCRIPTS := flow/common/open.tcl flow/common/tracks.tcl
+
+# Run one session with the lane's views in both corners
+define top_stage
+	mkdir -p $(TOP)/logs
+	STAGE_DIR=$(TOP) SDC_FILE=flow/rie_top/func.sdc QT_QPA_PLATFORM=offscreen NUM_CORES=$(TOP_THREADS) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEWS)/rie_lane_slow.lib" \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/rie_lane_fast.lib" \
+	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log flow/rie_top/$(1).tcl
+endef
+
+# Lane views
+# The views are taken from the placed lane, so the figures they give are estimates.
+
+lane-views: $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_fast.lib
+
+# Drop the driving cell and the loads, which write_timing_model would count into every arc
+$(VIEWS)/views.sdc: flow/rie_lane/func.sdc
+	mkdir -p $(VIEWS)
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
+
+$(VIEWS)/rie_lane.lef: $(LANE)/4_place.odb flow/rie_top/lane_views.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW=lef VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE)/4_place.odb \
+	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/lef.log flow/rie_top/lane_views.tcl
+
+$(VIEWS)/rie_lane_%.lib: $(LANE)/4_place.odb $(VIEWS)/views.sdc flow/rie_top/lane_views.tcl
+	mkdir -p $(VIEWS)/logs
+	VIEW=$* VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE)/4_place.odb VIEW_SDC=$(VIEWS)/views.sdc \
+	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/$*.log flow/rie_top/lane_views.tcl
+
+# Top synthesis
+
+top-synth: $(TOP)/1_synth.odb
+
+$(TOP)/1_synth.odb: $(PLATFORM_DIR)/manifest.txt $(TOP_SOURCES) designs/rie_top.json flow/common/platform.mk flow/rie_top/config.mk flow/rie_top/func.sdc $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_fast.lib
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP)/1_synth.v
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+# Top stages
+
+top-floorplan: $(TOP)/2_floorplan.odb
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/floorplan.tcl flow/rie_top/pins.tcl
+	$(call top_stage,floorplan)
+
+top-pdn: $(TOP)/3_pdn.odb
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rie_top/pdn.tcl
+	$(call top_stage,pdn)
+
+top-place: $(TOP)/4_place.odb
+
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/place.tcl
+	$(call top_stage,place)
