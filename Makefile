@@ -55,3 +55,5 @@ $(LANE)/4_place.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl 
 lane-check: $(LANE)/4_place.odb
 	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_place.def
 	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb
+
+include flow/rie_top/top.mk
