@@ -50,6 +50,7 @@ module lane_huffman #(
     logic [5:0]  index;
     logic [3:0]  block;
     logic        failed;
+    logic        stopping;
 
     logic [15:0] match;
     logic        tree_found [5][16];
@@ -80,6 +81,25 @@ module lane_huffman #(
     logic        block_end;
     logic [5:0]  index_next;
     logic        table_dc_next;
+
+    // Add an array base and a code in a prefix tree of carries
+    function automatic logic [8:0] index_sum(input logic [8:0] base, input logic [8:0] code);
+        logic [8:0] generate_bits;
+        logic [8:0] propagate_bits;
+        logic [8:0] carry_generate;
+        logic [8:0] carry_propagate;
+        generate_bits = base & code;
+        propagate_bits = base ^ code;
+        carry_generate = generate_bits;
+        carry_propagate = propagate_bits;
+        for (int span = 1; span < 9; span = span * 2) begin
+            for (int bit_index = 8; bit_index >= span; bit_index--) begin
+                carry_generate[bit_index] = carry_generate[bit_index] | (carry_propagate[bit_index] & carry_generate[bit_index - span]);
+                carry_propagate[bit_index] = carry_propagate[bit_index] & carry_propagate[bit_index - span];
+            end
+        end
+        return propagate_bits ^ {carry_generate[7:0], 1'b0};
+    endfunction
 
     // Check that a code lies from the first code up to the limit
     function automatic logic in_range(input logic [15:0] code, input logic [15:0] first_code, input logic [16:0] limit);
@@ -114,8 +134,8 @@ module lane_huffman #(
         assign code = 16'(window_head[15 -: length]);
         assign dc_match = in_range(code, dc_first_code[16 * (length - 1) +: 16], dc_limit[17 * (length - 1) +: 17]);
         assign ac_match = in_range(code, ac_first_code[16 * (length - 1) +: 16], ac_limit[17 * (length - 1) +: 17]);
-        assign dc_candidate = dc_base[9 * (length - 1) +: 9] + code[8:0];
-        assign ac_candidate = ac_base[9 * (length - 1) +: 9] + code[8:0];
+        assign dc_candidate = index_sum(dc_base[9 * (length - 1) +: 9], code[8:0]);
+        assign ac_candidate = index_sum(ac_base[9 * (length - 1) +: 9], code[8:0]);
 
         assign match[length - 1] = table_dc ? dc_match : ac_match;
         assign candidate[length - 1] = table_dc ? dc_candidate : ac_candidate;
@@ -231,7 +251,7 @@ module lane_huffman #(
     assign block_end = end_of_block || (zero_run && index == 6'd48) || (!table_dc && coefficient && run_last[run]);
 
     // Decode one symbol a cycle
-    assign advance = (state == RUN) && window_ready && !stall && !table_read;
+    assign advance = (state == RUN) && !stopping && window_ready && !stall && !table_read;
     assign table_read_symbol = symbol;
     assign running = (state == RUN);
     assign finish = (state == DONE);
@@ -252,26 +272,38 @@ module lane_huffman #(
         table_dc_next = block_end;
     end
 
+    // Stop after a decode error or the tile's last block
+    // The stop is registered on its own and the state follows a cycle later,
+    // so that the late error and block-end logic drives one flop only.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stopping <= 1'b0;
+            failed <= 1'b0;
+        end else if (flush || state != RUN) begin
+            stopping <= 1'b0;
+            failed <= failed && !tile_start;
+        end else if (advance && (fault || (block_end && block == 4'd15))) begin
+            stopping <= 1'b1;
+            failed <= fault;
+        end
+    end
+
     // Decoder state
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            failed <= 1'b0;
         end else if (flush) begin
             state <= IDLE;
-            failed <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
                     if (tile_start) begin
                         state <= RUN;
-                        failed <= 1'b0;
                     end
                 end
                 RUN: begin
-                    if (advance && (fault || (block_end && block == 4'd15))) begin
+                    if (stopping) begin
                         state <= DONE;
-                        failed <= fault;
                     end
                 end
                 default: begin
