@@ -54,6 +54,7 @@
       "+test=errors",
       "+test=stalls",
       "+test=config",
+      "+test=tables",
       "+test=workload"
     ]
   },

@@ -180,9 +180,12 @@ module rie_lane_tb;
   bit abandon_pending = 1'b0;
 
   // Bench-made payloads
-  logic [63:0] payload_words [0:15];
+  logic [63:0] payload_words [0:63];
+  logic [31:0] code_entries [0:31];
+  logic [7:0] symbol_entries [0:255];
   int payload_bits = 0;
   int crafted_errors = 0;
+  int long_codes = 0;
 
   // Results
   int errors = 0;
@@ -946,18 +949,31 @@ module rie_lane_tb;
     read_check(STATUS, 32'hC);
     drain();
 
-    // Leave resynchronization at a band start
+    // Leave resynchronization by dropping the enable
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+    read_check(STATUS, 32'h8);
+    drain();
+    cfg_enable = 1'b1;
+
+    // Decode a tile without a band start, then resynchronize on a band start
+    $display("checking a header after the enable fell, reserved bits and a band start");
     clear_stream();
+    add_word(header(2, 1'b0, 1'b0, 9, 3, 0));
+    add_blank_tile(1'b0, 1'b0, 9, 3);
+    add_word(header(3, 1'b1, 1'b0, 10, 3, 0) | (64'h1 << 43));
+    add_beat(1'b1, 1'b1, 16'h0, 64'h0);
+    add_word(header(0, 1'b0, 1'b0, 11, 3, 0));
     add_word(header(2, 1'b1, 1'b1, 1023, 12'hFFF, 0));
     add_blank_tile(1'b1, 1'b1, 1023, 12'hFFF);
     sending = 1'b1;
-    wait_stream("band start after resynchronization", 1'b0);
-    if (decode_pulses != 1 || header_pulses != 0)
-      fail($sformatf("%0d decode and %0d header error pulses, expected 1 and 0", decode_pulses, header_pulses));
+    wait_stream("headers after resynchronization", 1'b0);
+    if (decode_pulses != 2 || header_pulses != 1)
+      fail($sformatf("%0d decode and %0d header error pulses, expected 2 and 1", decode_pulses, header_pulses));
     else
       pass();
-    read_check(STATUS, 32'h9);
-    write_ok(STATUS, 32'h1);
+    read_check(STATUS, 32'hB);
+    write_ok(STATUS, 32'h3);
     read_check(STATUS, 32'h8);
     drain();
   endtask
@@ -1013,10 +1029,8 @@ module rie_lane_tb;
   endtask
 
   // Reset the lane in the middle of a tile
-  task automatic check_reset(string name);
-    int reset_at;
-    $display("checking a reset in the middle of a tile");
-    reset_at = 60 + int'(random32() % 40);
+  task automatic check_reset(string name, int reset_at);
+    $display("checking a reset after %0d beats", reset_at);
     stream_case();
     while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
       tick();
@@ -1241,6 +1255,226 @@ module rie_lane_tb;
     drain();
   endtask
 
+  // Find the shortest length whose entry matches the top bits of a code
+  function automatic int match_length(bit ac, logic [15:0] code, int length, output int index);
+    logic [31:0] entry;
+    logic [15:0] prefix;
+    logic [15:0] first_code;
+    for (int size = 1; size <= length; size++) begin
+      entry = code_entries[(ac ? 16 : 0) + size - 1];
+      prefix = code >> (length - size);
+      first_code = entry[15:0] & 16'((32'h1 << size) - 1);
+      if (prefix >= first_code && 32'(prefix - first_code) < 32'(entry[31:24])) begin
+        index = (int'(entry[23:16]) + int'(prefix - first_code)) % 512;
+        return size;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Say whether a symbol is legal at coefficient index k, 0 being the DC
+  function automatic bit symbol_legal(int k, logic [7:0] symbol);
+    if (k == 0)
+      return symbol <= 8'd11;
+    if (symbol == 8'h00)
+      return 1'b1;
+    if (symbol == 8'hF0)
+      return k <= 48;
+    return symbol[3:0] != 0 && symbol[3:0] <= 11 && k + int'(symbol[7:4]) <= 63;
+  endfunction
+
+  // Put one random code of a table, legal at k or not
+  function automatic bit put_symbol(bit ac, int k, bit legal, int symbols, output logic [7:0] symbol);
+    logic [15:0] codes [$];
+    int lengths [$];
+    logic [7:0] found [$];
+    int index;
+    int pick;
+    logic [31:0] entry;
+    logic [15:0] code;
+    for (int size = 1; size <= 16; size++) begin
+      entry = code_entries[(ac ? 16 : 0) + size - 1];
+      for (int offset = 0; offset < int'(entry[31:24]); offset++) begin
+        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(offset);
+        if (code < 16'(32'h1 << size) && match_length(ac, code, size, index) == size) begin
+          if (legal ? index < symbols && symbol_legal(k, symbol_entries[index])
+                    : index >= symbols || !symbol_legal(k, symbol_entries[index % 256])) begin
+            codes.push_back(code);
+            lengths.push_back(size);
+            found.push_back(symbol_entries[index % 256]);
+          end
+        end
+      end
+    end
+    if (codes.size() == 0)
+      return 1'b0;
+    pick = int'(random32() % codes.size());
+    put_bits(32'(codes[pick]), lengths[pick]);
+    if (lengths[pick] >= 12)
+      long_codes++;
+    symbol = found[pick];
+    return 1'b1;
+  endfunction
+
+  // Write random sparse tables whose codes need not be canonical
+  task automatic write_random_tables(int symbols);
+    logic [31:0] entry;
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+    for (int i = 0; i < 32; i++) begin
+      entry = 32'h0;
+      if (chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
+        entry[15:0] = 16'(random32());
+        entry[23:16] = 8'(random32() % (symbols - 3));
+        entry[31:24] = i % 16 < 3 ? 8'd1 : 8'(1 + random32() % 4);
+        if (chance(5))
+          entry[23:16] = 8'(symbols - 1 + random32() % 2);
+      end
+      code_entries[i] = entry;
+      write_ok(i < 16 ? DC_CODE + 10'(i) : AC_CODE + 10'(i - 16), entry);
+    end
+    for (int i = 0; i < symbols; i++) begin
+      case (random32() % 8)
+        0, 1, 2: symbol_entries[i] = 8'(random32() % 12);
+        3: symbol_entries[i] = random32() % 2 == 0 ? 8'h00 : 8'hF0;
+        4: symbol_entries[i] = 8'(random32());
+        default: symbol_entries[i] = {4'(random32()), 4'(1 + random32() % 11)};
+      endcase
+      write_ok(SYMBOL + 10'(i), {24'h0, symbol_entries[i]});
+    end
+    drain();
+  endtask
+
+  // Code a tile from the random tables, with one error at a block if asked
+  function automatic bit put_random_tile(int symbols, int error_block);
+    logic [7:0] symbol;
+    logic [15:0] window;
+    int error_step;
+    int k;
+    int index;
+    int steps;
+    int attempts;
+    error_step = int'(random32() % 3);
+    for (int block = 0; block < 16; block++) begin
+      k = 0;
+      steps = 0;
+      while (k < 64) begin
+        if (payload_bits > 3800)
+          return 1'b0;
+
+        // Put an illegal symbol, or else bits that no length matches
+        if (block == error_block && steps == error_step) begin
+          if (put_symbol(k > 0, k, 1'b0, symbols, symbol))
+            return 1'b1;
+          for (attempts = 0; attempts < 200; attempts++) begin
+            window = 16'(random32());
+            if (match_length(k > 0, window, 16, index) == 0) begin
+              put_bits(32'(window), 16);
+              return 1'b1;
+            end
+          end
+          return 1'b0;
+        end
+
+        // End the block early now and then
+        if (k > 0 && block != error_block && (steps >= 6 || chance(25)) && put_zero_end(symbols))
+          break;
+
+        // Put a legal symbol and its magnitude
+        if (!put_symbol(k > 0, k, 1'b1, symbols, symbol))
+          return 1'b0;
+        steps++;
+        if (k == 0) begin
+          put_bits(random32(), int'(symbol));
+          k = 1;
+        end else if (symbol == 8'h00) begin
+          k = 64;
+        end else if (symbol == 8'hF0) begin
+          k += 16;
+        end else begin
+          put_bits(random32(), int'(symbol[3:0]));
+          k += int'(symbol[7:4]) + 1;
+        end
+      end
+    end
+    return error_block >= 16;
+  endfunction
+
+  // Put an end of block if the table has one
+  function automatic bit put_zero_end(int symbols);
+    logic [7:0] symbol;
+    int index;
+    for (int size = 1; size <= 16; size++) begin
+      for (int offset = 0; offset < int'(code_entries[16 + size - 1][31:24]); offset++) begin
+        logic [15:0] code;
+        code = (code_entries[16 + size - 1][15:0] & 16'((32'h1 << size) - 1)) + 16'(offset);
+        if (code < 16'(32'h1 << size) && match_length(1'b1, code, size, index) == size && index < symbols
+            && symbol_entries[index] == 8'h00) begin
+          put_bits(32'(code), size);
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Decode random tables and codes with a zero quantizer
+  task automatic run_tables();
+    int symbols;
+    int sets;
+    int tries;
+    int column;
+    bit made;
+    stall_mode = 1'b0;
+    clear_stream();
+    $display("resetting the lane");
+    reset_lane(10);
+    fetch(PARAM);
+    drain();
+    symbols = int'(fetched[7:0]);
+    check_crafted_tables(symbols);
+
+    // Try table sets until enough of them can code a tile
+    $display("checking random sparse tables, each with a clean tile and a tile with one error");
+    sets = 0;
+    tries = 0;
+    column = 0;
+    while (sets < 8 && tries < 60) begin
+      tries++;
+      write_random_tables(symbols);
+      clear_stream();
+      crafted_errors = 0;
+      start_payload();
+      made = put_random_tile(symbols, 16);
+      if (!made)
+        continue;
+      add_payload_record(column, 0, 1'b0);
+      start_payload();
+      made = put_random_tile(symbols, int'(random32() % 16));
+      if (!made)
+        continue;
+      add_payload_record(column + 1, 0, 1'b1);
+      column += 2;
+      sets++;
+
+      // Run the two tiles
+      cfg_enable = 1'b1;
+      sending = 1'b1;
+      wait_stream($sformatf("random tables %0d", sets), 1'b0);
+      if (decode_pulses != crafted_errors || header_pulses != 0)
+        fail($sformatf("random tables %0d: %0d decode and %0d header error pulses, expected %0d and 0", sets,
+                       decode_pulses, header_pulses, crafted_errors));
+      else
+        pass();
+    end
+    $display("  %0d of %0d table sets coded both tiles, with %0d codes of 12 bits or more", sets, tries, long_codes);
+    if (sets < 8)
+      fail("too few random table sets could code a tile");
+    write_ok(STATUS, 32'h1);
+    read_check(STATUS, 32'h8);
+    drain();
+  endtask
+
   // Run the register test
   task automatic run_config(string name);
     int symbols;
@@ -1255,8 +1489,6 @@ module rie_lane_tb;
     check_registers(symbols);
     check_status_clear();
 
-    check_crafted_tables(symbols);
-
     // Clear the tables and load the case's while disabled
     $display("disabling the lane, clearing the tables and loading %s", name);
     cfg_enable = 1'b0;
@@ -1265,7 +1497,8 @@ module rie_lane_tb;
     load_tables();
     cfg_enable = 1'b1;
     check_disable(name);
-    check_reset(name);
+    check_reset(name, 1 + int'(random32() % 4));
+    check_reset(name, 60 + int'(random32() % 40));
   endtask
 
   // Choose the run
@@ -1301,11 +1534,15 @@ module rie_lane_tb;
       end
       "config":
         case_name = "lane_rot90";
+      "tables":
+        case_name = "tables";
       default:
         fail({"unknown test ", test});
     endcase
     if (test == "config")
       run_config(case_name);
+    else if (test == "tables")
+      run_tables();
     else if (case_name != "")
       run_case(case_name, stalls, timing);
     finish_bench();
