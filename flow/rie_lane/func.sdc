@@ -12,9 +12,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test pins
-# Hold scan enable and test mode low, which is functional operation.
+# Hold scan enable low, so that flops capture and clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Hold test mode low, so that the clock gates follow their enables.
+# Hold test mode low, which is functional operation.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads

@@ -12,9 +12,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test pins
-# Hold scan enable high, so that every flop shifts.
+# Hold scan enable high, so that every flop shifts and every clock gate passes the clock.
 set_case_analysis 1 [get_ports scan_en]
-# Hold test mode high, so that the clock gates pass the clock.
+# Hold test mode high, as the top does in scan shift.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
