@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`lane_first_place`
+     - lane
+     - placement
+     - -5.02
+     - -452.03
+     - -0.52
+     - not routed
+     - not routed
+     - 1,142,280 with macros
+   * - :doc:`lane_first_early`
+     - lane
+     - early sign-off
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     -
