@@ -23,6 +23,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # Keep the units as modules, so that paths and areas can be read by unit.
 export SYNTH_HIERARCHICAL = 1
-# Map with the area script, whose mapping is faster here than the speed script's.
+# Map with the area script, which gives faster logic than the speed script on this kit.
 export ABC_AREA = 1
+# ORFS reads this only in its own floorplan step, so the lane's floorplan
+# stage strips the buffers itself.
 export REMOVE_ABC_BUFFERS = 1

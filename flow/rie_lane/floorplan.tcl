@@ -83,10 +83,14 @@ set margin_y 7.56
 set row_height 3.78
 set site_width 0.48
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# Solve (width - 2 margin_x) (2 width / 3 - 2 margin_y) = core_target for the die width
 set a [expr {2.0 / 3.0}]
 set b [expr {-(2.0 * $margin_y + 4.0 * $margin_x / 3.0)}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+
+# Round the core to sites and rows
 set core_width [expr {round(($die_width - 2.0 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_width * 2.0 / 3.0 - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
