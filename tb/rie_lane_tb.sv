@@ -1164,6 +1164,8 @@ module rie_lane_tb;
     clear_tables(symbols);
 
     // Write the DC table
+    // DC codes: 00 is size 0, 110 the last symbol, 1110 index HUFF_SYMBOLS, 11111 index 256, and the
+    // 16-bit codes 7FFF and 8000 sizes 0 and 3. AC codes: 0 EOB, 10 ZRL, 110 run 14 and 1110 run 15, size 1.
     write_ok(DC_CODE + 10'd1, {8'd1, 8'd0, 16'h0000});
     write_ok(DC_CODE + 10'd2, {8'd1, 8'(symbols - 1), 16'h0006});
     write_ok(DC_CODE + 10'd3, {8'd1, 8'(symbols), 16'h000E});
@@ -1292,6 +1294,8 @@ module rie_lane_tb;
     int pick;
     logic [31:0] entry;
     logic [15:0] code;
+    logic [15:0] window;
+    int length;
     for (int size = 1; size <= 16; size++) begin
       entry = code_entries[(ac ? 16 : 0) + size - 1];
       for (int offset = 0; offset < int'(entry[31:24]); offset++) begin
@@ -1303,6 +1307,19 @@ module rie_lane_tb;
             lengths.push_back(size);
             found.push_back(symbol_entries[index % 256]);
           end
+        end
+      end
+
+      // Add longer codes whose prefix lies just outside this length's range
+      if (entry[31:24] != 0) begin
+        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(random32() % 2 == 0 ? -1 : int'(entry[31:24]));
+        window = (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
+        length = match_length(ac, window, 16, index);
+        if (code < 16'(32'h1 << size) && length > size && legal && index < symbols
+            && symbol_legal(k, symbol_entries[index])) begin
+          codes.push_back(window >> (16 - length));
+          lengths.push_back(length);
+          found.push_back(symbol_entries[index]);
         end
       end
     end
@@ -1325,6 +1342,8 @@ module rie_lane_tb;
       entry = 32'h0;
       if (chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
         entry[15:0] = 16'(random32());
+        if (chance(50))
+          entry[15:0] = entry[15:0] | 16'((32'h1 << (random32() % (i % 16 + 1))) - 1);
         entry[23:16] = 8'(random32() % (symbols - 3));
         entry[31:24] = i % 16 < 3 ? 8'd1 : 8'(1 + random32() % 4);
         if (chance(5))
@@ -1364,10 +1383,10 @@ module rie_lane_tb;
 
         // Put an illegal symbol, or else bits that no length matches
         if (block == error_block && steps == error_step) begin
-          if (put_symbol(k > 0, k, 1'b0, symbols, symbol))
+          if (chance(50) && put_symbol(k > 0, k, 1'b0, symbols, symbol))
             return 1'b1;
           for (attempts = 0; attempts < 200; attempts++) begin
-            window = 16'(random32());
+            window = attempts < 100 ? boundary_window(k > 0) : 16'(random32());
             if (match_length(k > 0, window, 16, index) == 0) begin
               put_bits(32'(window), 16);
               return 1'b1;
@@ -1398,6 +1417,17 @@ module rie_lane_tb;
       end
     end
     return error_block >= 16;
+  endfunction
+
+  // Draw a window whose prefix lies just outside one length's range
+  function automatic logic [15:0] boundary_window(bit ac);
+    logic [31:0] entry;
+    logic [15:0] code;
+    int size;
+    size = 1 + int'(random32() % 16);
+    entry = code_entries[(ac ? 16 : 0) + size - 1];
+    code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(random32() % 2 == 0 ? -1 : int'(entry[31:24]));
+    return (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
   endfunction
 
   // Put an end of block if the table has one
