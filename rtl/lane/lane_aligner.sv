@@ -18,7 +18,9 @@ module lane_aligner (
     output logic [63:0] merged,
     output logic [6:0]  merged_count,
     input  logic        advance,
-    input  logic [63:0] advance_window,
+    input  logic [63:0] advance_tail,
+    input  logic [3:0]  advance_shift,
+    input  logic [15:0] advance_head,
     input  logic [6:0]  advance_count
 );
 
@@ -33,6 +35,13 @@ module lane_aligner (
     logic [6:0]   fill_end;
     logic [5:0]   offset_next;
     logic [63:0]  window;
+    logic [63:0]  tail;
+    logic [3:0]   tail_shift;
+
+    // Apply the last symbol's magnitude shift to the whole window
+    // The decoder shifts only the head of the window by the magnitude size in
+    // its own cycle, and the rest follows here at the start of the next one.
+    assign window = tail << tail_shift;
 
     // Count bits that can enter the window
     always_comb begin
@@ -84,26 +93,32 @@ module lane_aligner (
     // Window registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window <= 64'd0;
+            tail <= 64'd0;
+            tail_shift <= 4'd0;
+            window_head <= 16'd0;
             window_count <= 7'd0;
             head_offset <= 6'd0;
         end else if (clear) begin
-            window <= 64'd0;
+            tail <= 64'd0;
+            tail_shift <= 4'd0;
+            window_head <= 16'd0;
             window_count <= 7'd0;
             head_offset <= 6'd0;
         end else begin
             if (advance) begin
-                window <= advance_window;
+                tail <= advance_tail;
+                tail_shift <= advance_shift;
+                window_head <= advance_head;
                 window_count <= advance_count;
             end else begin
-                window <= merged;
+                tail <= merged;
+                tail_shift <= 4'd0;
+                window_head <= merged[63:48];
                 window_count <= merged_count;
             end
             head_offset <= offset_next;
         end
     end
-
-    assign window_head = window[63:48];
 
     // Decode when a whole symbol is in the window
     assign window_ready = (window_count >= 7'd27) || payload_final;

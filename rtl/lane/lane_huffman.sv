@@ -12,7 +12,9 @@ module lane_huffman #(
     input  logic [63:0]               merged,
     input  logic [6:0]                merged_count,
     output logic                      advance,
-    output logic [63:0]               advance_window,
+    output logic [63:0]               advance_tail,
+    output logic [3:0]                advance_shift,
+    output logic [15:0]               advance_head,
     output logic [6:0]                advance_count,
     output logic                      running,
     output logic                      finish,
@@ -64,7 +66,8 @@ module lane_huffman #(
     logic [8:0]  symbol_index;
     logic [63:0] code_window;
     logic [7:0]  after_code;
-    logic [7:0]  symbol_table [256];
+    logic [15:0] index_high;
+    logic [15:0] index_low;
     logic [7:0]  symbol;
     logic [3:0]  run;
     logic [3:0]  size;
@@ -72,12 +75,20 @@ module lane_huffman #(
     logic        zero_run;
     logic        coefficient;
     logic [6:0]  count_after [16];
-    logic [15:0] short_after;
     logic [5:0]  run_position [16];
     logic [5:0]  run_next [16];
     logic [15:0] run_last;
-    logic [15:0] run_beyond;
-    logic        fault;
+    logic        token_found;
+    logic        token_outside;
+    logic [7:0]  token_symbol;
+    logic [7:0]  token_after;
+    logic [5:0]  token_start;
+    logic [3:0]  token_run;
+    logic        token_end_of_block;
+    logic        token_zero_run;
+    logic        token_coefficient;
+    logic        token_fault;
+    logic        error_noted;
     logic        block_end;
     logic [5:0]  index_next;
     logic        table_dc_next;
@@ -137,8 +148,16 @@ module lane_huffman #(
         assign dc_candidate = index_sum(dc_base[9 * (length - 1) +: 9], code[8:0]);
         assign ac_candidate = index_sum(ac_base[9 * (length - 1) +: 9], code[8:0]);
 
-        assign match[length - 1] = table_dc ? dc_match : ac_match;
-        assign candidate[length - 1] = table_dc ? dc_candidate : ac_candidate;
+        // A register read takes the shortest length's place in a cycle where
+        // no symbol is decoded, so that it reaches the array without a mux
+        // in front of the index.
+        if (length == 1) begin : g_read
+            assign match[0] = table_read || (table_dc ? dc_match : ac_match);
+            assign candidate[0] = table_read ? {1'b0, table_read_index} : (table_dc ? dc_candidate : ac_candidate);
+        end else begin : g_decode
+            assign match[length - 1] = table_dc ? dc_match : ac_match;
+            assign candidate[length - 1] = table_dc ? dc_candidate : ac_candidate;
+        end
         assign code_remaining[length - 1] = {1'b0, merged_count} - 8'(length);
     end
 
@@ -176,18 +195,27 @@ module lane_huffman #(
     end
 
     // Address the symbol array
-    // A register read takes the array in a cycle where no symbol is decoded.
-    assign symbol_index = table_read ? {1'b0, table_read_index} : tree_index[4][0];
+    assign symbol_index = tree_index[4][0];
 
     // Shift out the code
     assign code_window = (merged << 1) << code_length;
 
+    // Decode the array index in two halves
+    // Each entry is picked by one line of each half, which keeps the index
+    // bits off the wide fanout that a mux tree puts on its lowest bit.
+    always_comb begin
+        for (int line = 0; line < 16; line++) begin
+            index_high[line] = symbol_index[7:4] == 4'(line);
+            index_low[line] = symbol_index[3:0] == 4'(line);
+        end
+    end
+
     // Read the symbol array
     always_comb begin
-        for (int entry = 0; entry < 256; entry++) begin
-            symbol_table[entry] = (entry < HUFF_SYMBOLS) ? symbols[8 * entry +: 8] : 8'd0;
+        symbol = 8'd0;
+        for (int entry = 0; entry < HUFF_SYMBOLS; entry++) begin
+            symbol = symbol | ({8{index_high[entry / 16] && index_low[entry % 16]}} & symbols[8 * entry +: 8]);
         end
-        symbol = symbol_table[symbol_index[7:0]];
         run = table_dc ? 4'd0 : symbol[7:4];
         size = symbol[3:0];
     end
@@ -196,7 +224,6 @@ module lane_huffman #(
     always_comb begin
         for (int magnitude = 0; magnitude < 16; magnitude++) begin
             count_after[magnitude] = after_code[6:0] - 7'(magnitude);
-            short_after[magnitude] = $signed(after_code) < $signed(8'(magnitude));
         end
     end
 
@@ -206,12 +233,15 @@ module lane_huffman #(
             run_position[skip] = index + 6'(skip);
             run_next[skip] = index + 6'(skip) + 6'd1;
             run_last[skip] = (7'(index) + 7'(skip)) == 7'd63;
-            run_beyond[skip] = (7'(index) + 7'(skip)) > 7'd63;
         end
     end
 
     // Consume the magnitude bits
-    assign advance_window = code_window << size;
+    // Only the head of the window, which the next compares read, is shifted
+    // here. The aligner shifts the rest at the start of the next cycle.
+    assign advance_tail = code_window;
+    assign advance_shift = size;
+    assign advance_head = 16'((code_window[63:37] << size) >> 11);
     assign advance_count = count_after[size];
 
     // Classify the symbol
@@ -219,32 +249,6 @@ module lane_huffman #(
         end_of_block = !table_dc && (symbol == 8'h00);
         zero_run = !table_dc && (symbol == 8'hF0);
         coefficient = table_dc || !(end_of_block || zero_run);
-    end
-
-    // Find decode errors
-    always_comb begin
-        fault = 1'b0;
-        if (!found) begin
-            fault = 1'b1;
-        end
-        if (symbol_index >= 9'(HUFF_SYMBOLS)) begin
-            fault = 1'b1;
-        end
-        if (short_after[size]) begin
-            fault = 1'b1;
-        end
-        if (table_dc && symbol > 8'd11) begin
-            fault = 1'b1;
-        end
-        if (!table_dc && coefficient && (size == 4'd0 || size > 4'd11)) begin
-            fault = 1'b1;
-        end
-        if (zero_run && index > 6'd48) begin
-            fault = 1'b1;
-        end
-        if (!table_dc && coefficient && run_beyond[run]) begin
-            fault = 1'b1;
-        end
     end
 
     // Find the block end
@@ -273,8 +277,9 @@ module lane_huffman #(
     end
 
     // Stop after a decode error or the tile's last block
-    // The stop is registered on its own and the state follows a cycle later,
-    // so that the late error and block-end logic drives one flop only.
+    // The error is found a cycle after its symbol, from the token, so one more
+    // symbol may be decoded behind it. That token is dropped, and the tile
+    // ends anyway.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stopping <= 1'b0;
@@ -282,9 +287,14 @@ module lane_huffman #(
         end else if (flush || state != RUN) begin
             stopping <= 1'b0;
             failed <= failed && !tile_start;
-        end else if (advance && (fault || (block_end && block == 4'd15))) begin
-            stopping <= 1'b1;
-            failed <= fault;
+        end else begin
+            if (advance && block_end && block == 4'd15) begin
+                stopping <= 1'b1;
+            end
+            if (token_error && !error_noted) begin
+                stopping <= 1'b1;
+                failed <= 1'b1;
+            end
         end
     end
 
@@ -333,15 +343,21 @@ module lane_huffman #(
     end
 
     // Symbol token
+    // The symbol decoded in the cycle where an error first shows is dropped.
+    // An error token may wait behind a stall while the next tile starts, so
+    // it stops its own tile once and drops nothing after that.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             token_valid <= 1'b0;
-            token_error <= 1'b0;
+            error_noted <= 1'b0;
+        end else if (flush) begin
+            token_valid <= 1'b0;
+            error_noted <= 1'b0;
         end else begin
-            if (!(stall || table_read) || flush) begin
-                token_valid <= advance && !flush;
-                token_error <= advance && fault && !flush;
+            if (!(stall || table_read)) begin
+                token_valid <= advance && !(token_error && !error_noted);
             end
+            error_noted <= (stall || table_read) && (error_noted || token_error);
         end
     end
 
@@ -354,7 +370,40 @@ module lane_huffman #(
             token_size <= size;
             token_bits <= code_window[63:53];
             token_block_end <= block_end;
+            token_found <= found;
+            token_outside <= symbol_index >= 9'(HUFF_SYMBOLS);
+            token_symbol <= symbol;
+            token_after <= after_code;
+            token_start <= index;
         end
+    end
+
+    // Check the token for decode errors
+    always_comb begin
+        token_run = token_symbol[7:4];
+        token_end_of_block = !token_dc && token_symbol == 8'h00;
+        token_zero_run = !token_dc && token_symbol == 8'hF0;
+        token_coefficient = !token_dc && !token_end_of_block && !token_zero_run;
+        token_fault = 1'b0;
+        if (!token_found || token_outside) begin
+            token_fault = 1'b1;
+        end
+        if ($signed(token_after) < $signed({4'd0, token_size})) begin
+            token_fault = 1'b1;
+        end
+        if (token_dc && token_symbol > 8'd11) begin
+            token_fault = 1'b1;
+        end
+        if (token_coefficient && (token_size == 4'd0 || token_size > 4'd11)) begin
+            token_fault = 1'b1;
+        end
+        if (token_zero_run && token_start > 6'd48) begin
+            token_fault = 1'b1;
+        end
+        if (token_coefficient && ({1'b0, token_start} + {3'd0, token_run}) > 7'd63) begin
+            token_fault = 1'b1;
+        end
+        token_error = token_valid && token_fault;
     end
 
 endmodule

@@ -75,7 +75,9 @@ module rie_lane #(
     logic [63:0] merged;
     logic [6:0]  merged_count;
     logic        advance;
-    logic [63:0] advance_window;
+    logic [63:0] advance_tail;
+    logic [3:0]  advance_shift;
+    logic [15:0] advance_head;
     logic [6:0]  advance_count;
     logic        running;
     logic        finish;
@@ -178,25 +180,27 @@ module rie_lane #(
     );
 
     lane_aligner u_aligner (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .clear          (finish || !lane_enable),
-        .run            (running),
-        .head_payload   (head_payload),
-        .next_payload   (next_payload),
-        .payload_final  (payload_final),
-        .head_data      (head_data),
-        .next_data      (next_data),
-        .head_pop       (payload_pop),
-        .window_head    (window_head),
-        .window_count   (window_count),
-        .head_offset    (head_offset),
-        .window_ready   (window_ready),
-        .merged         (merged),
-        .merged_count   (merged_count),
-        .advance        (advance),
-        .advance_window (advance_window),
-        .advance_count  (advance_count)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (finish || !lane_enable),
+        .run           (running),
+        .head_payload  (head_payload),
+        .next_payload  (next_payload),
+        .payload_final (payload_final),
+        .head_data     (head_data),
+        .next_data     (next_data),
+        .head_pop      (payload_pop),
+        .window_head   (window_head),
+        .window_count  (window_count),
+        .head_offset   (head_offset),
+        .window_ready  (window_ready),
+        .merged        (merged),
+        .merged_count  (merged_count),
+        .advance       (advance),
+        .advance_tail  (advance_tail),
+        .advance_shift (advance_shift),
+        .advance_head  (advance_head),
+        .advance_count (advance_count)
     );
 
     lane_huffman #(
@@ -211,7 +215,9 @@ module rie_lane #(
         .merged            (merged),
         .merged_count      (merged_count),
         .advance           (advance),
-        .advance_window    (advance_window),
+        .advance_tail      (advance_tail),
+        .advance_shift     (advance_shift),
+        .advance_head      (advance_head),
         .advance_count     (advance_count),
         .running           (running),
         .finish            (finish),

@@ -68,7 +68,9 @@ module huffman_unit #(
     logic [63:0] merged;
     logic [6:0]  merged_count;
     logic        advance;
-    logic [63:0] advance_window;
+    logic [63:0] advance_tail;
+    logic [3:0]  advance_shift;
+    logic [15:0] advance_head;
     logic [6:0]  advance_count;
     logic        running;
     logic        stall;
@@ -165,64 +167,68 @@ module huffman_unit #(
     );
 
     lane_aligner u_aligner (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .clear          (finish || !lane_enable),
-        .run            (running),
-        .head_payload   (head_payload),
-        .next_payload   (next_payload),
-        .payload_final  (payload_final),
-        .head_data      (head_data),
-        .next_data      (next_data),
-        .head_pop       (payload_pop),
-        .window_head    (window_head),
-        .window_count   (window_count),
-        .head_offset    (head_offset),
-        .window_ready   (window_ready),
-        .merged         (merged),
-        .merged_count   (merged_count),
-        .advance        (advance),
-        .advance_window (advance_window),
-        .advance_count  (advance_count)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .clear         (finish || !lane_enable),
+        .run           (running),
+        .head_payload  (head_payload),
+        .next_payload  (next_payload),
+        .payload_final (payload_final),
+        .head_data     (head_data),
+        .next_data     (next_data),
+        .head_pop      (payload_pop),
+        .window_head   (window_head),
+        .window_count  (window_count),
+        .head_offset   (head_offset),
+        .window_ready  (window_ready),
+        .merged        (merged),
+        .merged_count  (merged_count),
+        .advance       (advance),
+        .advance_tail  (advance_tail),
+        .advance_shift (advance_shift),
+        .advance_head  (advance_head),
+        .advance_count (advance_count)
     );
 
     lane_huffman #(
         .HUFF_SYMBOLS (HUFF_SYMBOLS)
     ) u_huffman (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .flush           (!lane_enable),
-        .tile_start      (tile_start),
-        .window_head     (window_head),
-        .window_ready    (window_ready),
-        .merged          (merged),
-        .merged_count    (merged_count),
-        .advance         (advance),
-        .advance_window  (advance_window),
-        .advance_count   (advance_count),
-        .running         (running),
-        .finish          (finish),
-        .finish_error    (finish_error),
-        .dc_first_code   (dc_first_code),
-        .dc_limit        (dc_limit),
-        .dc_base         (dc_base),
-        .ac_first_code   (ac_first_code),
-        .ac_limit        (ac_limit),
-        .ac_base         (ac_base),
-        .symbols         (symbols),
-        .stall           (stall),
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .flush             (!lane_enable),
+        .tile_start        (tile_start),
+        .window_head       (window_head),
+        .window_ready      (window_ready),
+        .merged            (merged),
+        .merged_count      (merged_count),
+        .advance           (advance),
+        .advance_tail      (advance_tail),
+        .advance_shift     (advance_shift),
+        .advance_head      (advance_head),
+        .advance_count     (advance_count),
+        .running           (running),
+        .finish            (finish),
+        .finish_error      (finish_error),
+        .dc_first_code     (dc_first_code),
+        .dc_limit          (dc_limit),
+        .dc_base           (dc_base),
+        .ac_first_code     (ac_first_code),
+        .ac_limit          (ac_limit),
+        .ac_base           (ac_base),
+        .symbols           (symbols),
+        .stall             (stall),
         .table_read        (table_read),
         .table_read_index  (table_read_index),
         .table_read_symbol (table_read_symbol),
-        .token_valid     (token_valid),
-        .token_first     (token_first),
-        .token_dc        (token_dc),
-        .token_place     (token_place),
-        .token_index     (token_index),
-        .token_size      (token_size),
-        .token_bits      (token_bits),
-        .token_block_end (token_block_end),
-        .token_error     (token_error)
+        .token_valid       (token_valid),
+        .token_first       (token_first),
+        .token_dc          (token_dc),
+        .token_place       (token_place),
+        .token_index       (token_index),
+        .token_size        (token_size),
+        .token_bits        (token_bits),
+        .token_block_end   (token_block_end),
+        .token_error       (token_error)
     );
 
 endmodule
