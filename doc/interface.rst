@@ -407,8 +407,9 @@ Each of these is a decode error:
 
 At a decode error the lane pulses ``status_decode_error`` and sets
 ``STATUS.DECODE_ERROR``. The symbol in error contributes nothing. The
-coefficients already placed in the current block stay, and every other
-coefficient of the tile is zero, so the tile keeps its 128 pixel beats.
+coefficients already placed in the current block and the blocks before
+it stay, and every later coefficient of the tile is zero, so the tile
+keeps its 128 pixel beats.
 The lane then skips to the next header by the ``LENGTH`` field, so a
 tile has at most one decode error. The unread-word error is found after
 the last block, so it changes no pixel.
