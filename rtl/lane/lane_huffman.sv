@@ -57,8 +57,7 @@ module lane_huffman #(
     logic [15:0] match;
     logic        tree_found [5][16];
     logic [8:0]  tree_index [5][16];
-    logic [3:0]  tree_length [5][16];
-    logic [7:0]  tree_remaining [5][16];
+    logic [15:0] shortest;
     logic        found;
     logic [8:0]  candidate [16];
     logic [3:0]  code_length;
@@ -161,37 +160,36 @@ module lane_huffman #(
         assign code_remaining[length - 1] = {1'b0, merged_count} - 8'(length);
     end
 
-    // Take the shortest matching length in a tree of pairs
+    // Take the shortest matching length's index in a tree of pairs
+    // Only the index, which addresses the array, goes through the tree, so
+    // that each select drives few loads.
     always_comb begin
         for (int item = 0; item < 16; item++) begin
             tree_found[0][item] = match[item];
             tree_index[0][item] = candidate[item];
-            tree_length[0][item] = 4'(item);
-            tree_remaining[0][item] = code_remaining[item];
         end
         for (int level = 1; level <= 4; level++) begin
             for (int item = 0; item < 16; item++) begin
                 tree_found[level][item] = 1'b0;
                 tree_index[level][item] = 9'd0;
-                tree_length[level][item] = 4'd0;
-                tree_remaining[level][item] = 8'd0;
                 if (item < (16 >> level)) begin
                     tree_found[level][item] = tree_found[level - 1][2 * item] || tree_found[level - 1][2 * item + 1];
-                    if (tree_found[level - 1][2 * item]) begin
-                        tree_index[level][item] = tree_index[level - 1][2 * item];
-                        tree_length[level][item] = tree_length[level - 1][2 * item];
-                        tree_remaining[level][item] = tree_remaining[level - 1][2 * item];
-                    end else begin
-                        tree_index[level][item] = tree_index[level - 1][2 * item + 1];
-                        tree_length[level][item] = tree_length[level - 1][2 * item + 1];
-                        tree_remaining[level][item] = tree_remaining[level - 1][2 * item + 1];
-                    end
+                    tree_index[level][item] = tree_found[level - 1][2 * item] ? tree_index[level - 1][2 * item] : tree_index[level - 1][2 * item + 1];
                 end
             end
         end
         found = tree_found[4][0];
-        code_length = tree_length[4][0];
-        after_code = tree_remaining[4][0];
+    end
+
+    // Select the code length and the bits left after it
+    always_comb begin
+        code_length = 4'd0;
+        after_code = 8'd0;
+        for (int length = 0; length < 16; length++) begin
+            shortest[length] = match[length] && ((match & ((16'd1 << length) - 16'd1)) == 16'd0);
+            code_length = code_length | ({4{shortest[length]}} & 4'(length));
+            after_code = after_code | ({8{shortest[length]}} & code_remaining[length]);
+        end
     end
 
     // Address the symbol array

@@ -21,7 +21,9 @@ export SDC_FILE = $(UNIT_DIR)/huffman_unit.sdc
 
 # Map at the slow corner, where the loop must close
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export ABC_CLOCK_PERIOD_IN_PS = 8474
+# Map for a shorter period, so that the mapper keeps the loop's logic shallow
+# and leaves room for the wires that placement adds.
+export ABC_CLOCK_PERIOD_IN_PS = 5000
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -30,12 +32,12 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 
 # Floorplan
-export CORE_UTILIZATION = 45
+export CORE_UTILIZATION = 52
 # Remove the buffer chains that the mapper builds on wide fanouts, so that
 # placement repair builds trees in their place.
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(UNIT_DIR)/scan.tcl
 
 # Placement
-# Timing-driven placement stops on the scan flops that replace the mapped ones.
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(UNIT_DIR)/remove_chains.tcl
