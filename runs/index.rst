@@ -22,6 +22,15 @@ Runs
      - not routed
      - not routed
      - 1,142,280 with macros
+   * - :doc:`lane_second_place`
+     - lane
+     - placement
+     - -4.50
+     - -1,777.75
+     - -0.46
+     - not routed
+     - not routed
+     - 1,154,994 with macros
    * - :doc:`lane_first_early`
      - lane
      - early sign-off
