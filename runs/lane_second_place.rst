@@ -65,7 +65,7 @@ count, 12.36 ns against 7.86 ns required.
 The reset now misses recovery at 2,578 registers, by up to 2.30 ns, where the
 first run met it. ``repair_design`` builds the ``rst_n`` fanout tree from
 ``sg13g2_buf_1`` for the fanout limit of 8 alone, seven levels deep here, and
-the input budget of 4.2 ns leaves the tree 3.7 ns. The tree changes from run
+the input budget of 4.2 ns leaves the tree about 3.5 ns after uncertainty and the 0.53 ns recovery time. The tree changes from run
 to run, so its slack is not settled until timing repair or a planned reset
 tree takes it over. Most of the TNS comes from these endpoints.
 
