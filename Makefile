@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/platform.mk
 
-.PHONY: platform lane-synth lane-floorplan lane-pdn lane-place lane-check
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-gpl-check lane-check test cases
 
 # Run-time platform
 
@@ -47,13 +47,34 @@ lane-pdn: $(LANE)/3_pdn.odb
 $(LANE)/3_pdn.odb: $(LANE)/2_floorplan.odb flow/rie_lane/pdn.tcl
 	$(call lane_stage,pdn)
 
+lane-gpl: $(LANE)/4_1_gpl.odb
+
+$(LANE)/4_1_gpl.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_lane/global_place.tcl flow/rie_lane/pins.tcl
+	$(call lane_stage,global_place)
+
 lane-place: $(LANE)/4_place.odb
 
-$(LANE)/4_place.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl flow/rie_lane/pins.tcl
+$(LANE)/4_place.odb: $(LANE)/4_1_gpl.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl
 	$(call lane_stage,place)
+
+# Hold the lane's global placement to the floorplan, constraint and rebank checks
+lane-gpl-check: $(LANE)/4_1_gpl.odb
+	$(PYTHON) scripts/log_check.py $(LANE)/logs/floorplan.log $(LANE)/logs/pdn.log $(LANE)/logs/global_place.log
+	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_1_gpl.def
+	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_1_gpl.odb
 
 lane-check: $(LANE)/4_place.odb
 	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_place.def
 	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb
 
 include flow/rie_top/top.mk
+
+# Model checks and both benches
+
+cases:
+	$(PYTHON) -m model.gen_cases
+
+test:
+	$(PYTHON) -m model.test_model
+	$(PYTHON) scripts/bench.py designs/rie_lane.json
+	$(PYTHON) scripts/bench.py designs/rie_top.json

@@ -1,35 +1,20 @@
 # Lane placement
 
 source flow/common/open.tcl
-open_stage $::env(STAGE_DIR)/3_pdn.odb
+open_stage $::env(STAGE_DIR)/4_1_gpl.odb
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
-
-# Place cells with the pins held
-set density 0.60
-global_placement -skip_io -density $density -pad_left 1 -pad_right 1
-
-# Stitch six scan chains by location
-source flow/common/scan.tcl
-set scan_flops {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    lappend scan_flops $inst
-  }
-}
-stitch_scan_chains $scan_flops {0 1 2 3 4 5}
-
-# Place pins beside their cells
-source flow/rie_lane/pins.tcl
-
-# Place cells timing-driven
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # Buffer ports and repair slew, capacitance and fanout
 buffer_ports
 repair_design
 
 # Legalize
+detailed_placement
+
+# Repair setup by sizing and buffering, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10 -repair_tns 50
 detailed_placement
 check_placement -verbose
 

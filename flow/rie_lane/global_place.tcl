@@ -1,0 +1,40 @@
+# Lane global placement
+
+source flow/common/open.tcl
+open_stage $::env(STAGE_DIR)/3_pdn.odb
+
+# Place cells with the pins held
+set density 0.60
+global_placement -skip_io -density $density -pad_left 1 -pad_right 1
+
+# Stitch six scan chains by location
+source flow/common/scan.tcl
+set scan_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend scan_flops $inst
+  }
+}
+stitch_scan_chains $scan_flops {0 1 2 3 4 5}
+
+# Place pins beside their cells
+source flow/rie_lane/pins.tcl
+
+# Place cells timing-driven
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# Check the supplies reach every cell
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Fail on unconstrained paths
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+if {![check_setup -verbose]} {
+  error "global_place: the functional constraints leave paths unconstrained"
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+write_db $::env(STAGE_DIR)/4_1_gpl.odb
+write_def $::env(STAGE_DIR)/4_1_gpl.def
