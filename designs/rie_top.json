@@ -50,6 +50,8 @@
   "bench": {
     "top": "rie_top_tb",
     "files": [
+      "tb/top_dma.sv",
+      "tb/top_axi_slave.sv",
       "tb/rie_top_tb.sv"
     ],
     "inc": [],
@@ -59,7 +61,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=offset10",
+      "+test=offset16",
+      "+test=offset28",
+      "+test=lastseg",
+      "+test=errors",
+      "+test=tkeep",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=tablewrite",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",
