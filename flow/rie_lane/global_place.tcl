@@ -23,9 +23,21 @@ source flow/rie_lane/pins.tcl
 # Place cells timing-driven
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
-# Check the supplies reach every cell
-check_power_grid -net VDD
-check_power_grid -net VSS
+# Check every supply pin is on a supply net
+# The grid itself is checked at the grid stage and again after legalization.
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "global_place: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "global_place: $unconnected supply pins are unconnected"
+}
 
 # Fail on unconstrained paths
 set_case_analysis 0 [get_ports scan_en]
@@ -38,3 +50,9 @@ unset_case_analysis [get_ports test_mode]
 
 write_db $::env(STAGE_DIR)/4_1_gpl.odb
 write_def $::env(STAGE_DIR)/4_1_gpl.def
+
+# Check the grid reaches every cell and macro once the cells sit on rows
+# The legalized cells are not saved: the placement stage legalizes after repair.
+detailed_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
