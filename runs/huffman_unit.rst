@@ -1,0 +1,172 @@
+Huffman decoder unit at the slow corner
+=======================================
+
+The Huffman decoder's symbol loop was synthesized and placed on its own to
+see whether it closes in one 8.474 ns cycle at the slow corner before the
+lane is placed. The unit is ``huffman_unit`` in ``flow/unit/huffman``. It
+holds the lane's link receiver, record parser, bit aligner and decoder, and
+the lane registers, so that the code tables and the symbol array sit in
+flops at the decoder's inputs as they do in the lane. The decoder's tokens
+leave through registered ports. You run it with ``flow/unit/huffman/run.sh``,
+which builds under ``build/unit_huffman`` and writes one report for the
+placed database and one for the database after the placement stage's setup
+repair.
+
+The constraints are the lane's clock of 8.474 ns with 0.25 ns setup
+uncertainty and 5% early and late derates on cells and nets. Every flop is
+replaced by its scan twin after the floorplan, so the setup times are those
+of ``sg13g2_sdfrbpq``. Synthesis is flat with the area script, at the stock
+IHP SG13G2 platform's slow Liberty. The reports come from
+``estimate_parasitics -placement``, which estimates wires from placement.
+
+Results
+-------
+
+Each row is one run. Slack and TNS are for the ``clk`` group at the slow
+corner, in ns. The pre-placement column is the same netlist timed with ideal
+wires after pre-placement buffering, to separate the logic from the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow change
+     - Cells after synthesis
+     - Slack before placement
+     - Placed slack (TNS)
+     - Slack after setup repair (TNS)
+   * - 1
+     - first RTL, stock placement
+     - 19,582
+     - not run
+     - -17.81 (-2,773)
+     - not run
+   * - 2
+     - mapper's buffers removed
+     - 19,582
+     - not run
+     - -13.60 (-2,935)
+     - not run
+   * - 3
+     - register reads of the symbol array and quantizer through the
+       functional paths, code shift by a barrel
+     - not counted
+     - +0.84
+     - -13.02 (-1,478)
+     - stopped after 10 minutes
+   * - 4
+     - timing-driven global placement
+     - not counted
+     - +0.84
+     - -2.12 (-173)
+     - not run
+   * - 5
+     - both tables compared at once, match tree, mapper period 5 ns
+     - 16,200
+     - +1.83
+     - -2.48 (-207)
+     - -1.00 (-49)
+   * - 6
+     - index by a prefix adder, stop on its own flop
+     - 16,986
+     - +1.57
+     - -4.29 (-339)
+     - not run
+   * - 7
+     - array read by two decoded index halves, repair buffer chains removed
+     - 17,104
+     - +1.85
+     - -3.97 (-297)
+     - -1.50 (-83)
+   * - 8
+     - error check a cycle later, head-only magnitude shift, lane's 52%
+       utilization
+     - not counted
+     - not run
+     - -3.43 (-162)
+     - -1.82 (-77)
+   * - 9
+     - index alone through the match tree (committed)
+     - 16,000
+     - not run
+     - -3.98 (-196)
+     - -2.56 (-110)
+   * - 10
+     - run 9 with ``HUFF_SYMBOLS`` at 96
+     - 14,286
+     - not run
+     - -1.84 (-80)
+     - -1.07 (-35)
+   * - 11
+     - run 9 at 65% utilization
+     - 16,000
+     - not run
+     - -3.41 (-196)
+     - -2.03 (-90)
+
+The loop misses by 2.6 ns in the committed run, and by 1.0 ns in the best
+run. It is not within 0.4 ns of meeting. Runs 10 and 11 change one setting
+of run 9 each, and show that the symbol capacity moves the result far more
+than the density does.
+
+Cause and fixes
+---------------
+
+The first runs failed on buffering, not on logic. The mapper strung buffers
+in chains on the wide nets, such as the table select that drove about 460
+table muxes, and placement repair then split each chain's loads with a
+single-strength buffer, because buffers and inverters have no footprint in
+the kit's Liberty and the platform's footprint rule kept them at size 1. The
+table select alone took 12 ns. Removing the mapper's buffers, letting repair
+resize (``MATCH_CELL_FOOTPRINT=0``) and placing timing-driven took the miss
+from 17.8 ns to about 2 ns. Timing-driven placement ran without trouble on
+the scan flops here, although the flow was first set without it.
+
+The RTL changes shortened the logic. Comparing the DC and AC tables at once
+takes the table select out of the compares. The shortest match is taken in
+a tree of pairs that carries the 9-bit index alone, and the index is added
+by a prefix tree of carries. The array is read by two decoded halves of the
+index, so that no index bit drives the 700 select pins of a mux tree. The
+decode-error check moved to the registered token a cycle later, and the tile
+stops on a flop of its own, so that the late error terms end at one flop.
+Inside the loop only the 16 bits that the next compares read are shifted by
+the magnitude size, and the aligner shifts the rest of the window at the
+start of the next cycle, where the merge has time to spare. With ideal wires
+the loop then has 1.85 ns of slack.
+
+The remaining miss is in the wires. The unit is 740 um square and the path
+crosses it several times: the 1,408 symbol flops and the read that gathers
+them spread over about 500 um, and placement repair leaves weak gates on the
+long nets. In the committed run the gather's ``nand4_1`` takes 0.93 ns and
+the last gate before the window head 0.66 ns, with a 0.56 ns setup at its
+slow slew. Setup repair also strings single-load buffers on side paths; the
+flow removes strings of four or more, which helped once (a string of 29 on
+the error path) and cost 0.1 to 0.2 ns in the other runs. The placed figures
+move by up to 2 ns from one netlist to the next, so one run does not rank
+two RTL changes. The smallest accepted symbol array, 96 entries, gains
+1.5 ns after repair on the same RTL, which shows how much of the miss is the
+array's gather.
+
+Lines from the report
+---------------------
+
+Committed run after setup repair, ``build/unit_huffman/3_6_place_repair_timing.rpt``::
+
+  Startpoint: u_aligner.window_head[2]$_DFF_PN0_
+  Endpoint: u_aligner.window_head[9]$_DFF_PN0_
+       2    0.029    0.036    0.166    5.889 v place8226/X (sg13g2_buf_16)
+       1    0.045    0.613    0.518    6.407 ^ _16304_/Y (sg13g2_a22oi_1)
+       1    0.041    0.791    0.928    7.335 v _16320_/Y (sg13g2_nand4_1)
+       1    0.055    0.769    0.657   10.205 v _20953_/Y (sg13g2_nand3_1)
+                             -0.559    7.665   library setup time
+                                      -2.560   slack (VIOLATED)
+
+Not checked
+-----------
+
+The clock tree, routing, extracted parasitics, hold, the fast corner and the
+shift mode were not run. The scan flops are swapped but not stitched. The
+loop has not been timed in the placed lane, where the lane floorplan decides
+how far the tables sit from the decoder. A placement region that keeps the
+decoder, the aligner and the table flops together, and a smaller symbol
+array, are the next things to try.
