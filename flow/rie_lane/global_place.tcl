@@ -23,6 +23,9 @@ source flow/rie_lane/pins.tcl
 # Place cells timing-driven
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
+# Connect the supplies of the cells that placement added
+global_connect
+
 # Check every supply pin is on a supply net
 # The grid itself is checked at the grid stage and again after legalization.
 set unconnected 0
