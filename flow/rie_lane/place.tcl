@@ -18,7 +18,8 @@ repair_timing -setup -max_passes 10 -repair_tns 50
 detailed_placement
 check_placement -verbose
 
-# Check the supplies reach every cell
+# Check the supplies reach every cell, the added buffers included
+global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
