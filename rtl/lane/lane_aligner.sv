@@ -20,7 +20,6 @@ module lane_aligner (
     input  logic        advance,
     input  logic [63:0] advance_tail,
     input  logic [3:0]  advance_shift,
-    input  logic [15:0] advance_head,
     input  logic [6:0]  advance_count
 );
 
@@ -37,11 +36,15 @@ module lane_aligner (
     logic [63:0]  window;
     logic [63:0]  tail;
     logic [3:0]   tail_shift;
+    logic [6:0]   tail_count;
 
-    // Apply the last symbol's magnitude shift to the whole window
-    // The decoder shifts only the head of the window by the magnitude size in
-    // its own cycle, and the rest follows here at the start of the next one.
+    // Apply the last symbol's magnitude shift at the start of the cycle
+    // The decoder registers the magnitude size instead of shifting by it, so
+    // that its loop ends at the array read and the shift sits beside the
+    // compares.
     assign window = tail << tail_shift;
+    assign window_head = window[63:48];
+    assign window_count = tail_count - {3'd0, tail_shift};
 
     // Count bits that can enter the window
     always_comb begin
@@ -95,26 +98,22 @@ module lane_aligner (
         if (!rst_n) begin
             tail <= 64'd0;
             tail_shift <= 4'd0;
-            window_head <= 16'd0;
-            window_count <= 7'd0;
+            tail_count <= 7'd0;
             head_offset <= 6'd0;
         end else if (clear) begin
             tail <= 64'd0;
             tail_shift <= 4'd0;
-            window_head <= 16'd0;
-            window_count <= 7'd0;
+            tail_count <= 7'd0;
             head_offset <= 6'd0;
         end else begin
             if (advance) begin
                 tail <= advance_tail;
                 tail_shift <= advance_shift;
-                window_head <= advance_head;
-                window_count <= advance_count;
+                tail_count <= advance_count;
             end else begin
                 tail <= merged;
                 tail_shift <= 4'd0;
-                window_head <= merged[63:48];
-                window_count <= merged_count;
+                tail_count <= merged_count;
             end
             head_offset <= offset_next;
         end

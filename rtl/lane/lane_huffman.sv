@@ -14,7 +14,6 @@ module lane_huffman #(
     output logic                      advance,
     output logic [63:0]               advance_tail,
     output logic [3:0]                advance_shift,
-    output logic [15:0]               advance_head,
     output logic [6:0]                advance_count,
     output logic                      running,
     output logic                      finish,
@@ -48,9 +47,11 @@ module lane_huffman #(
     } state_t;
 
     state_t      state;
+    logic        fresh;
     logic        table_dc;
     logic [5:0]  index;
     logic [3:0]  block;
+    logic        tile_ended;
     logic        failed;
     logic        stopping;
 
@@ -68,29 +69,23 @@ module lane_huffman #(
     logic [15:0] index_high;
     logic [15:0] index_low;
     logic [7:0]  symbol;
-    logic [3:0]  run;
     logic [3:0]  size;
-    logic        end_of_block;
-    logic        zero_run;
-    logic        coefficient;
-    logic [6:0]  count_after [16];
-    logic [5:0]  run_position [16];
-    logic [5:0]  run_next [16];
-    logic [15:0] run_last;
+
+    logic [7:0]  token_symbol;
+    logic [5:0]  token_start;
+    logic [3:0]  token_block;
     logic        token_found;
     logic        token_outside;
-    logic [7:0]  token_symbol;
     logic [7:0]  token_after;
-    logic [5:0]  token_start;
-    logic [3:0]  token_run;
-    logic        token_end_of_block;
-    logic        token_zero_run;
-    logic        token_coefficient;
+    logic [3:0]  held_run;
+    logic        held_end_of_block;
+    logic        held_zero_run;
+    logic        held_coefficient;
+    logic [5:0]  held_position;
+    logic        held_block_end;
+    logic        held_last;
     logic        token_fault;
     logic        error_noted;
-    logic        block_end;
-    logic [5:0]  index_next;
-    logic        table_dc_next;
 
     // Add an array base and a code in a prefix tree of carries
     function automatic logic [8:0] index_sum(input logic [8:0] base, input logic [8:0] code);
@@ -214,65 +209,68 @@ module lane_huffman #(
         for (int entry = 0; entry < HUFF_SYMBOLS; entry++) begin
             symbol = symbol | ({8{index_high[entry / 16] && index_low[entry % 16]}} & symbols[8 * entry +: 8]);
         end
-        run = table_dc ? 4'd0 : symbol[7:4];
         size = symbol[3:0];
     end
 
-    // Prepare the bit count after each magnitude size
-    always_comb begin
-        for (int magnitude = 0; magnitude < 16; magnitude++) begin
-            count_after[magnitude] = after_code[6:0] - 7'(magnitude);
-        end
-    end
-
-    // Prepare the coefficient index after each run
-    always_comb begin
-        for (int skip = 0; skip < 16; skip++) begin
-            run_position[skip] = index + 6'(skip);
-            run_next[skip] = index + 6'(skip) + 6'd1;
-            run_last[skip] = (7'(index) + 7'(skip)) == 7'd63;
-        end
-    end
-
-    // Consume the magnitude bits
-    // Only the head of the window, which the next compares read, is shifted
-    // here. The aligner shifts the rest at the start of the next cycle.
+    // Consume the code and the magnitude bits
+    // The aligner shifts the window by the magnitude size, and takes the size
+    // off its bit count, at the start of the next cycle. The symbol's effect
+    // on the coefficient index and the table is worked out from the token,
+    // also at the start of the next cycle. The loop therefore ends at the
+    // registers behind the array.
     assign advance_tail = code_window;
     assign advance_shift = size;
-    assign advance_head = 16'((code_window[63:37] << size) >> 11);
-    assign advance_count = count_after[size];
+    assign advance_count = after_code[6:0];
 
-    // Classify the symbol
+    // Classify the token
+    // The run reaches index 63 when it equals 63 less the start, which is the
+    // start inverted, so the block end needs no adder in front of the table
+    // select.
     always_comb begin
-        end_of_block = !table_dc && (symbol == 8'h00);
-        zero_run = !table_dc && (symbol == 8'hF0);
-        coefficient = table_dc || !(end_of_block || zero_run);
+        held_run = token_dc ? 4'd0 : token_symbol[7:4];
+        held_end_of_block = !token_dc && token_symbol == 8'h00;
+        held_zero_run = !token_dc && token_symbol == 8'hF0;
+        held_coefficient = !token_dc && !held_end_of_block && !held_zero_run;
+        held_position = token_start + 6'(held_run);
+        held_last = token_start[5:4] == 2'b11 && held_run == ~token_start[3:0];
+        held_block_end = held_end_of_block || (held_zero_run && token_start == 6'd48) || (held_coefficient && held_last);
     end
 
-    // Find the block end
-    assign block_end = end_of_block || (zero_run && index == 6'd48) || (!table_dc && coefficient && run_last[run]);
+    // Token fields for the dequantizer
+    assign token_first = token_dc && token_block == 4'd0;
+    assign token_place = token_dc || held_coefficient;
+    assign token_index = held_position;
+    assign token_size = token_symbol[3:0];
+    assign token_block_end = held_block_end;
+
+    // Position of the next symbol
+    // A block that ends at index 63, or by a zero run to 64, wraps the index
+    // to 0 by itself. Decode errors are ignored here, since they end the tile.
+    always_comb begin
+        if (fresh) begin
+            table_dc = 1'b1;
+            index = 6'd0;
+            block = 4'd0;
+        end else begin
+            table_dc = held_block_end;
+            if (held_end_of_block) begin
+                index = 6'd0;
+            end else if (held_zero_run) begin
+                index = token_start + 6'd16;
+            end else begin
+                index = held_position + 6'd1;
+            end
+            block = token_block + {3'd0, held_block_end};
+        end
+        tile_ended = !fresh && held_block_end && token_block == 4'd15;
+    end
 
     // Decode one symbol a cycle
-    assign advance = (state == RUN) && !stopping && window_ready && !stall && !table_read;
+    assign advance = (state == RUN) && !stopping && !tile_ended && window_ready && !stall && !table_read;
     assign table_read_symbol = symbol;
     assign running = (state == RUN);
     assign finish = (state == DONE);
     assign finish_error = failed;
-
-    // Next coefficient index and table
-    // These ignore decode errors: an error ends the tile, and the next tile
-    // starts them again. A block that ends at index 63, or by a zero run to
-    // 64, wraps the index to 0 by itself.
-    always_comb begin
-        if (end_of_block) begin
-            index_next = 6'd0;
-        end else if (zero_run) begin
-            index_next = index + 6'd16;
-        end else begin
-            index_next = run_next[run];
-        end
-        table_dc_next = block_end;
-    end
 
     // Stop after a decode error or the tile's last block
     // The error is found a cycle after its symbol, from the token, so one more
@@ -286,7 +284,7 @@ module lane_huffman #(
             stopping <= 1'b0;
             failed <= failed && !tile_start;
         end else begin
-            if (advance && block_end && block == 4'd15) begin
+            if (tile_ended) begin
                 stopping <= 1'b1;
             end
             if (token_error && !error_noted) begin
@@ -300,16 +298,22 @@ module lane_huffman #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
+            fresh <= 1'b1;
         end else if (flush) begin
             state <= IDLE;
+            fresh <= 1'b1;
         end else begin
             case (state)
                 IDLE: begin
+                    fresh <= 1'b1;
                     if (tile_start) begin
                         state <= RUN;
                     end
                 end
                 RUN: begin
+                    if (advance) begin
+                        fresh <= 1'b0;
+                    end
                     if (stopping) begin
                         state <= DONE;
                     end
@@ -318,25 +322,6 @@ module lane_huffman #(
                     state <= IDLE;
                 end
             endcase
-        end
-    end
-
-    // Position in the tile
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            table_dc <= 1'b1;
-            index <= 6'd0;
-            block <= 4'd0;
-        end else if (state != RUN) begin
-            table_dc <= 1'b1;
-            index <= 6'd0;
-            block <= 4'd0;
-        end else if (advance) begin
-            table_dc <= table_dc_next;
-            index <= index_next;
-            if (block_end) begin
-                block <= block + 4'd1;
-            end
         end
     end
 
@@ -359,46 +344,51 @@ module lane_huffman #(
         end
     end
 
+    // Token registers
+    // The position fields must be reset, since the next symbol's position is
+    // worked out from them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            token_dc <= 1'b1;
+            token_symbol <= 8'd0;
+            token_start <= 6'd0;
+            token_block <= 4'd0;
+        end else if (advance) begin
+            token_dc <= table_dc;
+            token_symbol <= symbol;
+            token_start <= index;
+            token_block <= block;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (advance) begin
-            token_first <= table_dc && block == 4'd0;
-            token_dc <= table_dc;
-            token_place <= coefficient;
-            token_index <= run_position[run];
-            token_size <= size;
             token_bits <= code_window[63:53];
-            token_block_end <= block_end;
             token_found <= found;
             token_outside <= symbol_index >= 9'(HUFF_SYMBOLS);
-            token_symbol <= symbol;
             token_after <= after_code;
-            token_start <= index;
         end
     end
 
     // Check the token for decode errors
     always_comb begin
-        token_run = token_symbol[7:4];
-        token_end_of_block = !token_dc && token_symbol == 8'h00;
-        token_zero_run = !token_dc && token_symbol == 8'hF0;
-        token_coefficient = !token_dc && !token_end_of_block && !token_zero_run;
         token_fault = 1'b0;
         if (!token_found || token_outside) begin
             token_fault = 1'b1;
         end
-        if ($signed(token_after) < $signed({4'd0, token_size})) begin
+        if ($signed(token_after) < $signed({4'd0, token_symbol[3:0]})) begin
             token_fault = 1'b1;
         end
         if (token_dc && token_symbol > 8'd11) begin
             token_fault = 1'b1;
         end
-        if (token_coefficient && (token_size == 4'd0 || token_size > 4'd11)) begin
+        if (held_coefficient && (token_symbol[3:0] == 4'd0 || token_symbol[3:0] > 4'd11)) begin
             token_fault = 1'b1;
         end
-        if (token_zero_run && token_start > 6'd48) begin
+        if (held_zero_run && token_start > 6'd48) begin
             token_fault = 1'b1;
         end
-        if (token_coefficient && ({1'b0, token_start} + {3'd0, token_run}) > 7'd63) begin
+        if (held_coefficient && ({1'b0, token_start} + {3'd0, held_run}) > 7'd63) begin
             token_fault = 1'b1;
         end
         token_error = token_valid && token_fault;

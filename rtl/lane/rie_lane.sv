@@ -77,7 +77,6 @@ module rie_lane #(
     logic        advance;
     logic [63:0] advance_tail;
     logic [3:0]  advance_shift;
-    logic [15:0] advance_head;
     logic [6:0]  advance_count;
     logic        running;
     logic        finish;
@@ -199,7 +198,6 @@ module rie_lane #(
         .advance       (advance),
         .advance_tail  (advance_tail),
         .advance_shift (advance_shift),
-        .advance_head  (advance_head),
         .advance_count (advance_count)
     );
 
@@ -217,7 +215,6 @@ module rie_lane #(
         .advance           (advance),
         .advance_tail      (advance_tail),
         .advance_shift     (advance_shift),
-        .advance_head      (advance_head),
         .advance_count     (advance_count),
         .running           (running),
         .finish            (finish),

@@ -70,7 +70,6 @@ module huffman_unit #(
     logic        advance;
     logic [63:0] advance_tail;
     logic [3:0]  advance_shift;
-    logic [15:0] advance_head;
     logic [6:0]  advance_count;
     logic        running;
     logic        stall;
@@ -186,7 +185,6 @@ module huffman_unit #(
         .advance       (advance),
         .advance_tail  (advance_tail),
         .advance_shift (advance_shift),
-        .advance_head  (advance_head),
         .advance_count (advance_count)
     );
 
@@ -204,7 +202,6 @@ module huffman_unit #(
         .advance           (advance),
         .advance_tail      (advance_tail),
         .advance_shift     (advance_shift),
-        .advance_head      (advance_head),
         .advance_count     (advance_count),
         .running           (running),
         .finish            (finish),
