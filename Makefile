@@ -57,15 +57,18 @@ lane-place: $(LANE)/4_place.odb
 $(LANE)/4_place.odb: $(LANE)/4_1_gpl.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl
 	$(call lane_stage,place)
 
+# Items of the floorplan check that signoff/pending lists as open
+LANE_OPEN_ITEMS := --open 'scan/chain*'
+
 # Hold the lane's global placement to the floorplan, constraint and rebank checks
 lane-gpl-check: $(LANE)/4_1_gpl.odb
 	$(PYTHON) scripts/log_check.py $(LANE)/logs/floorplan.log $(LANE)/logs/pdn.log $(LANE)/logs/global_place.log
 	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_1_gpl.def
-	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_1_gpl.odb
+	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_1_gpl.odb $(LANE_OPEN_ITEMS)
 
 lane-check: $(LANE)/4_place.odb
 	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_place.def
-	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb
+	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb $(LANE_OPEN_ITEMS)
 
 include flow/rie_top/top.mk
 

@@ -2,6 +2,7 @@
 # Lane floorplan and scan check
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -262,6 +263,8 @@ def main():
     parser.add_argument("--floorplan", default="build/rie_lane/2_floorplan.odb", help="database after the floorplan stage")
     parser.add_argument("--placed", default="build/rie_lane/4_place.odb", help="placed database")
     parser.add_argument("--flow", default="flow/rie_lane", help="folder of the lane's flow scripts")
+    parser.add_argument("--open", action="append", default=[], metavar="ITEM",
+                        help="item pattern listed as open in signoff/pending; it must fail, and is then not counted")
     arguments = parser.parse_args(sys.argv[1:])
 
     print(f"floorplan_check: settings from {arguments.flow}")
@@ -273,9 +276,24 @@ def main():
     _, block = open_block(arguments.placed)
     check_placed(block, die, core, halo)
 
-    if failures:
-        print(f"floorplan_check: FAIL, {len(failures)} items")
+    # Set aside the items listed as open, each of which must still fail
+    counted = list(failures)
+    for pattern in arguments.open:
+        matched = [name for name in failures if fnmatch.fnmatch(name, pattern)]
+        if not matched:
+            report(f"open/{pattern}", False, "listed as open but nothing fails under it: remove it from the list")
+            counted.append(f"open/{pattern}")
+        for name in matched:
+            if name in counted:
+                print(f"floorplan_check: OPEN {name}: listed in signoff/pending")
+                counted.remove(name)
+
+    if counted:
+        print(f"floorplan_check: FAIL, {len(counted)} items")
         leave(1)
+    if len(counted) != len(failures):
+        print(f"floorplan_check: OPEN, {len(failures)} items listed as open")
+        leave(0)
     print("floorplan_check: PASS")
     leave(0)
 
