@@ -1,7 +1,7 @@
 // Lane partition
 
 module rie_lane #(
-    parameter int HUFF_SYMBOLS = 176
+    parameter int HUFF_SYMBOLS = 96
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -30,6 +30,22 @@ module rie_lane #(
     input  logic [5:0]  scan_in,
     output logic [5:0]  scan_out
 );
+
+    // Reset register
+    // The lane's own reset flop gives the reset tree a whole cycle after
+    // release. In test mode the pin drives the tree directly.
+    logic reset_held_n;
+    logic reset_n;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_held_n <= 1'b0;
+        end else begin
+            reset_held_n <= 1'b1;
+        end
+    end
+
+    assign reset_n = test_mode ? rst_n : reset_held_n;
 
     // Registers and tables
     logic                      lane_enable;
@@ -106,7 +122,7 @@ module rie_lane #(
         .HUFF_SYMBOLS (HUFF_SYMBOLS)
     ) u_regs (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (reset_n),
         .scan_en             (scan_en),
         .cfg_enable          (cfg_enable),
         .cfg_req             (cfg_req),
@@ -140,7 +156,7 @@ module rie_lane #(
 
     lane_link_rx u_link_rx (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (reset_n),
         .enable     (lane_enable),
         .tile_valid (tile_valid),
         .tile_data  (tile_data),
@@ -154,7 +170,7 @@ module rie_lane #(
 
     lane_record u_record (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .flush         (!lane_enable),
         .head_valid    (head_valid),
         .head_data     (head_data),
@@ -180,7 +196,7 @@ module rie_lane #(
 
     lane_aligner u_aligner (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .clear         (finish || !lane_enable),
         .run           (running),
         .head_payload  (head_payload),
@@ -205,7 +221,7 @@ module rie_lane #(
         .HUFF_SYMBOLS (HUFF_SYMBOLS)
     ) u_huffman (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .flush             (!lane_enable),
         .tile_start        (tile_start),
         .window_head       (window_head),
@@ -243,7 +259,7 @@ module rie_lane #(
 
     lane_dequant u_dequant (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (reset_n),
         .flush            (!lane_enable),
         .scan_en          (scan_en),
         .token_valid      (token_valid),
@@ -274,7 +290,7 @@ module rie_lane #(
 
     lane_backend u_backend (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .flush       (!lane_enable),
         .drain_valid (drain_valid),
         .drain_ready (drain_ready),
@@ -295,8 +311,8 @@ module rie_lane #(
     assign decode_error_event = (finish && finish_error) || unread_error;
 
     // Count the tiles handed to the back end until their last beat leaves
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
             backend_tiles <= 2'd0;
         end else if (!lane_enable) begin
             backend_tiles <= 2'd0;
