@@ -86,7 +86,7 @@ wires after pre-placement buffering, to separate the logic from the wires.
      - -3.43 (-162)
      - -1.82 (-77)
    * - 9
-     - index alone through the match tree (committed)
+     - index alone through the match tree
      - 16,000
      - not run
      - -3.98 (-196)
@@ -103,8 +103,14 @@ wires after pre-placement buffering, to separate the logic from the wires.
      - not run
      - -3.41 (-196)
      - -2.03 (-90)
+   * - 12
+     - loop ends at the registers behind the array (committed)
+     - 16,146
+     - +1.40
+     - -3.90 (-152)
+     - -1.79 (-63)
 
-The loop misses by 2.6 ns in the committed run, and by 1.0 ns in the best
+The loop misses by 1.8 ns in the committed run, and by 1.0 ns in the best
 run. It is not within 0.4 ns of meeting. Runs 10 and 11 change one setting
 of run 9 each, and show that the symbol capacity moves the result far more
 than the density does.
@@ -129,19 +135,27 @@ by a prefix tree of carries. The array is read by two decoded halves of the
 index, so that no index bit drives the 700 select pins of a mux tree. The
 decode-error check moved to the registered token a cycle later, and the tile
 stops on a flop of its own, so that the late error terms end at one flop.
-Inside the loop only the 16 bits that the next compares read are shifted by
-the magnitude size, and the aligner shifts the rest of the window at the
-start of the next cycle, where the merge has time to spare. With ideal wires
-the loop then has 1.85 ns of slack.
+Last, the loop was made to end at the registers behind the array. The
+magnitude size and the bits left after the code are registered, and the
+aligner shifts the window and takes the size off its bit count at the start
+of the next cycle, beside the compares. The next coefficient index, table
+and block are worked out from the registered token at the start of the next
+cycle too, where the block end at index 63 needs no adder because the run
+then equals the start index inverted. With ideal wires the loop has 1.85 ns
+of slack in run 7 and 1.40 ns in run 12. The mapper moves this figure by a
+few tenths from one netlist to the next.
 
 The remaining miss is in the wires. The unit is 740 um square and the path
 crosses it several times: the 1,408 symbol flops and the read that gathers
 them spread over about 500 um, and placement repair leaves weak gates on the
-long nets. In the committed run the gather's ``nand4_1`` takes 0.93 ns and
-the last gate before the window head 0.66 ns, with a 0.56 ns setup at its
-slow slew. Setup repair also strings single-load buffers on side paths; the
-flow removes strings of four or more, which helped once (a string of 29 on
-the error path) and cost 0.1 to 0.2 ns in the other runs. The placed figures
+long nets. Many of the kit's complex gates (``nand3``, ``nand4``,
+``o21ai``, ``a22oi``) come in one drive strength only, so repair can only
+buffer behind them, and it does not. In the committed run a ``nand3_1`` and
+an ``o21ai_1`` in the compares take 1.44 ns together on 46 fF each, and the
+decode lines of the array read take another 1.1 ns of buffering. Setup
+repair also strings single-load buffers on side paths. The flow removes
+strings of four or more, which helped once (a string of 29 on the error
+path) and cost 0.1 to 0.2 ns in the other runs. The placed figures
 move by up to 2 ns from one netlist to the next, so one run does not rank
 two RTL changes. The smallest accepted symbol array, 96 entries, gains
 1.5 ns after repair on the same RTL, which shows how much of the miss is the
@@ -152,14 +166,23 @@ Lines from the report
 
 Committed run after setup repair, ``build/unit_huffman/3_6_place_repair_timing.rpt``::
 
-  Startpoint: u_aligner.window_head[2]$_DFF_PN0_
-  Endpoint: u_aligner.window_head[9]$_DFF_PN0_
-       2    0.029    0.036    0.166    5.889 v place8226/X (sg13g2_buf_16)
-       1    0.045    0.613    0.518    6.407 ^ _16304_/Y (sg13g2_a22oi_1)
-       1    0.041    0.791    0.928    7.335 v _16320_/Y (sg13g2_nand4_1)
-       1    0.055    0.769    0.657   10.205 v _20953_/Y (sg13g2_nand3_1)
-                             -0.559    7.665   library setup time
-                                      -2.560   slack (VIOLATED)
+  Startpoint: u_aligner.tail_shift[0]$_DFF_PN0_
+  Endpoint: u_regs.cfg_rdata[3]$_DFF_PN0_
+       2    0.019    0.144    0.375    0.375 ^ u_aligner.tail_shift[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       1    0.046    0.647    0.569    4.119 v _15371_/Y (sg13g2_nand3_1)
+       1    0.046    0.742    0.872    4.991 ^ _15436_/Y (sg13g2_o21ai_1)
+       1    0.032    0.460    0.491    6.621 v _16935_/Y (sg13g2_nand3_1)
+       1    0.030    0.427    0.419    8.409 v _21357_/Y (sg13g2_nand3_1)
+                     0.145    0.000    9.653 ^ u_regs.cfg_rdata[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                             -0.365    7.859   library setup time
+                                      -1.794   slack (VIOLATED)
+
+  u_huffman.token_symbol[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.86    9.65   -1.79 (VIOLATED)
+  u_aligner.tail_shift[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.88    9.64   -1.76 (VIOLATED)
+
+The register read path to ``cfg_rdata`` is as long as the loop in the
+timing graph, although in a read cycle the match tree takes the read index
+at its first leaf; it ends no worse than the loop's own endpoints.
 
 Not checked
 -----------
