@@ -110,7 +110,9 @@ module lane_dequant (
     logic [15:0] coefficient [64];
     logic [63:0] present;
 
-    // Hold the whole pipeline while the write stage waits or a register read borrows the quantizer path
+    // Hold the pipeline
+    // It holds while the write stage waits, and in a cycle where a register
+    // read borrows the quantizer lookup.
     assign advance = !stall && !table_read;
 
     // Look up the quantizer

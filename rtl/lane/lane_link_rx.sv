@@ -25,7 +25,7 @@ module lane_link_rx (
     end
 
     // Skid control
-    // Ready is registered, so it looks one word ahead: it stays high while a
+    // Ready is registered, so it looks one word ahead. It stays high while a
     // word can still enter after the word that may arrive in this cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
