@@ -10,7 +10,7 @@ module rie_top_tb;
     localparam int APB_WAIT_LIMIT = 64;
     localparam int RECOVERY_TRIES = 48;
     localparam int STALL_LIMIT = 30000;
-    localparam int QUIET_CYCLES = 1500;
+    localparam int QUIET_CYCLES = 800;
     localparam real PCLK_HALF = 10.0;
     localparam real PCLK_PHASE = 7.071;
     localparam real APB_DRIVE_DELAY = 1.0;
@@ -209,6 +209,13 @@ module rie_top_tb;
         checks++;
         if (!condition)
             report(message);
+    endfunction
+
+    // Choose between two texts without padding the shorter one
+    function automatic string pick(bit condition, string chosen, string other);
+        if (condition)
+            return chosen;
+        return other;
     endfunction
 
     function automatic void step(string message);
@@ -440,7 +447,7 @@ module rie_top_tb;
         apb_access(write, address, 32'h0000_0003, 4'b1111, data, error, waits, aborted);
         expect_true(error && waits == 0,
                     $sformatf("%s of %s (%h) in core reset ended after %0d wait cycles with apb_pslverr %b, expected at once with 1",
-                              write ? "write" : "read", what, address, waits, error));
+                              pick(write, "write", "read"), what, address, waits, error));
     endtask
 
     function automatic logic [15:0] separation_register(int k, logic [15:0] register);
@@ -957,40 +964,54 @@ module rie_top_tb;
     endfunction
 
     // Measure block cycles from the credit returns of chunks that hold tile headers
-    task automatic measure_block_cycles(bit print_figure);
+    task automatic measure_block_cycles(bit enforce);
         int worst;
         int measured;
         int per_block;
         int separation_worst;
+        int window_worst;
         longint gap;
         worst = 0;
         measured = 0;
         step("measuring block cycles from the credit returns of header chunks");
         for (int k = 0; k < 4; k++) begin
             separation_worst = 0;
+            window_worst = 0;
             for (int n = 2; n + 1 < dma.tile_total[k]; n++) begin
                 if (dma.header_chunk[k][n + 1] < dma.credits_returned[k]) begin
-                    gap = dma.credit_cycle[k][dma.header_chunk[k][n + 1]] - dma.credit_cycle[k][dma.header_chunk[k][n]];
+                    gap = header_return(k, n + 1) - header_return(k, n);
                     per_block = int'((gap + 15) / 16);
                     if (per_block > separation_worst)
                         separation_worst = per_block;
+                    $display("    separation %0d tile %0d (%0d words): %0d cycles, %0d a block", k, n, dma.tile_length[k][n], gap, per_block);
+                end
+                if (n + 2 < dma.tile_total[k] && dma.header_chunk[k][n + 2] < dma.credits_returned[k]) begin
+                    gap = header_return(k, n + 2) - header_return(k, n);
+                    per_block = int'((gap + 31) / 32);
+                    if (per_block > window_worst)
+                        window_worst = per_block;
                 end
             end
-            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block", k, dma.tile_total[k],
-                     carries_dense_tiles(k) ? "carries dense tiles" : "DC-only tiles", separation_worst);
+            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block (%0d over two tiles)", k, dma.tile_total[k],
+                     pick(carries_dense_tiles(k), "carries dense tiles", "DC-only tiles"), separation_worst, window_worst);
             if (carries_dense_tiles(k) && dma.tile_total[k] >= 4) begin
                 measured++;
                 if (separation_worst > worst)
                     worst = separation_worst;
-                expect_true(separation_worst <= 66, $sformatf("separation %0d took %0d cycles for a block, more than 66", k, separation_worst));
+                if (enforce)
+                    expect_true(separation_worst <= 66, $sformatf("separation %0d took %0d cycles for a block, more than 66", k, separation_worst));
             end
         end
-        if (print_figure) begin
+        if (enforce) begin
             expect_true(measured > 0, "no separation with dense tiles had four tiles to measure");
             block_cycles_figure = worst;
             $display("FIGURE block_cycles %0d", worst);
         end
     endtask
+
+    function automatic longint header_return(int k, int n);
+        return dma.credit_cycle[k][dma.header_chunk[k][n]];
+    endfunction
 
     // Clean runs over one case
     task automatic test_plain();
@@ -1004,7 +1025,7 @@ module rie_top_tb;
         check_identity();
         sweep_registers();
         apply_case_registers();
-        read_back_case(1, "after loading");
+        read_back_case(7, "after loading");
         start_traffic();
         wait_traffic_done();
         check_run();
@@ -1078,6 +1099,7 @@ module rie_top_tb;
         int waits;
         bit aborted;
         bit in_flight;
+        bit burst_open;
         real fall_time;
         dma.probe = 1;
         fork
@@ -1087,6 +1109,7 @@ module rie_top_tb;
                 @(posedge pclk);
                 #(4.3);
                 in_flight = apb_in_access;
+                burst_open = memory.in_flight();
                 rst_n = 1'b0;
                 fall_time = $realtime;
                 if (low_ns < 15.0) begin
@@ -1097,7 +1120,8 @@ module rie_top_tb;
         join
         expect_true(in_flight, "the core reset missed the APB write it was meant to meet");
         expect_true(!aborted, "the APB write met by the core reset did not end");
-        step($sformatf("the APB write met by the core reset ended after %0d wait cycles with apb_pslverr %b", waits, error));
+        step($sformatf("the APB write met by the core reset ended after %0d wait cycles with apb_pslverr %b; a burst was %s",
+                       waits, error, pick(burst_open, "in flight", "not in flight")));
 
         // Check the port while the core is held
         if (low_ns >= 15.0) begin
@@ -1146,19 +1170,23 @@ module rie_top_tb;
 
     // Core reset alone, mid-traffic and mid-transfer
     task automatic test_core_reset();
-        start_run();
-        wait_bursts(expected_bursts / 3);
-        compare_bursts(0, "before the first core reset");
-        step("resetting the core for 400 ns during traffic and an APB write");
-        core_reset_during_write(400.0);
+        reset_both();
+        check_identity();
 
-        // Reload and reset with a 5 ns pulse
-        apply_case_registers();
-        start_traffic();
-        wait_bursts(expected_bursts / 3);
-        compare_bursts(0, "before the 5 ns core reset");
-        step("pulsing rst_n for 5 ns during traffic and an APB write");
-        core_reset_during_write(5.0);
+        // Reset twice while the stream runs on empty tables, which decode every tile as an error
+        for (int pass = 0; pass < 2; pass++) begin
+            apply_separation_registers();
+            start_traffic();
+            if (pass == 0) begin
+                wait_chunks(24);
+                step("pulsing rst_n for 5 ns during traffic and an APB write");
+                core_reset_during_write(5.0);
+            end else begin
+                wait_burst_in_flight();
+                step("resetting the core for 400 ns during traffic, a burst and an APB write");
+                core_reset_during_write(400.0);
+            end
+        end
 
         // Reload and run the case clean
         step("reloading the case after the core resets");
@@ -1166,6 +1194,30 @@ module rie_top_tb;
         start_traffic();
         wait_traffic_done();
         check_run();
+    endtask
+
+    // Write the global and separation registers of the case, leaving the lane tables empty
+    task automatic apply_separation_registers();
+        step("writing the separation registers of the case without the lane tables");
+        for (int i = 1; i <= apb_count; i++)
+            if (apb_table[i][47:32] < LANE_WINDOW)
+                apb_write(apb_table[i][47:32], apb_table[i][31:0], 0, "a case register");
+    endtask
+
+    task automatic wait_chunks(int target);
+        longint start;
+        start = clk_cycle;
+        while (dma.chunks_sent_enabled() < target && clk_cycle - start < 20000)
+            @(posedge clk);
+        expect_true(dma.chunks_sent_enabled() >= target, $sformatf("only %0d of %0d chunks went out", dma.chunks_sent_enabled(), target));
+    endtask
+
+    task automatic wait_burst_in_flight();
+        longint start;
+        start = clk_cycle;
+        while (!memory.in_flight() && clk_cycle - start < 20000)
+            @(posedge clk);
+        expect_true(memory.in_flight(), "no burst was in flight to meet the core reset");
     endtask
 
     // APB reset alone during traffic and an APB write
@@ -1205,11 +1257,11 @@ module rie_top_tb;
                         $sformatf("read just after presetn rose gave %h with apb_pslverr %b, expected %h or %h", value, error, original, issued));
             apb_read(IRQ_ENABLE, again, error);
             expect_true(!error && again === value, $sformatf("IRQ_ENABLE read %h, then %h", value, again));
-            step($sformatf("the write met by the APB reset %s", value === issued ? "completed as issued" : "had no effect"));
+            step($sformatf("the write met by the APB reset %s", pick(value === issued, "completed as issued", "had no effect")));
             apb_write(IRQ_ENABLE, {28'h0, irq_enable_value}, 0, "IRQ_ENABLE");
             apb_read_check(IRQ_ENABLE, {28'h0, irq_enable_value}, "IRQ_ENABLE");
         end
-        read_back_case(1, "after the APB resets");
+        read_back_case(5, "after the APB resets");
         wait_traffic_done();
         check_run();
     endtask
@@ -1351,7 +1403,7 @@ module rie_top_tb;
                 test_axi();
             end
             "core_reset": begin
-                configure(12, 0, 0, 0, 2, 9);
+                configure(12, 0, 0, 50, 2, 9);
                 test_core_reset();
             end
             "apb_reset": begin

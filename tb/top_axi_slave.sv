@@ -100,6 +100,11 @@ module top_axi_slave (
         return aw_head == aw_tail && w_head == w_tail && w_beat == 0 && b_head == b_tail && !m_axi_bvalid;
     endfunction
 
+    // Return true while an address or part of a burst waits for the rest
+    function automatic bit in_flight();
+        return aw_head != aw_tail || w_head != w_tail || w_beat != 0 || (m_axi_awvalid === 1'b1) || (m_axi_wvalid === 1'b1);
+    endfunction
+
     task automatic clear_run();
         burst_count = 0;
         responses_sent = 0;
