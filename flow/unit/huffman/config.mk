@@ -26,6 +26,12 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export ABC_CLOCK_PERIOD_IN_PS = 5000
 
 # Synthesis
+# Keep out the complex gates that the kit has in one drive strength only.
+# Placed on a long net, such a gate can only be buffered behind, which
+# setup repair does not do, and they cost the loop over a nanosecond.
+export DONT_USE_CELLS = sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_mux4_1 \
+                        sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_nand4_1 \
+                        sg13g2_o21ai_1
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 # The area script maps for delay and gives faster logic here than the speed script.
