@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/platform.mk
 
-.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-gpl-check lane-check test cases
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-gpl-check lane-check top-synth-rtl test cases
 
 # Run-time platform
 
@@ -69,6 +69,18 @@ lane-gpl-check: $(LANE)/4_1_gpl.odb
 lane-check: $(LANE)/4_place.odb
 	$(PYTHON) scripts/rebank_check.py $(LANE)/1_synth.v $(LANE)/4_place.def
 	$(OPENROAD) -python scripts/floorplan_check.py --floorplan $(LANE)/2_floorplan.odb --placed $(LANE)/4_place.odb $(LANE_OPEN_ITEMS)
+
+# Top netlist with the lane as a black box, for the early sign-off in CI
+TOP_RTL := $(BUILD)/rie_top_rtl
+
+top-synth-rtl: $(TOP_RTL)/1_synth.v
+
+$(TOP_RTL)/1_synth.v: $(PLATFORM_DIR)/manifest.txt designs/rie_top.json flow/rie_top/config_rtl.mk flow/rie_top/func.sdc
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rie_top/config_rtl.mk WORK_HOME=$(TOP_RTL)/orfs NUM_CORES=4 \
+	  $(TOP_RTL)/orfs/results/$(PLATFORM)/rie_top_rtl/base/1_2_yosys.v
+	# Drop the parameter list that the black-box instances keep, which the timer cannot read
+	sed -e 's/^\( *rie_lane\) #($$/\1/' -e '/^ *\.HUFF_SYMBOLS(/d' -e 's/^ *) \(u_lane[0-9] (\)$$/  \1/' \
+	  $(TOP_RTL)/orfs/results/$(PLATFORM)/rie_top_rtl/base/1_2_yosys.v > $@
 
 include flow/rie_top/top.mk
 
