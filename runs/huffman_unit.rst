@@ -104,16 +104,30 @@ wires after pre-placement buffering, to separate the logic from the wires.
      - -3.41 (-196)
      - -2.03 (-90)
    * - 12
-     - loop ends at the registers behind the array (committed)
+     - loop ends at the registers behind the array
      - 16,146
      - +1.40
      - -3.90 (-152)
      - -1.79 (-63)
+   * - 13
+     - single-strength complex gates kept out of mapping (committed)
+     - 16,817
+     - not run
+     - -3.40 (-125)
+     - -0.54 (-9.7)
+   * - 14
+     - run 13 with ``HUFF_SYMBOLS`` at 96, the lane's value
+     - 14,643
+     - not run
+     - -2.36 (-106)
+     - -0.41 (-4.8)
 
-The loop misses by 1.8 ns in the committed run, and by 1.0 ns in the best
-run. It is not within 0.4 ns of meeting. Runs 10 and 11 change one setting
-of run 9 each, and show that the symbol capacity moves the result far more
-than the density does.
+With the committed RTL and flow the loop misses by 0.54 ns at the planned
+176 symbols and by 0.41 ns at the 96 symbols that the lane now uses, after
+the placement stage's setup repair. Straight after placement, before that
+repair, it misses by 3.40 and 2.36 ns. Runs 10, 11 and 14 change one setting
+each, and show that the symbol capacity moves the result far more than the
+density does.
 
 Cause and fixes
 ---------------
@@ -145,51 +159,59 @@ then equals the start index inverted. With ideal wires the loop has 1.85 ns
 of slack in run 7 and 1.40 ns in run 12. The mapper moves this figure by a
 few tenths from one netlist to the next.
 
-The remaining miss is in the wires. The unit is 740 um square and the path
-crosses it several times: the 1,408 symbol flops and the read that gathers
-them spread over about 500 um, and placement repair leaves weak gates on the
-long nets. Many of the kit's complex gates (``nand3``, ``nand4``,
-``o21ai``, ``a22oi``) come in one drive strength only, so repair can only
-buffer behind them, and it does not. In the committed run a ``nand3_1`` and
-an ``o21ai_1`` in the compares take 1.44 ns together on 46 fF each, and the
-decode lines of the array read take another 1.1 ns of buffering. Setup
-repair also strings single-load buffers on side paths. The flow removes
-strings of four or more, which helped once (a string of 29 on the error
-path) and cost 0.1 to 0.2 ns in the other runs. The placed figures
-move by up to 2 ns from one netlist to the next, so one run does not rank
-two RTL changes. The smallest accepted symbol array, 96 entries, gains
-1.5 ns after repair on the same RTL, which shows how much of the miss is the
-array's gather.
+The rest of the miss is in the wires. The unit is 740 um square and the
+path crosses it several times: the 1,408 symbol flops and the read that
+gathers them spread over about 500 um. Many of the kit's complex gates
+(``nand3``, ``nand4``, ``o21ai``, ``a22oi``) come in one drive strength
+only, so setup repair can only buffer behind them when they land on a long
+net, and it did not. In run 12 a ``nand3_1`` and an ``o21ai_1`` in the
+compares took 1.44 ns together on 46 fF each. Keeping those gates out of
+mapping (run 13) costs 4% more cells and took the repaired loop from -1.79
+to -0.54 ns, the largest single gain after timing-driven placement.
+
+Setup repair also strings single-load buffers on side paths. The flow
+removes strings of four or more, which helped once (a string of 29 on the
+error path) and cost 0.1 to 0.2 ns in other runs. The placed figures move by
+up to 2 ns from one netlist to the next, so one run does not rank two RTL
+changes.
 
 Lines from the report
 ---------------------
 
-Committed run after setup repair, ``build/unit_huffman/3_6_place_repair_timing.rpt``::
+Committed run (run 13) after setup repair,
+``build/unit_huffman/3_6_place_repair_timing.rpt``::
 
   Startpoint: u_aligner.tail_shift[0]$_DFF_PN0_
-  Endpoint: u_regs.cfg_rdata[3]$_DFF_PN0_
-       2    0.019    0.144    0.375    0.375 ^ u_aligner.tail_shift[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
-       1    0.046    0.647    0.569    4.119 v _15371_/Y (sg13g2_nand3_1)
-       1    0.046    0.742    0.872    4.991 ^ _15436_/Y (sg13g2_o21ai_1)
-       1    0.032    0.460    0.491    6.621 v _16935_/Y (sg13g2_nand3_1)
-       1    0.030    0.427    0.419    8.409 v _21357_/Y (sg13g2_nand3_1)
-                     0.145    0.000    9.653 ^ u_regs.cfg_rdata[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
-                             -0.365    7.859   library setup time
-                                      -1.794   slack (VIOLATED)
+  Endpoint: u_aligner.tail_shift[1]$_DFF_PN0_
+       1    0.009    0.074    0.327    0.327 v u_aligner.tail_shift[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       2    0.011    0.091    0.233    1.295 ^ _15436_/X (sg13g2_mux2_1)
+       2    0.029    0.049    0.192    1.948 ^ place8620/X (sg13g2_buf_8)
+       8    0.057    0.057    0.144    2.764 v place8436/X (sg13g2_buf_8)
+       1    0.065    0.443    0.411    3.940 ^ _15855_/Y (sg13g2_a21oi_2)
+       2    0.038    0.145    0.287    5.300 ^ _18443_/X (sg13g2_a21o_2)
+       6    0.045    0.055    0.155    6.416 ^ place6728/X (sg13g2_buf_8)
+       1    0.025    0.186    0.205    7.856 ^ _19994_/Y (sg13g2_nor2_2)
+                     0.097    0.000    8.387 v u_aligner.tail_shift[1]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                             -0.375    7.849   library setup time
+                                      -0.538   slack (VIOLATED)
 
-  u_huffman.token_symbol[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    7.86    9.65   -1.79 (VIOLATED)
-  u_aligner.tail_shift[3]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.88    9.64   -1.76 (VIOLATED)
+The path runs through the magnitude shift of the window head (to 1.3 ns),
+a six-stage buffer tree that carries the head to the 32 code compares (to
+2.9 ns), the compares and the match tree (to 5.3 ns), the decoded index
+lines (to 6.4 ns) and the array read (to 8.1 ns), and ends at the registered
+magnitude size.
 
-The register read path to ``cfg_rdata`` is as long as the loop in the
-timing graph, although in a read cycle the match tree takes the read index
-at its first leaf; it ends no worse than the loop's own endpoints.
+The register read path to ``cfg_rdata`` is as long as the loop in the timing
+graph, although in a read cycle the match tree takes the read index at its
+first leaf. It ends no worse than the loop's own endpoints.
 
 Not checked
 -----------
 
 The clock tree, routing, extracted parasitics, hold, the fast corner and the
 shift mode were not run. The scan flops are swapped but not stitched. The
-loop has not been timed in the placed lane, where the lane floorplan decides
-how far the tables sit from the decoder. A placement region that keeps the
-decoder, the aligner and the table flops together, and a smaller symbol
-array, are the next things to try.
+figures come from placement estimates of the wires, and the loop has not been
+timed in the placed lane, where the lane floorplan decides how far the tables
+sit from the decoder. The lane flow does not yet keep out the single-strength
+complex gates. The six-stage tree on the window head and a placement region
+for the decoder and its tables are the next things to try.
