@@ -296,6 +296,8 @@ module rie_top_tb;
                 if (s_axis_tready === 1'b1) begin
                     if (edges_since_rise < 18)
                         report($sformatf("s_axis_tready rose %0d cycles after rst_n, before the 16-cycle hold ended", edges_since_rise));
+                    else
+                        step($sformatf("core out of reset, s_axis_tready up %0d cycles after rst_n rose", edges_since_rise));
                     if (m_axi_bready !== 1'b1)
                         report("m_axi_bready did not rise with s_axis_tready at the end of the core reset");
                     if (dma_credit !== 4'b0000 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)
@@ -1031,6 +1033,37 @@ module rie_top_tb;
         check_run();
     endtask
 
+    // Chunks outside the rules at the end of a clean run
+    task automatic test_stream_rules();
+        test_plain();
+        step("sending a three-beat chunk of empty beats to separation 1");
+        irq_mode = 2;
+        dma.running = 0;
+        dma.send_extra(2'd1, 1'b0, 16'h0000);
+        dma.send_extra(2'd1, 1'b0, 16'h0000);
+        dma.send_extra(2'd1, 1'b1, 16'h0000);
+        wait_extra_beats();
+        expect_true(dma.credits_returned[1] == dma.chunks_sent[1],
+                    $sformatf("separation 1 got %0d credits for %0d chunks after a three-beat chunk", dma.credits_returned[1], dma.chunks_sent[1]));
+        expected_status[1] = expected_status[1] | 32'h8;
+
+        // Send a chunk to a disabled separation, which takes it without a credit
+        step("sending a chunk to separation 2 after disabling it");
+        apb_write(separation_register(2, SEP_CTRL), 32'h0, 0, "SEP_CTRL");
+        dma.send_extra(2'd2, 1'b1, 16'hFFFF);
+        wait_extra_beats();
+        expect_true(dma.credits_returned[2] == dma.chunks_sent[2] - 1,
+                    $sformatf("separation 2 got %0d credits for %0d chunks, the last sent while disabled", dma.credits_returned[2], dma.chunks_sent[2]));
+        check_status();
+    endtask
+
+    task automatic wait_extra_beats();
+        for (int i = 0; i < 200 && !dma.extra_done(); i++)
+            @(posedge clk);
+        expect_true(dma.extra_done(), "the top did not take the extra beats");
+        repeat (80) @(posedge clk);
+    endtask
+
     // Sustained workload with credits on a 12-cycle round trip
     task automatic test_workload();
         test_plain();
@@ -1394,7 +1427,7 @@ module rie_top_tb;
             end
             "tkeep": begin
                 configure(24, 30, 0, 0, 1, 7);
-                test_plain();
+                test_stream_rules();
             end
             "axi": begin
                 configure(12, 0, 30, 30, 6, 8);

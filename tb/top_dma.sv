@@ -52,6 +52,11 @@ module top_dma (
     longint credit_latency_min = 0;
     longint credit_latency_max = 0;
 
+    // Beats sent outside the credits, while the case is not running
+    logic [147:0] extra_beats [0:7];
+    int extra_count = 0;
+    int extra_next = 0;
+
     // Sender state
     int available [0:3] = '{2, 2, 2, 2};
     longint pending_time [0:3][0:MAX_PENDING-1];
@@ -150,6 +155,18 @@ module top_dma (
         end
     endfunction
 
+    // Queue a beat to send outside the credits
+    function automatic void send_extra(logic [1:0] separation, logic last, logic [15:0] keep);
+        if (extra_count < 8) begin
+            extra_beats[extra_count] = {1'b0, separation, last, keep, 128'h0};
+            extra_count++;
+        end
+    endfunction
+
+    function automatic bit extra_done();
+        return extra_next == extra_count && !s_axis_tvalid;
+    endfunction
+
     // Return true when every enabled separation has sent its chunks and got its credits back
     function automatic bit done();
         for (int k = 0; k < 4; k++) begin
@@ -214,6 +231,8 @@ module top_dma (
             pending_count[k] = 0;
         end
         beats_sent = 0;
+        extra_count = 0;
+        extra_next = 0;
         busy = 0;
         gap_now = 0;
         next_separation = 0;
@@ -292,6 +311,17 @@ module top_dma (
                     end
                 end
 
+                // Count an extra beat taken, and its chunk at its last beat
+                if (!busy && s_axis_tvalid && s_axis_tready && extra_next < extra_count) begin
+                    if (extra_beats[extra_next][144]) begin
+                        last_beat_cycle[extra_beats[extra_next][146:145]][chunks_sent[extra_beats[extra_next][146:145]]] = cycle;
+                        chunks_sent[extra_beats[extra_next][146:145]]++;
+                        if (available[extra_beats[extra_next][146:145]] > 0)
+                            available[extra_beats[extra_next][146:145]]--;
+                    end
+                    extra_next++;
+                end
+
                 // Choose what to offer next
                 gap_now = 0;
                 if (running && !busy)
@@ -304,6 +334,12 @@ module top_dma (
                     s_axis_tkeep <= beats[chunk_first[current_separation][current_chunk] + current_beat][143:128];
                     s_axis_tlast <= beats[chunk_first[current_separation][current_chunk] + current_beat][144];
                     s_axis_tdest <= beats[chunk_first[current_separation][current_chunk] + current_beat][146:145];
+                end else if (!running && !busy && extra_next < extra_count) begin
+                    s_axis_tvalid <= 1'b1;
+                    s_axis_tdata <= extra_beats[extra_next][127:0];
+                    s_axis_tkeep <= extra_beats[extra_next][143:128];
+                    s_axis_tlast <= extra_beats[extra_next][144];
+                    s_axis_tdest <= extra_beats[extra_next][146:145];
                 end else begin
                     s_axis_tvalid <= 1'b0;
                     s_axis_tdata <= '0;
