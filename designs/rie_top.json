@@ -62,23 +62,24 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",
-      "+test=offset10",
-      "+test=offset16",
-      "+test=offset28",
-      "+test=lastseg",
-      "+test=errors",
-      "+test=tkeep",
-      "+test=axi",
+      "+test=offset10 +pclk_ns=5.3",
+      "+test=offset16 +pclk_ns=5.3",
+      "+test=offset28 +pclk_ns=5.3",
+      "+test=lastseg +pclk_ns=5.3",
+      "+test=errors +pclk_ns=5.3",
+      "+test=tkeep +pclk_ns=5.3",
+      "+test=axi +pclk_ns=5.3",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=tablewrite",
-      "+test=workload"
+      "+test=tablewrite +pclk_ns=5.3",
+      "+test=workload +pclk_ns=5.3"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/top.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "rie_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

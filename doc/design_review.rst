@@ -176,6 +176,43 @@ for the top bench).
        when a new request is raised and kept until the core is done.
      - ``top:apb_reset``.
 
+Findings from the first synthesis and placement runs
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 25 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The rotated reader fetches each source block in two bursts of 8
+       reads, not one read in four. A dense block whose words drain only at
+       its end then meets a burst on the port and stalls the decoder past
+       its 66 cycles.
+     - serious
+     - Each block-register word drains as soon as the decode has passed
+       its last zigzag index, in the planned word order. The drain assertion
+       and the DR-1 wait are unchanged.
+     - ``lane:dense`` and ``lane:workload`` (65 and 64 cycles a block).
+   * - DR-20
+     - The first synthesis gave 44,000 cells and 7,700 flops per lane
+       without buffers, against 18,000 and 5,000 planned, and 43,700 cells
+       and 7,600 flops in the top against 14,000 and 4,600. Six chains of at
+       most 1,000 flops cannot hold a lane's flops, the lane's 3:2 outline at
+       52% is 1,733 by 1,157 um, and four lanes in a row take 7.05 mm, not
+       5.4. The top's own logic is over the 42,000 cells that its locked
+       planned size allows.
+     - serious
+     - Open. The storage that drives it is the transform's buffers, the
+       tables in flops, the block register and the router's chunk slots.
+       The outlines follow the synthesized area as the plan states, the
+       top's width follows the lanes, and the chain count is listed as open.
+     - Run records of the first synthesis and placement of each level.
+
 Two smaller points were folded into the plan without a separate test:
 the transposed read needs a 32-coefficient input buffer in the
 transform, and each segment's drain address uses the band address

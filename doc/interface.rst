@@ -314,7 +314,8 @@ of the boundary.
      - Scan chain outputs.
 
 The lane has one parameter, ``HUFF_SYMBOLS``, the number of entries in
-its symbol array. The top instantiates the lanes with its default value.
+its symbol array, from 96 to 176. Its default is 96, and the top
+instantiates the lanes with the default.
 
 Tile records
 ------------
@@ -603,7 +604,9 @@ read as a number ``w``, match when ``w - FIRST_CODE`` lies from 0 to
 ``COUNT - 1``. The shortest matching length wins, and the symbol is
 ``SYMBOL[FIRST_INDEX + w - FIRST_CODE]``, with the index taken to 9 bits.
 
-Every register bit not listed reads as 0. A request to an address not
+Every register bit not listed reads as 0, and so does a ``SYMBOL`` at or
+above ``HUFF_SYMBOLS``. A read of ``SYMBOL`` or ``QUANT`` shares the
+decoder's table path and can cost it one cycle. A request to an address not
 listed, a write to a read-only register, a write to a ``SYMBOL`` at or
 above ``HUFF_SYMBOLS``, and a write to ``QUANT``, ``DC_CODE``,
 ``AC_CODE`` or ``SYMBOL`` while ``cfg_enable`` is 1 are refused. All

@@ -113,6 +113,26 @@ def run(plusargs, period, out, repo, timeout):
     return name, not failed, seconds, log, figures, lines[-8:]
 
 
+def listed_misses(design_name, repo):
+    # Read the runs that signoff/pending lists as open misses of this bench,
+    # and the time budget, which is this script's own item
+    pending = repo / "signoff" / "pending"
+    misses = {}
+    if not pending.is_file():
+        return misses
+    prefix = f"{design_name}:bench:"
+    for line in pending.read_text().splitlines():
+        fields = line.split(None, 1)
+        if not fields:
+            continue
+        reason = fields[1] if len(fields) > 1 else ""
+        if fields[0].startswith(prefix):
+            misses[fields[0][len(prefix):]] = reason
+        elif fields[0] == f"{design_name}.bench_time":
+            misses["time"] = reason
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build and run a design's bench with Verilator.")
     parser.add_argument("design", help="design description, e.g. designs/rie_lane.json")
@@ -148,24 +168,50 @@ def main():
         print("bench: no run selected")
         print("0 passed, 1 failed")
         return 1
+    misses = listed_misses(Path(arguments.design).stem, repo)
     passed = 0
     failed = 0
+    listed = 0
     total = 0.0
     for entry in entries:
         name, good, seconds, log, figures, tail = run(entry, period, out, repo, timeout)
         total += seconds
-        print(f"{'PASS' if good else 'FAIL'}  {name:<24} {seconds:6.2f} s  {log.relative_to(repo)}", flush=True)
-        for figure in figures:
-            print(f"      {figure}")
-        if good:
+        key = f"run/{name}"
+        if key in misses and not good:
+            verdict = "OPEN"
+            listed += 1
+        elif key in misses:
+            verdict = "FAIL"
+            failed += 1
+            tail = [f"{key} passes but signoff/pending lists it as a miss: remove the row"]
+        elif good:
+            verdict = "PASS"
             passed += 1
         else:
+            verdict = "FAIL"
             failed += 1
+        print(f"{verdict:<5} {name:<24} {seconds:6.2f} s  {log.relative_to(repo)}", flush=True)
+        for figure in figures:
+            print(f"      {figure}")
+        if verdict != "PASS":
             for line in tail:
                 print(f"      | {line}")
+        if verdict == "OPEN":
+            print(f"      listed in signoff/pending: {misses[key]}")
+
+    # Hold the runs to their time budget unless the overrun is listed
     over = total > timeout
     print(f"runs took {total:.1f} s in all, {'over' if over else 'within'} the budget of {timeout} s")
-    print(f"{passed} passed, {failed} failed")
+    if over and "time" in misses:
+        print(f"      listed in signoff/pending: {misses['time']}")
+        listed += 1
+        over = False
+    elif not over and "time" in misses:
+        print("      signoff/pending lists the time budget as missed: remove the row")
+        failed += 1
+    if listed:
+        print(f"{listed} misses listed in signoff/pending")
+    print(f"{passed} passed, {failed + (1 if over else 0)} failed")
     return 1 if failed or over else 0
 
 

@@ -232,10 +232,18 @@ module rie_top_tb;
     end
 
     // APB clock, asynchronous to the core clock
+    // Runs that do not test the crossing's timing may run it faster with
+    // +pclk_ns, which shortens the table loads.
+    real pclk_half;
+
     initial begin
+        real pclk_period;
+        pclk_half = PCLK_HALF;
+        if ($value$plusargs("pclk_ns=%f", pclk_period))
+            pclk_half = pclk_period / 2.0;
         pclk = 1'b0;
         #(PCLK_PHASE);
-        forever #(PCLK_HALF) pclk = ~pclk;
+        forever #(pclk_half) pclk = ~pclk;
     end
 
     // Watchdog
