@@ -25,12 +25,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HIERARCHICAL = 1
 # Map with the area script, which gives faster logic than the speed script on this kit.
 export ABC_AREA = 1
-# Keep out the complex gates that the kit has in one drive strength only.
-# Placed on a long net such a gate can only be buffered behind, which setup
-# repair does not do, and in the Huffman unit they cost the loop over 1 ns.
-export DONT_USE_CELLS = sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_mux4_1 \
-                        sg13g2_nand3_1 sg13g2_nand3b_1 sg13g2_nand4_1 \
-                        sg13g2_o21ai_1
 # ORFS reads this only in its own floorplan step, so the lane's floorplan
 # stage strips the buffers itself.
 export REMOVE_ABC_BUFFERS = 1
