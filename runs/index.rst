@@ -40,3 +40,12 @@ Runs
      - not routed
      - not routed
      -
+   * - :doc:`lane_third_place`
+     - lane
+     - placement with setup repair
+     - -1.39
+     - -20.02
+     - -0.51
+     - not routed
+     - not routed
+     - 1,092,422 with macros
