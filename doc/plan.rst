@@ -295,4 +295,28 @@ Sizes
 
 The size moves most with ``HUFF_SYMBOLS``, which is set at the first
 synthesis to bring a lane nearest 18,000 cells. Throughput does not
-depend on it. The measured figures are in the run records.
+depend on it.
+
+The first synthesis came out far above these figures, so
+``HUFF_SYMBOLS`` is 96, the lowest accepted value. The storage that drives
+the size is the transform's buffers, the tables in flops, the block
+register and the router's chunk slots.
+
+.. list-table:: Measured sizes (lane: third placement run, top: first synthesis run)
+   :header-rows: 1
+
+   * - Item
+     - Lane
+     - Top's own logic
+   * - Cells, without buffers and tie cells
+     - 43,981
+     - 43,693
+   * - Flops
+     - 7,729
+     - 7,648
+   * - Outline
+     - 1,733 x 1,157 um die at 52%
+     - set by four lanes in a row (about 7.05 mm) at 2:1
+
+With about 7,700 flops a lane needs eight chains of at most 1,000 flops,
+not six. The chain count is an open item of the plan.
