@@ -51,11 +51,12 @@ if {![check_setup -verbose]} {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-write_db $::env(STAGE_DIR)/4_1_gpl.odb
-write_def $::env(STAGE_DIR)/4_1_gpl.def
-
-# Check the grid reaches every cell and macro once the cells sit on rows
-# The legalized cells are not saved: the placement stage legalizes after repair.
+# Legalize, so that cells sit on rows clear of the macro halos
 detailed_placement
+
+# Check the grid reaches every cell and macro
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+write_db $::env(STAGE_DIR)/4_1_gpl.odb
+write_def $::env(STAGE_DIR)/4_1_gpl.def
