@@ -49,3 +49,39 @@ Runs
      - not routed
      - not routed
      - 1,092,422 with macros
+   * - :doc:`huffman_unit`
+     - lane
+     - Huffman unit placed alone
+     - -0.41
+     - -4.8
+     - not run
+     - not routed
+     - not routed
+     - unit only
+   * - :doc:`rie_top_synth`
+     - top
+     - top synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 676,009 own logic, without buffers
+   * - :doc:`rie_top_grid`
+     - top
+     - top floorplan and grid
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+   * - :doc:`lane_views`
+     - lane
+     - lane views for the top
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - estimates from the placed lane
