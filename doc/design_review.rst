@@ -54,7 +54,8 @@ for the top bench).
        separation after reset, one per freed two-beat slot.
      - ``top:workload`` with a 12-cycle credit round trip and one
        separation on DC-only tiles, and the bench's assertion that the
-       stream never stalls while credits are held.
+       stream never stalls while credits are held. The run fails so far
+       (``block_cycles`` 119) and is listed as open.
    * - DR-5
      - Reading and refilling each word halves the segment drain, so four
        separations need 97 to 129% of the W channel.
@@ -131,7 +132,8 @@ for the top bench).
        needed by four separations, 69 cycles a block.
      - serious
      - Lines are finished, drained and released one at a time.
-     - ``top:offset28``, and ``top:workload`` with ``block_cycles``.
+     - ``top:offset28``, and ``top:workload`` with ``block_cycles``
+       (open, as under DR-4).
    * - DR-14
      - With 540 tiles at an offset of 40, tile 538 writes the first 8
        columns of the last segment but carries no last-tile flag, and the
