@@ -186,14 +186,14 @@ puts [format "floorplan: writer %.0f um2, band %.2f um between lane and SRAM pai
 set sram_bottom [expr {$lane_bottom - $band - $sram_height}]
 for {set separation 0} {$separation < 4} {incr separation} {
   set middle [expr {$lane_left($separation) + ($pixel_left + $pixel_right) / 2.0}]
-  set pair_left [expr {round(($middle - $pair_width / 2.0) / $site_width) * $site_width}]
+  set pair_left($separation) [expr {round(($middle - $pair_width / 2.0) / $site_width) * $site_width}]
   set low [buffer_macro $buffers $separation low]
   set high [buffer_macro $buffers $separation high]
-  place_macro -macro_name [$low getName] -location [list $pair_left $sram_bottom] -orientation MX -exact
-  place_macro -macro_name [$high getName] -location [list [expr {$pair_left + $sram_width + $channel}] $sram_bottom] -orientation MX -exact
+  place_macro -macro_name [$low getName] -location [list $pair_left($separation) $sram_bottom] -orientation MX -exact
+  place_macro -macro_name [$high getName] -location [list [expr {$pair_left($separation) + $sram_width + $channel}] $sram_bottom] -orientation MX -exact
   $low setPlacementStatus FIRM
   $high setPlacementStatus FIRM
-  puts [format "floorplan: separation %d lane at %.2f, SRAM pair at %.2f %.2f" $separation $lane_left($separation) $pair_left $sram_bottom]
+  puts [format "floorplan: separation %d lane at %.2f, SRAM pair at %.2f %.2f" $separation $lane_left($separation) $pair_left($separation) $sram_bottom]
 }
 
 # Cut rows under the macros and their halos
@@ -202,5 +202,45 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
 source flow/rie_top/pins.tcl
+
+# Place the SRAM read registers at the pins
+# The SRAM's clock to output leaves about 1.1 ns for the wire to the register
+# that captures the read word, so each of these registers is placed just
+# north of its A_DOUT pin and held there. Neighbouring bits alternate between
+# two rows, because the pins are closer than a scan flop is wide.
+set capture_row [expr {$margin_y + ceil(($sram_bottom + $sram_height + $halo - $margin_y) / $row_height) * $row_height}]
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set captured 0
+foreach inst $buffers {
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set read_net [[$inst findITerm "A_DOUT\[$bit\]"] getNet]
+    set register {}
+    foreach load [$read_net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] findMTerm SCD] ne "NULL"} {
+        set register [$load getInst]
+      }
+    }
+    if {$register eq {}} {
+      error "floorplan: no register captures [$inst getName]/A_DOUT\[$bit\]"
+    }
+    set pin [[$inst findITerm "A_DOUT\[$bit\]"] getBBox]
+    set pin_middle [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set width [expr {[[$register getMaster] getWidth] / double($dbu)}]
+    set x [expr {$core_left + round(($pin_middle - $width / 2.0 - $core_left) / $site_width) * $site_width}]
+    set y [expr {$capture_row + ($bit % 2) * $row_height}]
+    set row_y [expr {round($y * $dbu)}]
+    if {![dict exists $rows $row_y]} {
+      error "floorplan: no row at $y um for [$register getName]"
+    }
+    $register setOrient [dict get $rows $row_y]
+    $register setLocation [expr {round($x * $dbu)}] $row_y
+    $register setPlacementStatus FIRM
+    incr captured
+  }
+}
+puts [format "floorplan: %d SRAM read registers placed at their pins, rows at %.2f um" $captured $capture_row]
 
 write_db $::env(STAGE_DIR)/2_floorplan.odb

@@ -1,6 +1,6 @@
 # Top flow
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place
+.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-report
 
 TOP := $(BUILD)/rie_top
 VIEWS := $(BUILD)/lane_views
@@ -65,3 +65,10 @@ top-place: $(TOP)/4_place.odb
 
 $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/place.tcl
 	$(call top_stage,place)
+
+# Lane link budgets and the placement picture
+
+top-report: $(TOP)/reports/4_place_links.rpt
+
+$(TOP)/reports/4_place_links.rpt: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/rie_top/report.tcl
+	$(call top_stage,report)
