@@ -75,7 +75,7 @@ Runs
      - not timed
      - not routed
      - not routed
-     - not placed
+     - see :doc:`rie_top_place`
    * - :doc:`lane_views`
      - lane
      - lane views for the top
@@ -85,3 +85,12 @@ Runs
      - not routed
      - not routed
      - estimates from the placed lane
+   * - :doc:`rie_top_place`
+     - top
+     - placement
+     - -0.32
+     - -7.65
+     - 0.01
+     - not routed
+     - not routed
+     - 915,600 own cells, 9,908,877 with macros
