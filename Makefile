@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/platform.mk
 
-.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-gpl-check lane-check top-synth-rtl test cases
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-grt lane-drt lane-final lane-gds lane-gpl-check lane-check top-synth-rtl test cases
 
 # Run-time platform
 
@@ -54,8 +54,43 @@ $(LANE)/4_1_gpl.odb: $(LANE)/3_pdn.odb $(STAGE_SCRIPTS) flow/common/scan.tcl flo
 
 lane-place: $(LANE)/4_place.odb
 
-$(LANE)/4_place.odb: $(LANE)/4_1_gpl.odb $(STAGE_SCRIPTS) flow/rie_lane/place.tcl
+$(LANE)/4_place.odb: $(LANE)/4_1_gpl.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/rie_lane/place.tcl
 	$(call lane_stage,place)
+
+lane-cts: $(LANE)/5_1_cts.odb
+
+$(LANE)/5_1_cts.odb: $(LANE)/4_place.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/rie_lane/cts.tcl
+	$(call lane_stage,cts)
+
+lane-grt: $(LANE)/5_2_grt.odb
+
+$(LANE)/5_2_grt.odb: $(LANE)/5_1_cts.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/rie_lane/global_route.tcl
+	$(call lane_stage,global_route)
+
+lane-drt: $(LANE)/5_3_drt.odb
+
+$(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/rie_lane/detail_route.tcl
+	$(call lane_stage,detail_route)
+
+lane-final: $(LANE)/6_final.odb
+
+$(LANE)/6_final.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/rie_lane/final.tcl
+	$(call lane_stage,final)
+
+# Lane GDS
+# KLayout finds the LEFs from the DEF's folder, so the technology file is
+# made there.
+lane-gds: $(LANE)/6_final.gds
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(LANE)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+	  --reference-dir $(LANE) --map-files $(PLATFORM_DIR)/sg13g2.map
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rie_lane -rd in_def=$(LANE)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds.log 2>&1 || (tail -20 $(LANE)/logs/gds.log; rm -f $@; false)
 
 # Items of the floorplan check that signoff/pending lists as open
 LANE_OPEN_ITEMS := --open 'scan/chain*'

@@ -3,8 +3,6 @@
 source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/3_pdn.odb
 set block [ord::get_db_block]
-set reports $::env(STAGE_DIR)/reports
-file mkdir $reports
 
 # Place cells with the pins held
 set density 0.60
@@ -97,34 +95,6 @@ repair_design
 detailed_placement -max_displacement {1500 1200}
 check_placement -verbose
 
-# Check the supplies reach every cell and macro
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-# Return to functional mode
-# The flow leaves the test pins free for repair, and the functional mode holds them low.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-
-# Fail on unconstrained paths
-if {![check_setup -verbose]} {
-  error "place: the functional constraints leave paths unconstrained"
-}
-
-# Report timing at the slow corner
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $reports/4_place_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $reports/4_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
-report_design_area
-
-write_db $::env(STAGE_DIR)/4_place.odb
-write_def $::env(STAGE_DIR)/4_place.def
-
-# Save the layout picture
-save_image -width 900 $::env(STAGE_DIR)/4_place.png
+# Report and save
+source flow/common/report.tcl
+finish_stage 4_place -placement
