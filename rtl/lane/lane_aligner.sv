@@ -20,7 +20,8 @@ module lane_aligner (
     input  logic        advance,
     input  logic [63:0] advance_tail,
     input  logic [3:0]  advance_shift,
-    input  logic [6:0]  advance_count
+    input  logic [6:0]  advance_count,
+    input  logic [3:0]  last_size
 );
 
     logic [7:0]   available;
@@ -37,14 +38,23 @@ module lane_aligner (
     logic [63:0]  tail;
     logic [3:0]   tail_shift;
     logic [6:0]   tail_count;
+    logic         size_pending;
+    logic [15:0]  head;
+    logic [15:0]  head_next;
 
     // Apply the last symbol's magnitude shift at the start of the cycle
-    // The decoder registers the magnitude size instead of shifting by it, so
-    // that its loop ends at the array read and the shift sits beside the
-    // compares.
+    // The size comes from the decoder's token register, so that the array
+    // read ends next to the decoder and not at this shifter.
+    assign tail_shift = size_pending ? last_size : 4'd0;
     assign window = tail << tail_shift;
-    assign window_head = window[63:48];
     assign window_count = tail_count - {3'd0, tail_shift};
+
+    // Shift the next window head by the magnitude size at the end of the cycle
+    // The compares then start at a register. Only the 16 head bits wait for
+    // the array read, and the rest of the window is shifted next cycle.
+    assign head_next = advance ? advance_tail[6'd63 - {2'd0, advance_shift} -: 16] : merged[63:48];
+
+    assign window_head = head;
 
     // Count bits that can enter the window
     always_comb begin
@@ -97,27 +107,32 @@ module lane_aligner (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tail <= 64'd0;
-            tail_shift <= 4'd0;
+            size_pending <= 1'b0;
             tail_count <= 7'd0;
+            head <= 16'd0;
             head_offset <= 6'd0;
         end else if (clear) begin
             tail <= 64'd0;
-            tail_shift <= 4'd0;
+            size_pending <= 1'b0;
             tail_count <= 7'd0;
+            head <= 16'd0;
             head_offset <= 6'd0;
         end else begin
             if (advance) begin
                 tail <= advance_tail;
-                tail_shift <= advance_shift;
                 tail_count <= advance_count;
             end else begin
                 tail <= merged;
-                tail_shift <= 4'd0;
                 tail_count <= merged_count;
             end
+            size_pending <= advance;
+            head <= head_next;
             head_offset <= offset_next;
         end
     end
+
+    // Check the registered head against the shifted window
+    assert property (@(posedge clk) disable iff (!rst_n) head == window[63:48]);
 
     // Decode when a whole symbol is in the window
     assign window_ready = (window_count >= 7'd27) || payload_final;

@@ -267,7 +267,6 @@ module lane_huffman #(
 
     // Decode one symbol a cycle
     assign advance = (state == RUN) && !stopping && !tile_ended && window_ready && !stall && !table_read;
-    assign table_read_symbol = symbol;
     assign running = (state == RUN);
     assign finish = (state == DONE);
     assign finish_error = failed;
@@ -358,6 +357,15 @@ module lane_huffman #(
             token_symbol <= symbol;
             token_start <= index;
             token_block <= block;
+        end
+    end
+
+    // Register read of the symbol array
+    // The read ends here, beside the array, and the lane registers take it a
+    // cycle later, so that no decode path reaches the register read-back.
+    always_ff @(posedge clk) begin
+        if (table_read) begin
+            table_read_symbol <= symbol;
         end
     end
 

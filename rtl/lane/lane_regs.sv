@@ -75,6 +75,8 @@ module lane_regs #(
     logic        read_pending;
     logic [7:0]  read_count;
     logic [7:0]  read_index;
+    logic        answer_pending;
+    logic [7:0]  answer_quant;
 
     // Register the request and the enable at the boundary
     always_ff @(posedge clk or negedge rst_n) begin
@@ -272,21 +274,43 @@ module lane_regs #(
         end
     end
 
+    // Hold the decoded request until its answer
+    // Only one request is outstanding at a time, so these registers keep
+    // their value through both read stages.
     always_ff @(posedge clk) begin
-        read_refused <= refused;
-        read_code <= is_code;
-        read_symbol <= is_symbol;
-        read_quant <= is_quant;
-        table_read_index <= request_address[7:0];
-        read_first_code <= selected_first_code;
-        read_limit <= selected_limit;
-        read_base <= selected_base;
-        read_byte <= 8'd0;
-        if (is_status) begin
-            read_byte <= {4'd0, idle, resync, header_error_flag, decode_error_flag};
+        if (request) begin
+            read_refused <= refused;
+            read_code <= is_code;
+            read_symbol <= is_symbol;
+            read_quant <= is_quant;
+            table_read_index <= request_address[7:0];
+            read_first_code <= selected_first_code;
+            read_limit <= selected_limit;
+            read_base <= selected_base;
+            read_byte <= 8'd0;
+            if (is_status) begin
+                read_byte <= {4'd0, idle, resync, header_error_flag, decode_error_flag};
+            end
+            if (is_param) begin
+                read_byte <= 8'(HUFF_SYMBOLS);
+            end
         end
-        if (is_param) begin
-            read_byte <= 8'(HUFF_SYMBOLS);
+    end
+
+    // Read second stage
+    // The decoder registers the symbol beside its array in this cycle, and
+    // the quantizer byte is registered here.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_pending <= 1'b0;
+        end else begin
+            answer_pending <= read_pending;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (table_read) begin
+            answer_quant <= table_read_quant;
         end
     end
 
@@ -303,16 +327,16 @@ module lane_regs #(
             cfg_error <= 1'b0;
             cfg_rdata <= 32'd0;
         end else begin
-            cfg_ack <= read_pending;
-            cfg_error <= read_pending && read_refused;
+            cfg_ack <= answer_pending;
+            cfg_error <= answer_pending && read_refused;
             cfg_rdata <= 32'd0;
-            if (read_pending && !read_refused) begin
+            if (answer_pending && !read_refused) begin
                 if (read_code) begin
                     cfg_rdata <= {read_count, read_index, read_first_code};
                 end else if (read_symbol) begin
                     cfg_rdata <= {24'd0, table_read_symbol};
                 end else if (read_quant) begin
-                    cfg_rdata <= {24'd0, table_read_quant};
+                    cfg_rdata <= {24'd0, answer_quant};
                 end else begin
                     cfg_rdata <= {24'd0, read_byte};
                 end

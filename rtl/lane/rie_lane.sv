@@ -214,7 +214,8 @@ module rie_lane #(
         .advance       (advance),
         .advance_tail  (advance_tail),
         .advance_shift (advance_shift),
-        .advance_count (advance_count)
+        .advance_count (advance_count),
+        .last_size     (token_size)
     );
 
     lane_huffman #(

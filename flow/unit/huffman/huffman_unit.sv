@@ -185,7 +185,8 @@ module huffman_unit #(
         .advance       (advance),
         .advance_tail  (advance_tail),
         .advance_shift (advance_shift),
-        .advance_count (advance_count)
+        .advance_count (advance_count),
+        .last_size     (token_size)
     );
 
     lane_huffman #(
