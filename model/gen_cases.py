@@ -1,4 +1,5 @@
 # Test case generator
+import dataclasses
 import shutil
 import sys
 import zlib
@@ -242,10 +243,72 @@ def top_separation(name, index, scale, offset, background, band, bands, chunks=(
 SCALES = (1.0, 0.6, 1.5, 2.2)
 
 
-def write_top_case(name, separations):
+class ReadLog(list):
+    """A table that logs the index of every read."""
+
+    def __init__(self, values, address, log):
+        super().__init__(values)
+        self.address = address
+        self.log = log
+
+    def __getitem__(self, index):
+        self.log.append((self.address, index))
+        return super().__getitem__(index)
+
+
+class UsedTables:
+    """The table writes of a set that one lane stream decodes with."""
+
+    def __init__(self, table_set, words):
+        registers = table_set.registers()
+        log = []
+        registers.dc_code = ReadLog(registers.dc_code, lane.DC_CODE_ADDRESS, log)
+        registers.ac_code = ReadLog(registers.ac_code, lane.AC_CODE_ADDRESS, log)
+        registers.symbols = ReadLog(registers.symbols, lane.SYMBOL_ADDRESS, log)
+        result = lane.run_lane(words, registers)
+
+        # Keep each matched code length with its symbol
+        # A symbol read always follows the read of the length that matched.
+        used = set()
+        for (previous, previous_index), (current, current_index) in zip(log, log[1:]):
+            if current == lane.SYMBOL_ADDRESS and previous != lane.SYMBOL_ADDRESS:
+                used.add(previous + previous_index)
+                used.add(current + current_index)
+
+        # Keep the quantizers of nonzero coefficients
+        for tile in result.tiles:
+            for index in numpy.flatnonzero(tile.values.any(axis=0)):
+                used.add(lane.QUANT_ADDRESS + int(index))
+        self.writes = [(address, data) for address, data in table_set.register_writes() if address in used]
+
+    def register_writes(self):
+        return list(self.writes)
+
+    def registers(self, huff_symbols=lane.DEFAULT_HUFF_SYMBOLS):
+        registers = lane.LaneRegisters(huff_symbols)
+        for address, data in self.writes:
+            if not registers.write(address, data):
+                raise ValueError("write to 0x%03X refused" % address)
+        return registers
+
+
+def trimmed(separations):
+    """Return the separations with only the table entries that their streams use."""
+    return [dataclasses.replace(separation, tables=UsedTables(separation.tables, separation.words))
+            for separation in separations]
+
+
+def write_top_case(name, separations, full_tables=False):
     result = top.run_top(separations)
     smallest = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
     assert smallest.bursts == result.bursts, name
+
+    # Keep only the table entries in use
+    # Table loads take most of a top run's simulation time, so only top_basic loads every entry.
+    if not full_tables:
+        separations = trimmed(separations)
+        short = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
+        assert (short.bursts, short.status, short.abandoned) == (result.bursts, result.status, result.abandoned), name
 
     folder = CASES / name
     folder.mkdir(parents=True)
@@ -257,8 +320,8 @@ def write_top_case(name, separations):
     write_hex(folder / "axi.hex", bursts, 136)
     write_hex(folder / "expect.hex", [len(bursts)] + result.status + result.abandoned, 8)
     tiles = [len(result.lanes[separation.index].tiles) for separation in separations]
-    print("%-16s %s tiles, %3d bursts, %4d beats, status %s, abandoned %s"
-          % (name, "+".join(str(count) for count in tiles), len(bursts), len(beats),
+    print("%-16s %s tiles, %3d bursts, %4d beats, %3d register writes, status %s, abandoned %s"
+          % (name, "+".join(str(count) for count in tiles), len(bursts), len(beats), len(top.apb_writes(separations)),
              " ".join("%02X" % status for status in result.status), result.abandoned))
 
 
@@ -273,7 +336,7 @@ def top_basic_case():
     ]
     separations = [top_separation(name, index, SCALES[index], 0, background, band, bands)
                    for index, background, band, bands in layout]
-    write_top_case(name, separations)
+    write_top_case(name, separations, full_tables=True)
 
 
 def top_offset_case(name, offset, tiles_per_band, backgrounds):
@@ -355,6 +418,17 @@ def top_keep_case():
     write_top_case(name, separations)
 
 
+def top_control_case():
+    name = "top_control"
+    light = ("gradient", "flat", "dc")
+    separations = []
+    for index in range(4):
+        contents = light[index % 3:] + light[:index % 3]
+        bands = ((contents, 3 * index, 6 + index, [index, (index + 1) % 4, (index + 2) % 4]),)
+        separations.append(top_separation(name, index, SCALES[index], 8 * index + 4, 0x31 * (index + 1), 5 + index, bands))
+    write_top_case(name, separations)
+
+
 def top_workload_case():
     name = "top_workload"
     separations = []
@@ -389,6 +463,7 @@ def main():
     top_last_segment_case()
     top_error_case()
     top_keep_case()
+    top_control_case()
     top_workload_case()
 
 

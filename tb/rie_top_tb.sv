@@ -10,7 +10,7 @@ module rie_top_tb;
     localparam int APB_WAIT_LIMIT = 64;
     localparam int RECOVERY_TRIES = 48;
     localparam int STALL_LIMIT = 30000;
-    localparam int QUIET_CYCLES = 800;
+    localparam int QUIET_CYCLES = 300;
     localparam real PCLK_HALF = 10.0;
     localparam real PCLK_PHASE = 7.071;
     localparam real APB_DRIVE_DELAY = 1.0;
@@ -232,19 +232,27 @@ module rie_top_tb;
     end
 
     // APB clock, asynchronous to the core clock
-    // Runs that do not test the crossing's timing may run it faster with
-    // +pclk_ns, which shortens the table loads.
+    // Runs that do not test the crossing's timing may give +pclk_ns, a faster
+    // clock used only while the bench loads the case registers. A pclk edge
+    // costs the simulator about as much as a core edge, so the clock returns to
+    // 20 ns for the traffic.
     real pclk_half;
+    real pclk_load_half;
 
     initial begin
         real pclk_period;
         pclk_half = PCLK_HALF;
+        pclk_load_half = PCLK_HALF;
         if ($value$plusargs("pclk_ns=%f", pclk_period))
-            pclk_half = pclk_period / 2.0;
+            pclk_load_half = pclk_period / 2.0;
         pclk = 1'b0;
         #(PCLK_PHASE);
         forever #(pclk_half) pclk = ~pclk;
     end
+
+    function automatic void load_clock(bit fast);
+        pclk_half = fast ? pclk_load_half : PCLK_HALF;
+    endfunction
 
     // Watchdog
     initial begin
@@ -302,7 +310,7 @@ module rie_top_tb;
             if (!core_up) begin
                 edges_since_rise++;
                 if (s_axis_tready === 1'b1) begin
-                    if (edges_since_rise < 18)
+                    if (edges_since_rise < 18 && !test_mode)
                         report($sformatf("s_axis_tready rose %0d cycles after rst_n, before the 16-cycle hold ended", edges_since_rise));
                     else
                         step($sformatf("core out of reset, s_axis_tready up %0d cycles after rst_n rose", edges_since_rise));
@@ -634,8 +642,10 @@ module rie_top_tb;
     // Write every register of the case
     task automatic apply_case_registers();
         step($sformatf("writing the %0d registers of the case", apb_count));
+        load_clock(1);
         for (int i = 1; i <= apb_count; i++)
             apb_write(apb_table[i][47:32], apb_table[i][31:0], 0, "a case register");
+        load_clock(0);
         irq_mode = ((irq_enable_value & status_possible()) != 0) ? 2 : 0;
     endtask
 
@@ -652,6 +662,7 @@ module rie_top_tb;
         int count;
         count = 0;
         step($sformatf("reading back the case registers %s", when));
+        load_clock(1);
         foreach (written_value[address]) begin
             mask = readback_mask(address);
             if (mask != 0 && (count % stride) == 0)
@@ -659,6 +670,7 @@ module rie_top_tb;
             if (mask != 0)
                 count++;
         end
+        load_clock(0);
     endtask
 
     // Start the DMA on the case
@@ -878,6 +890,7 @@ module rie_top_tb;
         logic [31:0] value;
         bit error;
         step("sweeping register fields, access rights and refused accesses");
+        load_clock(1);
         for (int k = 0; k < 4; k++) begin
             for (int r = 0; r < 8; r++)
                 apb_read_check(separation_register(k, SEP_CTRL + 16'(4 * r)), 32'h0, $sformatf("separation %0d register %0d after reset", k, r));
@@ -961,6 +974,7 @@ module rie_top_tb;
             apb_write(lane_register(k, 10'h040), 32'h0, 0, $sformatf("lane %0d QUANT[0]", k));
             apb_write(lane_register(k, 10'h082), 32'h0, 0, $sformatf("lane %0d DC_CODE[2]", k));
         end
+        load_clock(0);
     endtask
 
     // Figures of the sustained runs
@@ -973,43 +987,37 @@ module rie_top_tb;
         return 0;
     endfunction
 
-    // Measure block cycles from the credit returns of chunks that hold tile headers
+    // Measure block cycles at the band memory port
+    // A tile's start on the pixel link inside the top is timed by the write
+    // address of line 0 of the segment that the tile finishes, since every
+    // tile that finishes a segment inside the band finishes that line with
+    // the same beat. A tile finishes a segment only every second tile, so each
+    // interval spans two tile starts. The stream side cannot time the tiles:
+    // a lane takes a tile's words as soon as its coefficient buffer has room,
+    // up to a tile ahead of its pixels, so credit returns come in bursts.
     task automatic measure_block_cycles(bit enforce);
         int worst;
         int measured;
-        int per_block;
-        int separation_worst;
-        int window_worst;
-        longint gap;
+        step("measuring block cycles from the write addresses of the lines that tiles finish");
         worst = 0;
         measured = 0;
-        step("measuring block cycles from the credit returns of header chunks");
         for (int k = 0; k < 4; k++) begin
+            int separation_worst;
+            int windows;
             separation_worst = 0;
-            window_worst = 0;
-            for (int n = 2; n + 1 < dma.tile_total[k]; n++) begin
-                if (dma.header_chunk[k][n + 1] < dma.credits_returned[k]) begin
-                    gap = header_return(k, n + 1) - header_return(k, n);
-                    per_block = int'((gap + 15) / 16);
-                    if (per_block > separation_worst)
-                        separation_worst = per_block;
-                    $display("    separation %0d tile %0d (%0d words): %0d cycles, %0d a block", k, n, dma.tile_length[k][n], gap, per_block);
-                end
-                if (n + 2 < dma.tile_total[k] && dma.header_chunk[k][n + 2] < dma.credits_returned[k]) begin
-                    gap = header_return(k, n + 2) - header_return(k, n);
-                    per_block = int'((gap + 31) / 32);
-                    if (per_block > window_worst)
-                        window_worst = per_block;
-                end
-            end
-            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block (%0d over two tiles)", k, dma.tile_total[k],
-                     pick(carries_dense_tiles(k), "carries dense tiles", "DC-only tiles"), separation_worst, window_worst);
+            windows = 0;
+            if (separation_enabled[k])
+                measure_separation(k, separation_worst, windows);
+            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block over %0d intervals", k, dma.tile_total[k],
+                     pick(carries_dense_tiles(k), "carries dense tiles", "no dense tiles"), separation_worst, windows);
             if (carries_dense_tiles(k) && dma.tile_total[k] >= 4) begin
                 measured++;
                 if (separation_worst > worst)
                     worst = separation_worst;
-                if (enforce)
+                if (enforce) begin
+                    expect_true(windows > 0, $sformatf("separation %0d has no tile interval to measure", k));
                     expect_true(separation_worst <= 66, $sformatf("separation %0d took %0d cycles for a block, more than 66", k, separation_worst));
+                end
             end
         end
         if (enforce) begin
@@ -1019,9 +1027,67 @@ module rie_top_tb;
         end
     endtask
 
-    function automatic longint header_return(int k, int n);
-        return dma.credit_cycle[k][dma.header_chunk[k][n]];
-    endfunction
+    // Time the segments that the tiles of the first band finish
+    task automatic measure_separation(int k, output int separation_worst, output int windows);
+        longint address_cycle [logic [31:0]];
+        int first;
+        int last;
+        int offset;
+        int pitch;
+        int first_position;
+        int last_position;
+        int previous_column;
+        longint previous_cycle;
+        logic [31:0] band_address;
+        separation_worst = 0;
+        windows = 0;
+
+        // Find the first band's tiles
+        first = -1;
+        last = -1;
+        for (int n = 0; n < dma.tile_total[k] && last < 0; n++) begin
+            if (first < 0 && dma.tile_tag[k][n][10])
+                first = n;
+            if (first >= 0 && dma.tile_tag[k][n][11])
+                last = n;
+        end
+        if (first < 0 || last < 0)
+            return;
+        offset = int'(written_value[separation_register(k, SEP_OFFSET)] & 32'h7FF);
+        pitch = int'(written_value[separation_register(k, SEP_PITCH)] & 32'h00FF_FFC0);
+        band_address = separation_base[k] + 32'(((int'(dma.tile_tag[k][first][15:12]) - int'(written_value[separation_register(k, SEP_BAND)])) & 15) * 32 * pitch);
+        first_position = 32 * int'(dma.tile_tag[k][first][9:0]) + offset;
+        last_position = 32 * int'(dma.tile_tag[k][last][9:0]) + 31 + offset;
+
+        // Index the write address times
+        for (int i = 0; i < memory.burst_count && i < memory.MAX_BURSTS; i++)
+            if (int'(memory.burst_id[i]) == k)
+                address_cycle[memory.burst_address[i]] = memory.burst_address_cycle[i];
+
+        // Compare consecutive segments that a tile inside the band finishes
+        previous_column = -1;
+        previous_cycle = 0;
+        for (int segment = first_position / 64; 64 * segment + 63 <= last_position; segment++) begin
+            int column;
+            logic [31:0] line_address;
+            column = (64 * segment + 63 - offset) / 32;
+            line_address = band_address + 32'(64 * segment);
+            if (column < int'(dma.tile_tag[k][first][9:0]) || !address_cycle.exists(line_address))
+                continue;
+            if (previous_column >= 0 && column > previous_column) begin
+                longint interval;
+                int per_block;
+                interval = address_cycle[line_address] - previous_cycle;
+                per_block = int'((interval + 16 * (column - previous_column) - 1) / (16 * (column - previous_column)));
+                $display("    separation %0d columns %0d to %0d: %0d cycles, %0d a block", k, previous_column, column, interval, per_block);
+                if (per_block > separation_worst)
+                    separation_worst = per_block;
+                windows++;
+            end
+            previous_column = column;
+            previous_cycle = address_cycle[line_address];
+        end
+    endtask
 
     // Clean runs over one case
     task automatic test_plain();
@@ -1039,6 +1105,25 @@ module rie_top_tb;
         start_traffic();
         wait_traffic_done();
         check_run();
+    endtask
+
+    // Clear the sticky status bits with write 1 to clear
+    task automatic clear_status();
+        step("clearing SEP_STATUS and each lane's STATUS");
+        irq_mode = 2;
+        for (int k = 0; k < 4; k++) begin
+            apb_write(lane_register(k, LANE_STATUS), 32'h0000_0000, 0, $sformatf("lane %0d STATUS", k));
+            apb_read_check(lane_register(k, LANE_STATUS), {28'h0, 2'b10, expected_status[k][1:0]},
+                           $sformatf("lane %0d STATUS after writing zeros", k));
+            apb_write(lane_register(k, LANE_STATUS), 32'hFFFF_FFFF, 0, $sformatf("lane %0d STATUS", k));
+            apb_read_check(lane_register(k, LANE_STATUS), 32'h0000_0008, $sformatf("lane %0d STATUS after write 1 to clear", k));
+            apb_write(separation_register(k, SEP_STATUS), 32'hFFFF_FFFF, 0, $sformatf("SEP_STATUS of separation %0d", k));
+            apb_read_check(separation_register(k, SEP_STATUS), 32'h0, $sformatf("SEP_STATUS of separation %0d after write 1 to clear", k));
+        end
+        apb_read_check(IRQ_PENDING, 32'h0, "IRQ_PENDING after clearing");
+        repeat (8) @(posedge pclk);
+        irq_mode = 0;
+        repeat (8) @(posedge pclk);
     endtask
 
     // Chunks outside the rules at the end of a clean run
@@ -1219,10 +1304,11 @@ module rie_top_tb;
             apply_separation_registers();
             start_traffic();
             if (pass == 0) begin
-                wait_chunks(24);
+                wait_chunks(dma.chunks_total_enabled() / 2);
                 step("pulsing rst_n for 5 ns during traffic and an APB write");
                 core_reset_during_write(5.0);
             end else begin
+                disable_mid_burst();
                 wait_burst_in_flight();
                 step("resetting the core for 400 ns during traffic, a burst and an APB write");
                 core_reset_during_write(400.0);
@@ -1237,12 +1323,32 @@ module rie_top_tb;
         check_run();
     endtask
 
+    // Disable the separation of a burst in flight, which must still send every burst it started
+    task automatic disable_mid_burst();
+        logic [1:0] separation;
+        int waited;
+        wait_burst_in_flight();
+        separation = memory.waiting_id();
+        step($sformatf("disabling separation %0d while its burst is in flight", separation));
+        dma.enabled[separation] = 1'b0;
+        apb_write(separation_register(int'(separation), SEP_CTRL), 32'h0, 0, "SEP_CTRL");
+        waited = 0;
+        while (memory.address_waiting(separation) && waited < 400) begin
+            @(posedge clk);
+            waited++;
+        end
+        expect_true(!memory.address_waiting(separation),
+                    $sformatf("a write address of separation %0d still waits for its data 400 cycles after the separation was disabled", separation));
+    endtask
+
     // Write the global and separation registers of the case, leaving the lane tables empty
     task automatic apply_separation_registers();
         step("writing the separation registers of the case without the lane tables");
+        load_clock(1);
         for (int i = 1; i <= apb_count; i++)
             if (apb_table[i][47:32] < LANE_WINDOW)
                 apb_write(apb_table[i][47:32], apb_table[i][31:0], 0, "a case register");
+        load_clock(0);
     endtask
 
     task automatic wait_chunks(int target);
@@ -1302,9 +1408,71 @@ module rie_top_tb;
             apb_write(IRQ_ENABLE, {28'h0, irq_enable_value}, 0, "IRQ_ENABLE");
             apb_read_check(IRQ_ENABLE, {28'h0, irq_enable_value}, "IRQ_ENABLE");
         end
+        apb_reset_during_lane_read();
         read_back_case(5, "after the APB resets");
         wait_traffic_done();
         check_run();
+        test_mode_resets();
+    endtask
+
+    // Reset the APB side while the core waits for a lane's answer
+    task automatic apb_reset_during_lane_read();
+        logic [31:0] value;
+        bit error;
+        int waits;
+        bit aborted;
+        bit in_flight;
+        logic [31:0] parameter_value;
+        apb_read(lane_register(0, LANE_PARAM), parameter_value, error);
+        expect_true(!error && parameter_value >= 96 && parameter_value <= 176,
+                    $sformatf("lane 0 PARAM read %h with apb_pslverr %b, expected HUFF_SYMBOLS from 96 to 176", parameter_value, error));
+        step("resetting the APB side one cycle into a read of lane 0 PARAM");
+        fork
+            apb_access(0, lane_register(0, LANE_PARAM), 32'h0, 4'b0000, value, error, waits, aborted);
+            begin
+                wait (apb_in_access);
+                @(posedge pclk);
+                #(2.7);
+                in_flight = apb_in_access;
+                presetn = 1'b0;
+            end
+        join
+        expect_true(in_flight && aborted, "the APB reset missed the lane read it was meant to meet");
+        repeat (3) @(posedge pclk);
+        #(6.1);
+        presetn = 1'b1;
+        apb_read_check(lane_register(0, LANE_PARAM), parameter_value, "lane 0 PARAM after the APB reset");
+        apb_read_check(ID, ID_VALUE, "ID after the APB reset");
+    endtask
+
+    // Apply both resets with test_mode at 1, which takes them past the synchronizers
+    task automatic test_mode_resets();
+        step("applying rst_n and presetn with test_mode at 1");
+        apb_write(IRQ_ENABLE, 32'h0000_0005, 0, "IRQ_ENABLE");
+        irq_mode = 2;
+        @(posedge clk);
+        #(1.3);
+        test_mode = 1'b1;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(1.0);
+        expect_true(s_axis_tready === 1'b0 && m_axi_bready === 1'b0 && dma_credit === 4'b0000 && irq === 1'b0,
+                    "a ready, a credit or irq is not 0 right after both resets fell in test mode");
+        repeat (3) @(posedge clk);
+        #(2.1);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+        for (int i = 0; i < 40 && !core_up; i++)
+            @(posedge clk);
+        expect_true(core_up, "the core did not leave the test mode reset");
+
+        // Leave test mode once the synchronizers and the 16-cycle hold have released too
+        repeat (24) @(posedge clk);
+        test_mode = 1'b0;
+        irq_mode = 0;
+        apb_read_check(ID, ID_VALUE, "ID after the test mode resets");
+        apb_read_check(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the test mode resets");
+        apb_read_check(APB_STATUS, 32'h0, "APB_STATUS after the test mode resets");
     endtask
 
     // Table writes refused while the separation runs
@@ -1403,6 +1571,7 @@ module rie_top_tb;
             test_name = "basic";
         case (test_name)
             "offset10", "offset16", "offset28", "lastseg", "errors", "tkeep", "workload": case_name = test_name;
+            "axi", "core_reset", "apb_reset", "tablewrite": case_name = "control";
             default: case_name = "basic";
         endcase
         step($sformatf("test %s on case top_%s, clk period %0.3f ns", test_name, case_name, clk_period));
@@ -1424,6 +1593,7 @@ module rie_top_tb;
             "offset28": begin
                 configure(20, 0, 20, 0, 2, 4);
                 test_plain();
+                measure_block_cycles(0);
             end
             "lastseg": begin
                 configure(12, 5, 0, 25, 20, 5);
@@ -1432,6 +1602,7 @@ module rie_top_tb;
             "errors": begin
                 configure(12, 0, 10, 10, 3, 6);
                 test_plain();
+                clear_status();
             end
             "tkeep": begin
                 configure(24, 30, 0, 0, 1, 7);

@@ -39,6 +39,7 @@ module top_axi_slave (
     logic [31:0] burst_address [0:MAX_BURSTS-1];
     logic [1:0] burst_id [0:MAX_BURSTS-1];
     logic [511:0] burst_line [0:MAX_BURSTS-1];
+    longint burst_address_cycle [0:MAX_BURSTS-1];
     bit burst_failed [0:MAX_BURSTS-1];
     int responses_sent = 0;
     int responses_taken = 0;
@@ -51,6 +52,7 @@ module top_axi_slave (
     // Address and data queues
     logic [31:0] aw_address [0:QUEUE-1];
     logic [1:0] aw_id [0:QUEUE-1];
+    longint aw_cycle [0:QUEUE-1];
     int aw_head = 0;
     int aw_tail = 0;
     logic [511:0] w_line [0:QUEUE-1];
@@ -103,6 +105,21 @@ module top_axi_slave (
     // Return true while an address or part of a burst waits for the rest
     function automatic bit in_flight();
         return aw_head != aw_tail || w_head != w_tail || w_beat != 0 || (m_axi_awvalid === 1'b1) || (m_axi_wvalid === 1'b1);
+    endfunction
+
+    // Return true while a write address of this ID waits for its data
+    function automatic bit address_waiting(logic [1:0] id);
+        for (int i = aw_head; i != aw_tail; i = (i + 1) % QUEUE)
+            if (aw_id[i] == id)
+                return 1;
+        return m_axi_awvalid === 1'b1 && m_axi_awid === id;
+    endfunction
+
+    // Return the ID of the oldest address that waits for its data
+    function automatic logic [1:0] waiting_id();
+        if (aw_head != aw_tail)
+            return aw_id[aw_head];
+        return m_axi_awid;
     endfunction
 
     task automatic clear_run();
@@ -164,6 +181,7 @@ module top_axi_slave (
                 end else begin
                     aw_address[aw_tail] = m_axi_awaddr;
                     aw_id[aw_tail] = m_axi_awid;
+                    aw_cycle[aw_tail] = cycle;
                     aw_tail = (aw_tail + 1) % QUEUE;
                 end
             end
@@ -204,6 +222,7 @@ module top_axi_slave (
                     burst_address[burst_count] = aw_address[aw_head];
                     burst_id[burst_count] = aw_id[aw_head];
                     burst_line[burst_count] = w_line[w_head];
+                    burst_address_cycle[burst_count] = aw_cycle[aw_head];
                     burst_failed[burst_count] = failed;
                 end else begin
                     report_error("too many bursts for the bench's record");

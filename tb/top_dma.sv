@@ -26,8 +26,8 @@ module top_dma (
     int chunk_first [0:3][0:MAX_CHUNKS-1];
     int chunk_size [0:3][0:MAX_CHUNKS-1];
     int chunk_total [0:3] = '{0, 0, 0, 0};
-    int header_chunk [0:3][0:MAX_TILES-1];
     int tile_length [0:3][0:MAX_TILES-1];
+    logic [15:0] tile_tag [0:3][0:MAX_TILES-1];
     int tile_total [0:3] = '{0, 0, 0, 0};
     int load_errors = 0;
 
@@ -48,7 +48,6 @@ module top_dma (
     int errors = 0;
     longint present_cycle [0:3][0:MAX_CHUNKS-1];
     longint last_beat_cycle [0:3][0:MAX_CHUNKS-1];
-    longint credit_cycle [0:3][0:MAX_CHUNKS-1];
     longint credit_latency_min = 0;
     longint credit_latency_max = 0;
 
@@ -128,8 +127,8 @@ module top_dma (
                     if (remaining[separation] > 0) begin
                         remaining[separation]--;
                     end else if (is_header(word) && tile_total[separation] < MAX_TILES) begin
-                        header_chunk[separation][tile_total[separation]] = chunk_total[separation];
                         tile_length[separation][tile_total[separation]] = int'(word[11:0]);
+                        tile_tag[separation][tile_total[separation]] = {word[23:20], word[44], word[45], word[41:32]};
                         tile_total[separation]++;
                         remaining[separation] = int'(word[11:0]);
                     end
@@ -269,7 +268,6 @@ module top_dma (
                     end else begin
                         longint latency;
                         longint reuse;
-                        credit_cycle[k][credits_returned[k]] = cycle;
                         latency = cycle - last_beat_cycle[k][credits_returned[k]];
                         if (credit_latency_min == 0 || latency < credit_latency_min)
                             credit_latency_min = latency;
