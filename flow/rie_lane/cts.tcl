@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # Build the tree from the clk pin
 # The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most and the root is rebuffered every 100 um. The clock gates and
+# eight at most, in two levels to keep the tree shallow. The clock gates and
 # SRAMs form a tree of their own, clustered as tightly as the registers', and
 # both are balanced by level.
 clock_tree_synthesis \
@@ -17,7 +17,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 100 \
+  -sink_clustering_levels 2 \
+  -distance_between_buffers 250 \
   -balance_levels \
   -repair_clock_nets
 detailed_placement

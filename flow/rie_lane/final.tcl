@@ -14,6 +14,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(STAGE_DIR)/6_fi
 # Extract and report in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/6_final.spef
 report_worst_slack -max
