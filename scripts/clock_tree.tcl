@@ -1,0 +1,131 @@
+# Clock insertion delay and skew
+
+# Every input is named by an environment variable, since sta passes no arguments to its script.
+proc argument {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "set $name"
+  }
+  return $default
+}
+
+proc input_file {name} {
+  set path [argument $name]
+  if {![file isfile $path]} {
+    error "missing $name file $path"
+  }
+  return $path
+}
+
+if {[catch {
+  set top [argument TOP]
+  set clock [argument CLOCK clk]
+  set lanes [argument LANES none]
+  set insertion_limit [argument INSERTION_LIMIT]
+  set skew_limit [argument SKEW_LIMIT none]
+  set top_netlist [input_file TOP_NETLIST]
+  set top_spef [input_file TOP_SPEF]
+  set sdc [input_file SDC]
+  if {$lanes ne "none"} {
+    set lane_netlist [input_file LANE_NETLIST]
+    set lane_spef [input_file LANE_SPEF]
+  }
+  puts "clock_tree: $top, clock $clock, slow corner"
+
+  # Kit Liberty at the slow corner
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+  # Link, the lanes as modules from their own netlist
+  if {$lanes ne "none"} {
+    read_verilog $lane_netlist
+  }
+  read_verilog $top_netlist
+  link_design $top
+  if {$lanes ne "none"} {
+    foreach lane $lanes {
+      if {[llength [get_cells -quiet $lane]] != 1 || [llength [get_cells -quiet $lane/*]] == 0} {
+        error "$lane is not a linked lane netlist in $top"
+      }
+    }
+  }
+
+  # Read parasitics, the lane's once for each copy
+  read_spef $top_spef
+  if {$lanes ne "none"} {
+    foreach lane $lanes {
+      read_spef -path $lane $lane_spef
+    }
+  }
+
+  # Constraints with the built tree
+  set ::clock_tree_built 1
+  source $sdc
+  set_propagated_clock [all_clocks]
+  # Drop the on-chip derates, so that each arrival is the nominal one at this corner.
+  unset_timing_derate
+
+  # Collect register and SRAM clock pins
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    error "the constraints define no clock $clock"
+  }
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    lappend sinks [get_pins [get_full_name $macro]/A_CLK]
+  }
+  if {[llength $sinks] == 0} {
+    error "no register is clocked by $clock"
+  }
+
+  # Read each sink's rising arrival
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > 1e6} {
+      error "[get_full_name $pin] has no clock arrival"
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  set insertion [lindex $latest 0]
+  set skew [expr {$insertion - [lindex $earliest 0]}]
+
+  # Report the extreme pins
+  puts "clock_tree: [llength $arrivals] clock pins"
+  puts "clock_tree: latest arrivals"
+  foreach entry [lrange [lreverse $arrivals] 0 9] {
+    puts [format "clock_tree:   %.3f ns %s" {*}$entry]
+  }
+  puts "clock_tree: earliest arrivals"
+  foreach entry [lrange $arrivals 0 4] {
+    puts [format "clock_tree:   %.3f ns %s" {*}$entry]
+  }
+
+  # Judge against the limits
+  set failures {}
+  puts [format "clock_tree: %s insertion delay %.3f ns against %.3g ns" $top $insertion $insertion_limit]
+  if {$insertion > $insertion_limit} {
+    lappend failures "insertion delay"
+  }
+  if {$skew_limit ne "none"} {
+    puts [format "clock_tree: %s skew %.3f ns against %.3g ns" $top $skew $skew_limit]
+    if {$skew > $skew_limit} {
+      lappend failures "skew"
+    }
+  } else {
+    puts [format "clock_tree: %s skew %.3f ns" $top $skew]
+  }
+  if {[llength $failures] > 0} {
+    error "$top [join $failures { and }] over the limit"
+  }
+  puts "clock_tree: PASS $top"
+} message]} {
+  puts "clock_tree: FAIL: $message"
+  exit 1
+}
+exit 0
