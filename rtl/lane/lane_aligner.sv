@@ -40,6 +40,8 @@ module lane_aligner (
     logic [6:0]   tail_count;
     logic         size_pending;
     logic [15:0]  head;
+    logic [63:0]  head_source;
+    logic [3:0]   head_shift;
     logic [15:0]  head_next;
 
     // Apply the last symbol's magnitude shift at the start of the cycle
@@ -51,8 +53,13 @@ module lane_aligner (
 
     // Shift the next window head by the magnitude size at the end of the cycle
     // The compares then start at a register. Only the 16 head bits wait for
-    // the array read, and the rest of the window is shifted next cycle.
-    assign head_next = advance ? advance_tail[6'd63 - {2'd0, advance_shift} -: 16] : merged[63:48];
+    // the array read, and the rest of the window is shifted next cycle. The
+    // source is chosen before the shift, so that the size is the last select.
+    always_comb begin
+        head_source = advance ? advance_tail : merged;
+        head_shift = advance ? advance_shift : 4'd0;
+        head_next = head_source[6'd63 - {2'd0, head_shift} -: 16];
+    end
 
     assign window_head = head;
 

@@ -55,12 +55,14 @@ module lane_huffman #(
     logic        failed;
     logic        stopping;
 
-    logic [15:0] match;
-    logic        tree_found [5][16];
-    logic [8:0]  tree_index [5][16];
-    logic [15:0] shortest;
+    logic [15:0] match [2];
+    logic        tree_found [2][5][16];
+    logic [8:0]  tree_index [2][5][16];
+    logic [15:0] shortest [2];
     logic        found;
-    logic [8:0]  candidate [16];
+    logic [8:0]  candidate [2][16];
+    logic [3:0]  table_length [2];
+    logic [7:0]  table_after [2];
     logic [3:0]  code_length;
     logic [7:0]  code_remaining [16];
     logic [8:0]  symbol_index;
@@ -146,49 +148,58 @@ module lane_huffman #(
         // no symbol is decoded, so that it reaches the array without a mux
         // in front of the index.
         if (length == 1) begin : g_read
-            assign match[0] = table_read || (table_dc ? dc_match : ac_match);
-            assign candidate[0] = table_read ? {1'b0, table_read_index} : (table_dc ? dc_candidate : ac_candidate);
+            assign match[0][0] = table_read || ac_match;
+            assign match[1][0] = table_read || dc_match;
+            assign candidate[0][0] = table_read ? {1'b0, table_read_index} : ac_candidate;
+            assign candidate[1][0] = table_read ? {1'b0, table_read_index} : dc_candidate;
         end else begin : g_decode
-            assign match[length - 1] = table_dc ? dc_match : ac_match;
-            assign candidate[length - 1] = table_dc ? dc_candidate : ac_candidate;
+            assign match[0][length - 1] = ac_match;
+            assign match[1][length - 1] = dc_match;
+            assign candidate[0][length - 1] = ac_candidate;
+            assign candidate[1][length - 1] = dc_candidate;
         end
         assign code_remaining[length - 1] = {1'b0, merged_count} - 8'(length);
     end
 
     // Take the shortest matching length's index in a tree of pairs
     // Only the index, which addresses the array, goes through the tree, so
-    // that each select drives few loads.
+    // that each select drives few loads. Each table has its own tree, and the
+    // next table, which is worked out from the token, selects at the root.
     always_comb begin
-        for (int item = 0; item < 16; item++) begin
-            tree_found[0][item] = match[item];
-            tree_index[0][item] = candidate[item];
-        end
-        for (int level = 1; level <= 4; level++) begin
+        for (int code_table = 0; code_table < 2; code_table++) begin
             for (int item = 0; item < 16; item++) begin
-                tree_found[level][item] = 1'b0;
-                tree_index[level][item] = 9'd0;
-                if (item < (16 >> level)) begin
-                    tree_found[level][item] = tree_found[level - 1][2 * item] || tree_found[level - 1][2 * item + 1];
-                    tree_index[level][item] = tree_found[level - 1][2 * item] ? tree_index[level - 1][2 * item] : tree_index[level - 1][2 * item + 1];
+                tree_found[code_table][0][item] = match[code_table][item];
+                tree_index[code_table][0][item] = candidate[code_table][item];
+            end
+            for (int level = 1; level <= 4; level++) begin
+                for (int item = 0; item < 16; item++) begin
+                    tree_found[code_table][level][item] = 1'b0;
+                    tree_index[code_table][level][item] = 9'd0;
+                    if (item < (16 >> level)) begin
+                        tree_found[code_table][level][item] = tree_found[code_table][level - 1][2 * item] || tree_found[code_table][level - 1][2 * item + 1];
+                        tree_index[code_table][level][item] = tree_found[code_table][level - 1][2 * item] ? tree_index[code_table][level - 1][2 * item] : tree_index[code_table][level - 1][2 * item + 1];
+                    end
                 end
             end
         end
-        found = tree_found[4][0];
+        found = table_dc ? tree_found[1][4][0] : tree_found[0][4][0];
+        symbol_index = table_dc ? tree_index[1][4][0] : tree_index[0][4][0];
     end
 
     // Select the code length and the bits left after it
     always_comb begin
-        code_length = 4'd0;
-        after_code = 8'd0;
-        for (int length = 0; length < 16; length++) begin
-            shortest[length] = match[length] && ((match & ((16'd1 << length) - 16'd1)) == 16'd0);
-            code_length = code_length | ({4{shortest[length]}} & 4'(length));
-            after_code = after_code | ({8{shortest[length]}} & code_remaining[length]);
+        for (int code_table = 0; code_table < 2; code_table++) begin
+            table_length[code_table] = 4'd0;
+            table_after[code_table] = 8'd0;
+            for (int length = 0; length < 16; length++) begin
+                shortest[code_table][length] = match[code_table][length] && ((match[code_table] & ((16'd1 << length) - 16'd1)) == 16'd0);
+                table_length[code_table] = table_length[code_table] | ({4{shortest[code_table][length]}} & 4'(length));
+                table_after[code_table] = table_after[code_table] | ({8{shortest[code_table][length]}} & code_remaining[length]);
+            end
         end
+        code_length = table_dc ? table_length[1] : table_length[0];
+        after_code = table_dc ? table_after[1] : table_after[0];
     end
-
-    // Address the symbol array
-    assign symbol_index = tree_index[4][0];
 
     // Shift out the code
     assign code_window = (merged << 1) << code_length;
