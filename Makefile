@@ -128,3 +128,5 @@ test:
 	$(PYTHON) -m model.test_model
 	$(PYTHON) scripts/bench.py designs/rie_lane.json
 	$(PYTHON) scripts/bench.py designs/rie_top.json
+
+include checks.mk

@@ -1,0 +1,27 @@
+module small_scan (clk, rst_n, scan_en, test_mode, d, q, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input test_mode;
+  input d;
+  output q;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire gated;
+  wire a1;
+  wire a2;
+  wire a3;
+  wire b1;
+  wire b2;
+  wire b1_buffered;
+  sg13g2_slgcp_1 gate (.CLK(clk), .GATE(d), .SCE(scan_en), .GCLK(gated));
+  sg13g2_sdfrbpq_1 a1_reg (.CLK(clk), .D(d), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(a1));
+  sg13g2_sdfrbpq_1 a2_reg (.CLK(gated), .D(d), .RESET_B(rst_n), .SCD(a1), .SCE(scan_en), .Q(a2));
+  sg13g2_sdfrbpq_1 a3_reg (.CLK(clk), .D(a2), .RESET_B(rst_n), .SCD(a2), .SCE(scan_en), .Q(a3));
+  sg13g2_buf_1 a_out (.A(a3), .X(scan_out[0]));
+  sg13g2_sdfrbpq_1 b1_reg (.CLK(clk), .D(a3), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(b1));
+  sg13g2_dlygate4sd3_1 b_hold (.A(b1), .X(b1_buffered));
+  sg13g2_sdfrbpq_1 b2_reg (.CLK(gated), .D(b1), .RESET_B(rst_n), .SCD(b1_buffered), .SCE(scan_en), .Q(b2));
+  sg13g2_buf_1 b_out (.A(b2), .X(scan_out[1]));
+  sg13g2_buf_1 q_out (.A(b2), .X(q));
+endmodule
