@@ -14,7 +14,8 @@ check_placement -verbose
 global_connect
 
 # Route in detail
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_end_iter 64 -verbose 1]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_options [list -droute_end_iter 64 -verbose 1]
 detailed_route -output_drc $reports/5_3_drc.rpt {*}$route_options
 
 # Repair antennas that routing left
