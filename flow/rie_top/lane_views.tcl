@@ -21,6 +21,7 @@ foreach library $::env([string toupper $view]_LIB_FILES) {
   read_liberty -corner $view $library
 }
 read_db $::env(LANE_DB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -29,11 +30,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Estimate wires from placement
-# The lane has no clock tree yet, so its clock stays ideal and the views
-# carry no insertion delay.
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Extract the routed wires
+# The clock tree is built, so the view's arcs carry the lane's own insertion
+# delay, which the top's trunk is balanced against. A placed lane has neither,
+# so its wires are estimated and its clock stays ideal.
+if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 $view
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  report_clock_latency -clock clk
+} else {
+  unset_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 # Write the timing view
 write_timing_model -scene $view -library_name rie_lane_$view -cell_name rie_lane $views/rie_lane_$view.lib

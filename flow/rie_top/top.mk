@@ -20,7 +20,9 @@ define top_stage
 endef
 
 # Lane views
-# The views are taken from the placed lane, so the figures they give are estimates.
+# The views come from the routed lane. LANE_VIEW_DB can name the placed lane
+# instead, to start the top early; its figures are then estimates.
+LANE_VIEW_DB ?= $(LANE)/6_final.odb
 
 lane-views: $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_fast.lib
 
@@ -29,14 +31,15 @@ $(VIEWS)/views.sdc: flow/rie_lane/func.sdc
 	mkdir -p $(VIEWS)
 	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
-$(VIEWS)/rie_lane.lef: $(LANE)/4_place.odb flow/rie_top/lane_views.tcl
+$(VIEWS)/rie_lane.lef: $(LANE_VIEW_DB) flow/rie_top/lane_views.tcl
 	mkdir -p $(VIEWS)/logs
-	VIEW=lef VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE)/4_place.odb \
+	VIEW=lef VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE_VIEW_DB) \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/lef.log flow/rie_top/lane_views.tcl
 
-$(VIEWS)/rie_lane_%.lib: $(LANE)/4_place.odb $(VIEWS)/views.sdc flow/rie_top/lane_views.tcl
+# Write each corner's view in a session of its own
+$(VIEWS)/rie_lane_%.lib: $(LANE_VIEW_DB) $(VIEWS)/views.sdc flow/rie_top/lane_views.tcl
 	mkdir -p $(VIEWS)/logs
-	VIEW=$* VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE)/4_place.odb VIEW_SDC=$(VIEWS)/views.sdc \
+	VIEW=$* VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE_VIEW_DB) VIEW_SDC=$(VIEWS)/views.sdc \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/$*.log flow/rie_top/lane_views.tcl
 
 # Top synthesis
