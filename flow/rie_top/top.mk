@@ -66,7 +66,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rie_top/pdn.tcl
 
 top-place: $(TOP)/4_place.odb
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/place.tcl
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/common/report.tcl flow/rie_top/place.tcl
 	$(call top_stage,place)
 
 # Lane link budgets and the placement picture
