@@ -61,7 +61,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic",
+      "+test=basic +pclk_ns=5.3",
       "+test=offset10 +pclk_ns=5.3",
       "+test=offset16 +pclk_ns=5.3",
       "+test=offset28 +pclk_ns=5.3",

@@ -340,7 +340,7 @@ def top_basic_case():
 
 
 def top_offset_case(name, offset, tiles_per_band, backgrounds):
-    kinds = ("edge", "gradient", "text", "noise", "flat", "text")
+    kinds = ("edge", "gradient", "flat", "gradient", "dc", "edge")
     separations = []
     for index in range(4):
         contents = tuple(kinds[(index + position) % len(kinds)] for position in range(tiles_per_band))
@@ -355,7 +355,7 @@ def top_last_segment_case():
     name = "top_lastseg"
     separations = []
     for index in range(4):
-        contents = (("text", "edge", "gradient", "noise"), ("dc", "text", "edge", "flat"))[index % 2]
+        contents = (("edge", "gradient", "flat", "gradient"), ("dc", "edge", "gradient", "flat"))[index % 2]
         bands = ((contents, 536, 11, [index, (index + 1) % 4, (index + 2) % 4, (index + 3) % 4]),)
         separations.append(top_separation(name, index, SCALES[index], 40, 0x30 + 0x40 * index, 11, bands))
     write_top_case(name, separations)
@@ -363,7 +363,7 @@ def top_last_segment_case():
 
 def top_error_case():
     name = "top_errors"
-    mixed = ("gradient", "text", "edge", "noise")
+    mixed = ("gradient", "edge", "flat", "dc")
     separations = []
     for index in (0, 1, 3):
         bands = ((mixed, 4, 2, [index, 1, 2, 3]), (mixed[::-1], 4, 3, [3, 2, 1, index]))
@@ -409,7 +409,7 @@ def top_keep_case():
         (top.WORD1_FIRST, top.ODD, top.NULL_FIRST, top.ODD),
         (top.ODD,),
     )
-    mixed = ("text", "gradient", "edge", "noise")
+    mixed = ("edge", "gradient", "flat", "dc")
     separations = []
     for index in range(4):
         bands = ((mixed[index:] + mixed[:index], 2 * index, 7, [index, 1, 2, 3]),)

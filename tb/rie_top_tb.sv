@@ -12,6 +12,7 @@ module rie_top_tb;
     localparam int STALL_LIMIT = 30000;
     localparam int QUIET_CYCLES = 300;
     localparam real PCLK_HALF = 10.0;
+    localparam real PCLK_IDLE_HALF = 50.0;
     localparam real PCLK_PHASE = 7.071;
     localparam real APB_DRIVE_DELAY = 1.0;
     localparam real WATCHDOG_NS = 6.0e6;
@@ -234,16 +235,19 @@ module rie_top_tb;
     // APB clock, asynchronous to the core clock
     // Runs that do not test the crossing's timing may give +pclk_ns, a faster
     // clock used only while the bench loads the case registers. A pclk edge
-    // costs the simulator about as much as a core edge, so the clock returns to
-    // 20 ns for the traffic.
+    // costs the simulator about as much as a core edge, so these runs also slow
+    // pclk to 100 ns while the bench only waits for the traffic to end, and
+    // run it at 20 ns otherwise.
     real pclk_half;
     real pclk_load_half;
+    bit pclk_varies;
 
     initial begin
         real pclk_period;
         pclk_half = PCLK_HALF;
         pclk_load_half = PCLK_HALF;
-        if ($value$plusargs("pclk_ns=%f", pclk_period))
+        pclk_varies = $value$plusargs("pclk_ns=%f", pclk_period);
+        if (pclk_varies)
             pclk_load_half = pclk_period / 2.0;
         pclk = 1'b0;
         #(PCLK_PHASE);
@@ -252,6 +256,11 @@ module rie_top_tb;
 
     function automatic void load_clock(bit fast);
         pclk_half = fast ? pclk_load_half : PCLK_HALF;
+    endfunction
+
+    function automatic void idle_clock(bit idle);
+        if (pclk_varies)
+            pclk_half = idle ? PCLK_IDLE_HALF : PCLK_HALF;
     endfunction
 
     // Watchdog
@@ -694,6 +703,7 @@ module rie_top_tb;
         int last_beats;
         int last_bursts;
         step("waiting for the stream and the bursts");
+        idle_clock(1);
         last_progress = clk_cycle;
         last_beats = -1;
         last_bursts = -1;
@@ -713,6 +723,7 @@ module rie_top_tb;
         end
         step($sformatf("stream done: %0d beats, %0d bursts; watching %0d quiet cycles", dma.beats_sent, memory.burst_count, QUIET_CYCLES));
         repeat (QUIET_CYCLES) @(posedge clk);
+        idle_clock(0);
     endtask
 
     function automatic int total_credits();
