@@ -49,6 +49,7 @@ class Module:
         self.ports = {}
         self.widths = {}
         self.instances = []
+        self.assigns = []
 
 
 def strip_name(token):
@@ -121,6 +122,10 @@ def read_netlists(paths):
                         if kind != "wire":
                             module.ports[entry] = kind
                     continue
+                assign = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+                if assign:
+                    module.assigns.append(assign.groups())
+                    continue
                 instance = re.match(r"^(\\\S+|[\w$]+)\s+(\\\S+|[\w$\[\]]+)\s*\((.*)\)$", statement, re.S)
                 if not instance:
                     continue
@@ -161,6 +166,11 @@ class Tracer:
                     pins[name, pin] = bits[0]
                     if pin not in ("Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"):
                         loads.setdefault(bits[0], []).append((cell, name, pin))
+
+        # Treat an assignment as a buffer
+        for target, source in module.assigns:
+            for target_bit, source_bit in zip(expand(target, module), expand(source, module)):
+                loads.setdefault(source_bit, []).append(("assign", target_bit, ""))
         return loads, pins
 
     def chains(self, module_name):
@@ -183,6 +193,9 @@ class Tracer:
                 elif BUFFER.match(cell) and pin == "A" and name not in seen:
                     seen.add(name)
                     yield from targets(pins[name, "X"], seen)
+                elif cell == "assign" and name not in seen:
+                    seen.add(name)
+                    yield from targets(name, seen)
                 elif cell in self.modules and pin.startswith("scan_in["):
                     yield ("block", name, cell, pin)
 
@@ -193,7 +206,7 @@ class Tracer:
             length = 0
             members = []
             while True:
-                steps = list(targets(net, set()))
+                steps = list(dict.fromkeys(targets(net, set())))
                 if len(steps) != 1:
                     where = f"{module_name}: chain from {start} after {length} flops"
                     if not steps:

@@ -14,6 +14,7 @@ module small_scan (clk, rst_n, scan_en, test_mode, d, q, scan_in, scan_out);
   wire b1;
   wire b2;
   wire b1_buffered;
+  wire b_port;
   sg13g2_slgcp_1 gate (.CLK(clk), .GATE(d), .SCE(scan_en), .GCLK(gated));
   sg13g2_sdfrbpq_1 a1_reg (.CLK(clk), .D(d), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(a1));
   sg13g2_sdfrbpq_1 a2_reg (.CLK(gated), .D(d), .RESET_B(rst_n), .SCD(a1), .SCE(scan_en), .Q(a2));
@@ -22,6 +23,7 @@ module small_scan (clk, rst_n, scan_en, test_mode, d, q, scan_in, scan_out);
   sg13g2_sdfrbpq_1 b1_reg (.CLK(clk), .D(a3), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(b1));
   sg13g2_dlygate4sd3_1 b_hold (.A(b1), .X(b1_buffered));
   sg13g2_sdfrbpq_1 b2_reg (.CLK(gated), .D(b1), .RESET_B(rst_n), .SCD(b1_buffered), .SCE(scan_en), .Q(b2));
-  sg13g2_buf_1 b_out (.A(b2), .X(scan_out[1]));
+  sg13g2_buf_1 b_out (.A(b2), .X(b_port));
+  assign scan_out[1] = b_port;
   sg13g2_buf_1 q_out (.A(b2), .X(q));
 endmodule
