@@ -233,11 +233,10 @@ module rie_top_tb;
     end
 
     // APB clock, asynchronous to the core clock
-    // Runs that do not test the crossing's timing may give +pclk_ns, a faster
-    // clock used only while the bench loads the case registers. A pclk edge
-    // costs the simulator about as much as a core edge, so these runs also slow
-    // pclk to 100 ns while the bench only waits for the traffic to end, and
-    // run it at 20 ns otherwise.
+    // Runs that do not time the crossing may give +pclk_ns, a faster clock for
+    // the register loads. Those runs slow pclk to 100 ns while they only wait
+    // for traffic, since a pclk edge costs about as much simulation time as a
+    // core edge. All other APB accesses run at 20 ns.
     real pclk_half;
     real pclk_load_half;
     bit pclk_varies;
@@ -999,13 +998,12 @@ module rie_top_tb;
     endfunction
 
     // Measure block cycles at the band memory port
-    // A tile's start on the pixel link inside the top is timed by the write
-    // address of line 0 of the segment that the tile finishes, since every
-    // tile that finishes a segment inside the band finishes that line with
-    // the same beat. A tile finishes a segment only every second tile, so each
-    // interval spans two tile starts. The stream side cannot time the tiles:
-    // a lane takes a tile's words as soon as its coefficient buffer has room,
-    // up to a tile ahead of its pixels, so credit returns come in bursts.
+    // A tile's start is timed by the write address of line 0 of the segment
+    // that it finishes, since every tile that finishes a segment inside its
+    // band does so with the same beat. Only every second tile finishes one, so
+    // each interval spans two tiles. Credit returns cannot time the tiles,
+    // because a lane takes the next tile's words as soon as its coefficient
+    // buffer has room, up to a tile ahead of its pixels.
     task automatic measure_block_cycles(bit enforce);
         int worst;
         int measured;
