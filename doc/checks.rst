@@ -35,9 +35,9 @@ sign-off on both levels before ``flat-timing``, ``clock-tree`` and
      - No negative slack
    * - ``clock-tree``
      - ``scripts/clock_tree.tcl``
-     - Latest ``clk`` arrival at every register and SRAM clock pin, lanes
-       included, and the spread of those arrivals, at the slow corner.
-       Then the lane alone
+     - Latest ``clk`` arrival at every register and SRAM clock pin, and
+       the spread of those arrivals, at the slow corner, across both
+       levels and for the lane alone
      - Insertion delay 5.1 ns and skew 0.7 ns across both levels.
        Insertion delay 1.5 ns in the lane
    * - ``utilization``
