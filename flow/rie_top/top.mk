@@ -75,3 +75,12 @@ top-report: $(TOP)/reports/4_place_links.rpt
 
 $(TOP)/reports/4_place_links.rpt: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/rie_top/report.tcl
 	$(call top_stage,report)
+
+# Clock tree, routing and final views
+
+.PHONY: top-cts
+
+top-cts: $(TOP)/5_1_cts.odb
+
+$(TOP)/5_1_cts.odb: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/cts.tcl flow/rie_top/trunk.tcl flow/rie_top/clock.tcl
+	$(call top_stage,cts)

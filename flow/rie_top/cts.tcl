@@ -1,0 +1,118 @@
+# Top clock tree
+
+source flow/common/open.tcl
+open_stage $::env(STAGE_DIR)/4_place.odb
+set block [ord::get_db_block]
+
+# Estimate clock wires on Metal5
+# The router keeps every clock net that drives buffers on Metal4 to
+# TopMetal1, and the leaf nets are short.
+set_wire_rc -clock -layer Metal5
+
+# Lay the trunk to the taps
+source flow/rie_top/trunk.tcl
+source flow/rie_top/clock.tcl
+
+# Build the trees below the taps and the APB tree
+# The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
+# eight at most and the root is rebuffered every 100 um. The trunk has its
+# own wide rule, so the tree builder adds none.
+set tap_nets [lmap group [dict keys $group_taps] {[dict get $group_taps $group] getName}]
+clock_tree_synthesis \
+  -clk_nets [concat $tap_nets pclk] \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -apply_ndr none \
+  -repair_clock_nets
+detailed_placement -max_displacement {1500 1200}
+
+# Delay the taps to the latest group
+# Delay cells go ahead of each tap, coarse ones first, until its registers'
+# mean arrival comes within half a buffer's delay of the latest group's. A
+# lane counts with its own latency behind its clk pin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [clock_group_arrivals $lane_latency]
+set means {}
+dict for {group times} $arrivals {
+  dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+foreach group [lsort [dict keys $means]] {
+  set tap [$block findInst clock_tap_$group]
+  set mean [dict get $means $group]
+  set added 0
+  foreach delay_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    set delay_master [[ord::get_db] findMaster $delay_cell]
+    while {$target - $mean > 0.0 && $added < 20} {
+      set before [clock_arrival [get_pins clock_tap_$group/A]]
+      set input [[$tap findITerm A] getNet]
+      set name clock_delay_${group}_[expr {$added + 1}]
+      set cell [odb::dbInst_create $block $delay_master $name]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$tap findITerm A] disconnect
+      [$cell findITerm A] connect $input
+      [$cell findITerm X] connect $output
+      [$tap findITerm A] connect $output
+      lassign [$tap getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set step [expr {[clock_arrival [get_pins clock_tap_$group/A]] - $before}]
+
+      # Take the cell out again if it overshoots
+      # Only the finest cell may overshoot, by up to half its delay.
+      set allowed [expr {$delay_cell eq "sg13g2_buf_2" ? $step / 2.0 : 0.0}]
+      if {$mean + $step - $target > $allowed} {
+        [$tap findITerm A] disconnect
+        [$cell findITerm A] disconnect
+        [$cell findITerm X] disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        [$tap findITerm A] connect $input
+        break
+      }
+      set mean [expr {$mean + $step}]
+      incr added
+    }
+  }
+  puts [format "cts: group %s, %d delay cells, mean arrival %.3f ns against %.3f" $group $added $mean $target]
+}
+global_connect
+detailed_placement -max_displacement {1500 1200}
+
+# Keep repair off the trunk
+set_dont_touch [get_nets {clock_trunk_* clock_tap_* clock_delay_*}]
+set_dont_touch [get_cells {clock_trunk_* clock_tap_* clock_delay_*}]
+
+# Report the tree before repair
+estimate_parasitics -placement
+report_core_clock $lane_latency
+
+# Read the budgets again from the built tree
+# The port budgets count from the mean clock arrival, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Repair setup, then hold at both corners
+# The SRAM inputs need two delay cells each at the tree's clock slews.
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10 -repair_tns 50
+repair_timing -hold -hold_margin 0.05
+detailed_placement -max_displacement {1500 1200}
+check_placement -verbose
+
+# Report the tree after repair
+estimate_parasitics -placement
+report_core_clock $lane_latency
+report_clock_skew
+
+# Report and save
+source flow/common/report.tcl
+finish_stage 5_1_cts -placement
