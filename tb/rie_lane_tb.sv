@@ -18,6 +18,28 @@ module rie_lane_tb;
                                            10'h0C1, 10'h0FF, 10'h1B0, 10'h1C0, 10'h1FF, 10'h200, 10'h240, 10'h280,
                                            10'h290, 10'h300, 10'h3FF};
 
+  // Zigzag order and transform constants of the specification
+  localparam int NATURAL [64] = '{
+     0,  1,  8, 16,  9,  2,  3, 10, 17, 24, 32, 25, 18, 11,  4,  5,
+    12, 19, 26, 33, 40, 48, 41, 34, 27, 20, 13,  6,  7, 14, 21, 28,
+    35, 42, 49, 56, 57, 50, 43, 36, 29, 22, 15, 23, 30, 37, 44, 51,
+    58, 59, 52, 45, 38, 31, 39, 46, 53, 60, 61, 54, 47, 55, 62, 63
+  };
+  localparam int K [8][8] = '{
+    '{1448,  1448,  1448,  1448,  1448,  1448,  1448,  1448},
+    '{2009,  1703,  1138,   400,  -400, -1138, -1703, -2009},
+    '{1892,   784,  -784, -1892, -1892,  -784,   784,  1892},
+    '{1703,  -400, -2009, -1138,  1138,  2009,   400, -1703},
+    '{1448, -1448, -1448,  1448,  1448, -1448, -1448,  1448},
+    '{1138, -2009,   400,  1703, -1703,  -400,  2009, -1138},
+    '{ 784, -1892,  1892,  -784,  -784,  1892, -1892,   784},
+    '{ 400, -1138,  1703, -2009,  2009, -1703,  1138,  -400}
+  };
+
+  // Transform sizes, set at run time
+  int points = 0;
+  int tile_blocks = 0;
+
   // Register addresses
   localparam logic [9:0] STATUS = 10'h000;
   localparam logic [9:0] PARAM = 10'h001;
@@ -114,6 +136,7 @@ module rie_lane_tb;
   int expected_count = 0;
   bit sending = 1'b0;
   bit stall_mode = 1'b0;
+  bit word_gaps = 1'b0;
   bit ready_low = 1'b0;
   int ready_run = 0;
   int low_length = 1;
@@ -183,6 +206,8 @@ module rie_lane_tb;
   logic [63:0] payload_words [0:63];
   logic [31:0] code_entries [0:31];
   logic [7:0] symbol_entries [0:255];
+  logic [7:0] quant_entries [0:63];
+  logic signed [15:0] quantized [0:15][0:63];
   int payload_bits = 0;
   int crafted_errors = 0;
   int long_codes = 0;
@@ -435,7 +460,8 @@ module rie_lane_tb;
     else if (stall_mode && chance(1))
       valid_gap = 1 + int'(random32() % 200);
     if (!tile_valid) begin
-      if (sending && words_taken < source_count && valid_gap == 0 && !(stall_mode && chance(30))) begin
+      if (sending && words_taken < source_count && valid_gap == 0 && !(stall_mode && chance(30))
+          && !(word_gaps && chance(50))) begin
         tile_valid = 1'b1;
         tile_data = source_words[words_taken];
         offered_index = words_taken;
@@ -568,6 +594,90 @@ module rie_lane_tb;
     tag = {band[3:0], band_last, band_first, column[9:0]};
     for (int beat = 0; beat < 128; beat++)
       add_beat(beat == 0, beat == 127, tag, BLANK_ROW);
+  endfunction
+
+  // Zero the coefficients of a tile
+  function automatic void clear_coefficients();
+    for (int block = 0; block < tile_blocks; block++)
+      for (int k = 0; k < points * points; k++)
+        quantized[block][k] = 16'sd0;
+  endfunction
+
+  // Dequantize one coefficient and saturate it
+  function automatic longint dequantize(logic signed [15:0] value, logic [7:0] quantizer);
+    longint product;
+    product = longint'(value) * longint'(quantizer);
+    if (product > 32767)
+      return 32767;
+    if (product < -32767)
+      return -32767;
+    return product;
+  endfunction
+
+  // Give the source block of an output block
+  function automatic int source_block(int rotation, int row, int column);
+    case (rotation)
+      0: return 4 * row + column;
+      1: return 4 * (3 - column) + row;
+      2: return 4 * (3 - row) + 3 - column;
+      default: return 4 * column + 3 - row;
+    endcase
+  endfunction
+
+  // Expect a tile decoded from the bench's coefficients
+  function automatic void add_decoded_tile(int rotation, bit band_first, bit band_last, int column, int band);
+    logic [15:0] tag;
+    longint source [64];
+    longint rotated [8][8];
+    longint row_pass [8][8];
+    longint sum;
+    longint pixel;
+    logic [63:0] rows [8];
+    int block;
+    tag = {band[3:0], band_last, band_first, column[9:0]};
+    for (int output_block = 0; output_block < tile_blocks; output_block++) begin
+      block = source_block(rotation, output_block / 4, output_block % 4);
+
+      // Dequantize into natural order
+      for (int k = 0; k < points * points; k++)
+        source[NATURAL[k]] = dequantize(quantized[block][k], quant_entries[k]);
+
+      // Rotate with the sign flips
+      for (int v = 0; v < points; v++) begin
+        for (int u = 0; u < points; u++) begin
+          case (rotation)
+            0: rotated[v][u] = source[8 * v + u];
+            1: rotated[v][u] = u % 2 == 1 ? -source[8 * u + v] : source[8 * u + v];
+            2: rotated[v][u] = (u + v) % 2 == 1 ? -source[8 * v + u] : source[8 * v + u];
+            default: rotated[v][u] = v % 2 == 1 ? -source[8 * u + v] : source[8 * u + v];
+          endcase
+        end
+      end
+
+      // Transform the rows
+      for (int v = 0; v < points; v++) begin
+        for (int x = 0; x < points; x++) begin
+          sum = 256;
+          for (int u = 0; u < points; u++)
+            sum += longint'(K[u][x]) * rotated[v][u];
+          sum = sum >>> 9;
+          row_pass[v][x] = sum > 32767 ? 32767 : (sum < -32768 ? -32768 : sum);
+        end
+      end
+
+      // Transform the columns and clamp the pixels
+      for (int y = 0; y < points; y++) begin
+        for (int x = 0; x < points; x++) begin
+          sum = 16384;
+          for (int v = 0; v < points; v++)
+            sum += longint'(K[v][y]) * row_pass[v][x];
+          pixel = (sum >>> 15) + 128;
+          rows[y][8 * x +: 8] = pixel > 255 ? 8'd255 : (pixel < 0 ? 8'd0 : 8'(pixel));
+        end
+      end
+      for (int y = 0; y < points; y++)
+        add_beat(output_block == 0 && y == 0, output_block == tile_blocks - 1 && y == points - 1, tag, rows[y]);
+    end
   endfunction
 
   // Read a case from tests/cases
@@ -1029,8 +1139,8 @@ module rie_lane_tb;
   endtask
 
   // Reset the lane in the middle of a tile
-  task automatic check_reset(string name, int reset_at);
-    $display("checking a reset after %0d beats", reset_at);
+  task automatic check_reset(string name, int reset_at, bit bypass);
+    $display("checking a reset after %0d beats%s", reset_at, bypass ? " with test_mode at 1" : "");
     stream_case();
     while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
       tick();
@@ -1040,6 +1150,7 @@ module rie_lane_tb;
       end
     end
     rst_n = 1'b0;
+    test_mode = bypass;
     cfg_enable = 1'b0;
     tile_valid = 1'b0;
     sending = 1'b0;
@@ -1074,6 +1185,33 @@ module rie_lane_tb;
     wait_stream({name, " after the reset"}, 1'b0);
     check_case_counts({name, " after the reset"});
     check_status({name, " after the reset"});
+    test_mode = 1'b0;
+  endtask
+
+  // Drop the enable for a few cycles at random points, then run the case whole
+  task automatic check_short_disables(string name);
+    int run_cycles;
+    int low_cycles;
+    $display("checking short cfg_enable drops at random points of the stream");
+    stall_mode = 1'b0;
+    for (int trial = 0; trial < 8; trial++) begin
+      run_cycles = 20 + int'(random32() % 2400);
+      low_cycles = IDLE_LIMIT + 1 + int'(random32() % 12);
+      stream_case();
+      cfg_enable = 1'b1;
+      repeat (run_cycles) tick();
+      cfg_enable = 1'b0;
+      tile_valid = 1'b0;
+      sending = 1'b0;
+      repeat (low_cycles) tick();
+      $display("  drop %0d: after %0d cycles, %0d words and %0d beats, for %0d cycles", trial, run_cycles,
+               words_taken, beats_taken, low_cycles);
+    end
+    stream_case();
+    cfg_enable = 1'b1;
+    wait_stream({name, " after short drops"}, 1'b0);
+    check_case_counts({name, " after short drops"});
+    check_status({name, " after short drops"});
   endtask
 
   // Zero every table entry
@@ -1104,15 +1242,41 @@ module rie_lane_tb;
       payload_words[i] = 64'h0;
   endfunction
 
-  // Send the payload as one record of a blank tile
-  function automatic void add_payload_record(int column, int extra_words, bit error);
+  // Send the payload as one record
+  function automatic void add_payload_words(int column, int extra_words);
     int length;
     length = (payload_bits + 63) / 64 + extra_words;
     add_word(header(column % 4, column == 0, 1'b0, column, 7, length));
     for (int i = 0; i < length; i++)
       add_word(i < (payload_bits + 63) / 64 ? payload_words[i] : {random32(), random32()});
+  endfunction
+
+  // Send the payload as one record of a blank tile
+  function automatic void add_payload_record(int column, int extra_words, bit error);
+    add_payload_words(column, extra_words);
     add_blank_tile(column == 0, 1'b0, column, 7);
     crafted_errors += int'(error);
+  endfunction
+
+  // Send the payload as one record of the tile that the bench coded
+  function automatic void add_coded_record(int column, bit error);
+    add_payload_words(column, 0);
+    add_decoded_tile(column % 4, column == 0, 1'b0, column, 7);
+    crafted_errors += int'(error);
+  endfunction
+
+  // Put magnitude bits and return their value, steering a DC prediction towards zero
+  function automatic int put_magnitude(int size, bit steer, int prediction);
+    logic [31:0] bits;
+    if (size == 0)
+      return 0;
+    bits = random32() & ((32'h1 << size) - 1);
+    if (steer)
+      bits[size - 1] = prediction < 0;
+    put_bits(bits, size);
+    if (bits[size - 1])
+      return int'(bits);
+    return int'(bits) - ((1 << size) - 1);
   endfunction
 
   // Code a tile of 16 blocks with long codes and blocks ending at index 63
@@ -1243,10 +1407,12 @@ module rie_lane_tb;
     put_tile(3);
     add_payload_record(12, 0, 1'b0);
 
-    // Run them
+    // Run them with gaps between the words, so that skipped words also wait
     cfg_enable = 1'b1;
+    word_gaps = 1'b1;
     sending = 1'b1;
     wait_stream("bench-made tables", 1'b0);
+    word_gaps = 1'b0;
     if (decode_pulses != crafted_errors || header_pulses != 0)
       fail($sformatf("%0d decode and %0d header error pulses, expected %0d and 0", decode_pulses, header_pulses,
                      crafted_errors));
@@ -1255,6 +1421,110 @@ module rie_lane_tb;
     write_ok(STATUS, 32'h1);
     read_check(STATUS, 32'h8);
     drain();
+  endtask
+
+  // Put a DC difference with one 4-bit code per size
+  function automatic void put_race_dc(int block, int value, inout int prediction);
+    int size;
+    size = $clog2((value < 0 ? -value : value) + 1);
+    put_bits(32'(size), 4);
+    put_bits(32'(value < 0 ? value + (1 << size) - 1 : value), size);
+    prediction += value;
+    quantized[block][0] = 16'(prediction);
+  endfunction
+
+  // Put a coefficient of size 2 after a run, with one 8-bit code per symbol
+  function automatic void put_race_ac(int block, int run, int value, inout int k);
+    put_bits(32'(18 + run), 8);
+    put_bits(32'(value < 0 ? value + 3 : value), 2);
+    k += run;
+    quantized[block][k] = 16'(value);
+    k++;
+  endfunction
+
+  // Draw a coefficient of size 2
+  function automatic int race_value();
+    return (random32() % 2 == 0 ? 2 : 3) * (random32() % 2 == 0 ? 1 : -1);
+  endfunction
+
+  // Race zero runs of a block against the drain of the block before
+  // Each pair of blocks uses one run r. The first block places coefficients at
+  // zigzag indexes 17 + r and 33 + r and ends, and the second block starts
+  // with zero runs from indexes 2 + r and 18 + r, whose last zeros land on
+  // those same places while the first block's words may still wait to drain.
+  task automatic check_drain_race();
+    int prediction;
+    int k;
+    int run;
+    $display("checking zero runs that land on coefficients of a block still draining");
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+
+    // Write 4-bit DC codes for sizes 0 to 11, and 8-bit AC codes for EOB, ZRL and runs of size 1 and 2
+    for (int i = 0; i < 32; i++) begin
+      code_entries[i] = 32'h0;
+      if (i == 3)
+        code_entries[i] = {8'd12, 8'd0, 16'h0000};
+      if (i == 23)
+        code_entries[i] = {8'd36, 8'd12, 16'h0000};
+      write_ok(i < 16 ? DC_CODE + 10'(i) : AC_CODE + 10'(i - 16), code_entries[i]);
+    end
+    for (int i = 0; i < 48; i++) begin
+      if (i < 12)
+        symbol_entries[i] = 8'(i);
+      else if (i == 12)
+        symbol_entries[i] = 8'h00;
+      else if (i == 13)
+        symbol_entries[i] = 8'hF0;
+      else if (i < 30)
+        symbol_entries[i] = {4'(i - 14), 4'd1};
+      else if (i < 46)
+        symbol_entries[i] = {4'(i - 30), 4'd2};
+      else
+        symbol_entries[i] = 8'h00;
+      write_ok(SYMBOL + 10'(i), {24'h0, symbol_entries[i]});
+    end
+    for (int i = 0; i < 64; i++) begin
+      quant_entries[i] = i == 0 ? 8'd4 : 8'd40;
+      write_ok(QUANT + 10'(i), {24'h0, quant_entries[i]});
+    end
+    drain();
+
+    // Code two tiles, runs 0 to 7 and 8 to 15
+    clear_stream();
+    crafted_errors = 0;
+    for (int tile = 0; tile < 2; tile++) begin
+      start_payload();
+      prediction = 0;
+      clear_coefficients();
+      for (int pair = 0; pair < tile_blocks / 2; pair++) begin
+        run = 8 * tile + pair;
+
+        // Place the coefficients and end the block
+        put_race_dc(2 * pair, int'(random32() % 61) - 30, prediction);
+        put_bits(32'd1, 8);
+        k = 17;
+        put_race_ac(2 * pair, run, race_value(), k);
+        put_race_ac(2 * pair, 15, race_value(), k);
+        put_bits(32'd0, 8);
+
+        // Run zeros onto the same places
+        put_race_dc(2 * pair + 1, int'(random32() % 61) - 30, prediction);
+        k = 1;
+        put_race_ac(2 * pair + 1, run, race_value(), k);
+        put_bits(32'd1, 8);
+        put_bits(32'd1, 8);
+        put_bits(32'd0, 8);
+      end
+      add_coded_record(20 + tile, 1'b0);
+    end
+    cfg_enable = 1'b1;
+    sending = 1'b1;
+    wait_stream("zero runs against the drain", 1'b0);
+    if (decode_pulses != 0 || header_pulses != 0)
+      fail($sformatf("%0d decode and %0d header error pulses, expected none", decode_pulses, header_pulses));
+    else
+      pass();
   endtask
 
   // Find the shortest length whose entry matches the top bits of a code
@@ -1312,7 +1582,7 @@ module rie_lane_tb;
 
       // Add longer codes whose prefix lies just outside this length's range
       if (entry[31:24] != 0) begin
-        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(random32() % 2 == 0 ? -1 : int'(entry[31:24]));
+        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry));
         window = (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
         length = match_length(ac, window, 16, index);
         if (code < 16'(32'h1 << size) && length > size && legal && index < symbols
@@ -1334,18 +1604,32 @@ module rie_lane_tb;
   endfunction
 
   // Write random sparse tables whose codes need not be canonical
-  task automatic write_random_tables(int symbols);
+  task automatic write_random_tables(int symbols, bit long_only);
     logic [31:0] entry;
+    int trailing;
     cfg_enable = 1'b0;
     repeat (IDLE_LIMIT + 2) tick();
     for (int i = 0; i < 32; i++) begin
       entry = 32'h0;
-      if (chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
+      if (!(long_only && i % 16 < 8) && chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
+        // End the first code in a run of ones or zeros, so that its neighbours differ in many bits
         entry[15:0] = 16'(random32());
-        if (chance(50))
-          entry[15:0] = entry[15:0] | 16'((32'h1 << (random32() % (i % 16 + 1))) - 1);
+        trailing = int'(random32() % (i % 16 + 1));
+        if (chance(50)) begin
+          entry[15:0] = entry[15:0] | 16'((32'h1 << trailing) - 1);
+          entry[trailing] = 1'b0;
+        end else if (chance(50)) begin
+          entry[15:0] = entry[15:0] & ~16'((32'h1 << trailing) - 1);
+          entry[trailing] = 1'b1;
+        end
         entry[23:16] = 8'(random32() % (symbols - 3));
         entry[31:24] = i % 16 < 3 ? 8'd1 : 8'(1 + random32() % 4);
+
+        // Give long codes wide ranges in the long sets
+        if (long_only && chance(50)) begin
+          entry[23:16] = 8'(random32() % 16);
+          entry[31:24] = 8'(8 + random32() % 120);
+        end
         if (chance(5))
           entry[23:16] = 8'(symbols - 1 + random32() % 2);
       end
@@ -1361,12 +1645,19 @@ module rie_lane_tb;
       endcase
       write_ok(SYMBOL + 10'(i), {24'h0, symbol_entries[i]});
     end
+
+    // Write small quantizers, with some coefficients dropped
+    for (int k = 0; k < 64; k++) begin
+      quant_entries[k] = k == 0 ? 8'(1 + random32() % 2) : 8'(random32() % 4);
+      write_ok(QUANT + 10'(k), {24'h0, quant_entries[k]});
+    end
     drain();
   endtask
 
   // Code a tile from the random tables, with one error at a block if asked
   function automatic bit put_random_tile(int symbols, int error_block);
     logic [7:0] symbol;
+    int prediction;
     logic [15:0] window;
     int error_step;
     int k;
@@ -1374,6 +1665,8 @@ module rie_lane_tb;
     int steps;
     int attempts;
     error_step = int'(random32() % 3);
+    prediction = 0;
+    clear_coefficients();
     for (int block = 0; block < 16; block++) begin
       k = 0;
       steps = 0;
@@ -1404,15 +1697,19 @@ module rie_lane_tb;
           return 1'b0;
         steps++;
         if (k == 0) begin
-          put_bits(random32(), int'(symbol));
+          prediction = int'(16'(prediction + put_magnitude(int'(symbol), 1'b1, prediction)));
+          if (prediction >= 32768)
+            prediction -= 65536;
+          quantized[block][0] = 16'(prediction);
           k = 1;
         end else if (symbol == 8'h00) begin
           k = 64;
         end else if (symbol == 8'hF0) begin
           k += 16;
         end else begin
-          put_bits(random32(), int'(symbol[3:0]));
-          k += int'(symbol[7:4]) + 1;
+          k += int'(symbol[7:4]);
+          quantized[block][k] = 16'(put_magnitude(int'(symbol[3:0]), 1'b0, 0));
+          k++;
         end
       end
     end
@@ -1426,8 +1723,15 @@ module rie_lane_tb;
     int size;
     size = 1 + int'(random32() % 16);
     entry = code_entries[(ac ? 16 : 0) + size - 1];
-    code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(random32() % 2 == 0 ? -1 : int'(entry[31:24]));
+    code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry));
     return (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
+  endfunction
+
+  // Draw an offset from the first code to a code just below or above the range
+  function automatic int outside_offset(logic [31:0] entry);
+    if (random32() % 2 == 0)
+      return -1 - int'(random32() % 3);
+    return int'(entry[31:24]) + int'(random32() % 3);
   endfunction
 
   // Put an end of block if the table has one
@@ -1463,34 +1767,38 @@ module rie_lane_tb;
     drain();
     symbols = int'(fetched[7:0]);
     check_crafted_tables(symbols);
+    check_drain_race();
 
     // Try table sets until enough of them can code a tile
-    $display("checking random sparse tables, each with a clean tile and a tile with one error");
+    $display("checking random sparse tables and quantizers, each with a clean tile and a tile with one error,");
+    $display("every other set with codes of 9 to 16 bits only, some with wide ranges");
     sets = 0;
     tries = 0;
     column = 0;
-    while (sets < 8 && tries < 60) begin
+    while (sets < 16 && tries < 100) begin
       tries++;
-      write_random_tables(symbols);
+      write_random_tables(symbols, sets % 2 == 1);
       clear_stream();
       crafted_errors = 0;
       start_payload();
       made = put_random_tile(symbols, 16);
       if (!made)
         continue;
-      add_payload_record(column, 0, 1'b0);
+      add_coded_record(column, 1'b0);
       start_payload();
       made = put_random_tile(symbols, int'(random32() % 16));
       if (!made)
         continue;
-      add_payload_record(column + 1, 0, 1'b1);
+      add_coded_record(column + 1, 1'b1);
       column += 2;
       sets++;
 
-      // Run the two tiles
+      // Run the two tiles, every other set with gaps between the words
       cfg_enable = 1'b1;
+      word_gaps = sets % 2 == 0;
       sending = 1'b1;
       wait_stream($sformatf("random tables %0d", sets), 1'b0);
+      word_gaps = 1'b0;
       if (decode_pulses != crafted_errors || header_pulses != 0)
         fail($sformatf("random tables %0d: %0d decode and %0d header error pulses, expected %0d and 0", sets,
                        decode_pulses, header_pulses, crafted_errors));
@@ -1498,7 +1806,7 @@ module rie_lane_tb;
         pass();
     end
     $display("  %0d of %0d table sets coded both tiles, with %0d codes of 12 bits or more", sets, tries, long_codes);
-    if (sets < 8)
+    if (sets < 16)
       fail("too few random table sets could code a tile");
     write_ok(STATUS, 32'h1);
     read_check(STATUS, 32'h8);
@@ -1527,8 +1835,10 @@ module rie_lane_tb;
     load_tables();
     cfg_enable = 1'b1;
     check_disable(name);
-    check_reset(name, 1 + int'(random32() % 4));
-    check_reset(name, 60 + int'(random32() % 40));
+    check_short_disables(name);
+    check_reset(name, 1 + int'(random32() % 4), 1'b0);
+    check_reset(name, 60 + int'(random32() % 40), 1'b0);
+    check_reset(name, 20 + int'(random32() % 40), 1'b1);
   endtask
 
   // Choose the run
@@ -1537,6 +1847,10 @@ module rie_lane_tb;
     string case_name;
     bit stalls;
     bit timing;
+    // Set the transform sizes at run time, so that Verilator keeps their loops rolled
+    points = 8;
+    tile_blocks = 16;
+
     if (!$value$plusargs("test=%s", test))
       test = "rot0";
     hash = 17;
