@@ -94,3 +94,12 @@ Runs
      - not routed
      - not routed
      - 915,600 own cells, 9,908,877 with macros
+   * - :doc:`lane_fourth_place`
+     - lane
+     - placement with setup repair
+     - -0.15
+     - -0.41
+     - -0.51
+     - not routed
+     - not routed
+     - 1,091,377 with macros
