@@ -84,3 +84,10 @@ top-cts: $(TOP)/5_1_cts.odb
 
 $(TOP)/5_1_cts.odb: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/cts.tcl flow/rie_top/trunk.tcl flow/rie_top/clock.tcl
 	$(call top_stage,cts)
+
+.PHONY: top-grt
+
+top-grt: $(TOP)/5_2_grt.odb
+
+$(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/global_route.tcl flow/rie_top/clock.tcl
+	$(call top_stage,global_route)
