@@ -20,9 +20,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rie_lane"
-lef = "build/rie_lane/rie_lane.lef"
+lef = "build/lane_views/rie_lane.lef"
 gds = "build/rie_lane/6_final.gds"
-lib = { slow = "build/rie_lane/rie_lane_slow.lib", typical = "build/rie_lane/rie_lane_typ.lib", fast = "build/rie_lane/rie_lane_fast.lib" }
+lib = { slow = "build/lane_views/rie_lane_slow.lib", typical = "build/lane_views/rie_lane_typ.lib", fast = "build/lane_views/rie_lane_fast.lib" }
 
 # Scan port budgets, half the period of each chain's clock
 [[timing.port]]
