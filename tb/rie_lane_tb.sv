@@ -1399,10 +1399,10 @@ module rie_lane_tb;
     put_bits(32'b1, 1);
     add_payload_record(10, -1, 1'b1);
 
-    // Skip two words after an early error
+    // Skip twelve words after an early error, more than the link and the aligner hold
     start_payload();
     put_bits(32'b1110, 4);
-    add_payload_record(11, 2, 1'b1);
+    add_payload_record(11, 12, 1'b1);
     start_payload();
     put_tile(3);
     add_payload_record(12, 0, 1'b0);
@@ -1560,6 +1560,7 @@ module rie_lane_tb;
     logic [15:0] codes [$];
     int lengths [$];
     logic [7:0] found [$];
+    int edges [$];
     int index;
     int pick;
     logic [31:0] entry;
@@ -1573,6 +1574,8 @@ module rie_lane_tb;
         if (code < 16'(32'h1 << size) && match_length(ac, code, size, index) == size) begin
           if (legal ? index < symbols && symbol_legal(k, symbol_entries[index])
                     : index >= symbols || !symbol_legal(k, symbol_entries[index % 256])) begin
+            if (offset < 2 || offset >= int'(entry[31:24]) - 2)
+              edges.push_back(codes.size());
             codes.push_back(code);
             lengths.push_back(size);
             found.push_back(symbol_entries[index % 256]);
@@ -1587,6 +1590,7 @@ module rie_lane_tb;
         length = match_length(ac, window, 16, index);
         if (code < 16'(32'h1 << size) && length > size && legal && index < symbols
             && symbol_legal(k, symbol_entries[index])) begin
+          edges.push_back(codes.size());
           codes.push_back(window >> (16 - length));
           lengths.push_back(length);
           found.push_back(symbol_entries[index]);
@@ -1595,7 +1599,12 @@ module rie_lane_tb;
     end
     if (codes.size() == 0)
       return 1'b0;
-    pick = int'(random32() % codes.size());
+
+    // Favour the codes at and just outside the ends of each range
+    if (edges.size() > 0 && chance(60))
+      pick = edges[random32() % edges.size()];
+    else
+      pick = int'(random32() % codes.size());
     put_bits(32'(codes[pick]), lengths[pick]);
     if (lengths[pick] >= 12)
       long_codes++;
@@ -1604,7 +1613,7 @@ module rie_lane_tb;
   endfunction
 
   // Write random sparse tables whose codes need not be canonical
-  task automatic write_random_tables(int symbols, bit long_only);
+  task automatic write_random_tables(int symbols, bit long_only, int pattern);
     logic [31:0] entry;
     int trailing;
     cfg_enable = 1'b0;
@@ -1612,13 +1621,14 @@ module rie_lane_tb;
     for (int i = 0; i < 32; i++) begin
       entry = 32'h0;
       if (!(long_only && i % 16 < 8) && chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
-        // End the first code in a run of ones or zeros, so that its neighbours differ in many bits
+        // End the first code in a run of ones or zeros, whose length steps from set to set, so that
+        // the codes next to each range differ from it in every bit position in turn
         entry[15:0] = 16'(random32());
-        trailing = int'(random32() % (i % 16 + 1));
-        if (chance(50)) begin
+        trailing = (7 * pattern + i) % (i % 16 + 1);
+        if ((pattern + i) % 3 == 0) begin
           entry[15:0] = entry[15:0] | 16'((32'h1 << trailing) - 1);
           entry[trailing] = 1'b0;
-        end else if (chance(50)) begin
+        end else if ((pattern + i) % 3 == 1) begin
           entry[15:0] = entry[15:0] & ~16'((32'h1 << trailing) - 1);
           entry[trailing] = 1'b1;
         end
@@ -1777,7 +1787,7 @@ module rie_lane_tb;
     column = 0;
     while (sets < 16 && tries < 100) begin
       tries++;
-      write_random_tables(symbols, sets % 2 == 1);
+      write_random_tables(symbols, sets % 2 == 1, sets);
       clear_stream();
       crafted_errors = 0;
       start_payload();
