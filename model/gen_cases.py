@@ -430,6 +430,8 @@ def top_control_case():
 
 
 def top_workload_case():
+    # Start both bands at an odd column, so that with offset 10 the last tile of band 1
+    # and the first tile of band 2 each finish a segment, and the band change is timed alone.
     name = "top_workload"
     separations = []
     for index in range(4):
@@ -437,7 +439,9 @@ def top_workload_case():
             contents = ("dc",) * 6
         else:
             contents = ("dense", ("text", "gradient", "edge")[index], "dense", "noise", "dense", "text")
-        bands = ((contents, 10 * index, 1, [0, 1, 2, 3, index]),)
+        first_column = 10 * index + 1
+        bands = ((contents[:3], first_column, 1, [0, 1, 2]),
+                 (contents[3:], first_column, 2, [3, index, (index + 1) % 4]))
         separations.append(top_separation(name, index, SCALES[index], 10, 0xC0 + index, 1, bands))
     write_top_case(name, separations)
 
