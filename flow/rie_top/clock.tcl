@@ -1,9 +1,9 @@
 # Core clock figures
 
 # Lane latency
-# The lane's own tree latency is not known until the lane is routed, so this
-# placeholder stands in for it.
-set lane_latency 1.0
+# The lane's registers sit 1.7 to 2.0 ns behind its clk pin at the slow corner
+# after its clock tree (lane run at 3806da0), so the taps count their mean.
+set lane_latency 1.85
 
 # Read the late rising arrival at a pin, in ns
 proc clock_arrival {pin} {
