@@ -999,101 +999,116 @@ module rie_top_tb;
 
     // Measure block cycles at the band memory port
     // A tile's start is timed by the write address of line 0 of the segment
-    // that it finishes, since every tile that finishes a segment inside its
-    // band does so with the same beat. Only every second tile finishes one, so
-    // each interval spans two tiles. Credit returns cannot time the tiles,
+    // that it finishes, since every tile that finishes a segment does so with
+    // the same beat. Inside a band only every second tile finishes one, so
+    // most intervals span two tiles. Credit returns cannot time the tiles,
     // because a lane takes the next tile's words as soon as its coefficient
-    // buffer has room, up to a tile ahead of its pixels.
+    // buffer has room, up to a tile ahead of its pixels. At a band change the
+    // new band's first line 0 is written after the lines that the previous
+    // band left, so that interval also holds their drain.
     task automatic measure_block_cycles(bit enforce);
         int worst;
         int measured;
-        step("measuring block cycles from the write addresses of the lines that tiles finish");
+        step("measuring block cycles from the write addresses of the lines that tiles finish, over every band");
         worst = 0;
         measured = 0;
         for (int k = 0; k < 4; k++) begin
             int separation_worst;
             int windows;
+            int changes;
             separation_worst = 0;
             windows = 0;
+            changes = 0;
             if (separation_enabled[k])
-                measure_separation(k, separation_worst, windows);
-            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block over %0d intervals", k, dma.tile_total[k],
-                     pick(carries_dense_tiles(k), "carries dense tiles", "no dense tiles"), separation_worst, windows);
-            if (carries_dense_tiles(k) && dma.tile_total[k] >= 4) begin
+                measure_separation(k, separation_worst, windows, changes);
+            $display("  separation %0d: %0d tiles, %s, at most %0d cycles a block over %0d intervals, %0d of them across a band change",
+                     k, dma.tile_total[k], pick(carries_dense_tiles(k), "carries dense tiles", "no dense tiles"), separation_worst,
+                     windows, changes);
+            if (separation_enabled[k] && dma.tile_total[k] >= 4) begin
                 measured++;
                 if (separation_worst > worst)
                     worst = separation_worst;
                 if (enforce) begin
                     expect_true(windows > 0, $sformatf("separation %0d has no tile interval to measure", k));
+                    expect_true(changes > 0, $sformatf("separation %0d has no band change to measure", k));
                     expect_true(separation_worst <= 66, $sformatf("separation %0d took %0d cycles for a block, more than 66", k, separation_worst));
                 end
             end
         end
         if (enforce) begin
-            expect_true(measured > 0, "no separation with dense tiles had four tiles to measure");
+            expect_true(measured > 0, "no separation had four tiles to measure");
             block_cycles_figure = worst;
             $display("FIGURE block_cycles %0d", worst);
         end
     endtask
 
-    // Time the segments that the tiles of the first band finish
-    task automatic measure_separation(int k, output int separation_worst, output int windows);
+    // Time the segments that the tiles of every band finish
+    task automatic measure_separation(int k, output int separation_worst, output int windows, output int changes);
         longint address_cycle [logic [31:0]];
-        int first;
-        int last;
         int offset;
         int pitch;
-        int first_position;
-        int last_position;
-        int previous_column;
+        int band_register;
+        bit band_open;
+        int previous_tile;
+        int previous_band;
         longint previous_cycle;
-        logic [31:0] band_address;
         separation_worst = 0;
         windows = 0;
-
-        // Find the first band's tiles
-        first = -1;
-        last = -1;
-        for (int n = 0; n < dma.tile_total[k] && last < 0; n++) begin
-            if (first < 0 && dma.tile_tag[k][n][10])
-                first = n;
-            if (first >= 0 && dma.tile_tag[k][n][11])
-                last = n;
-        end
-        if (first < 0 || last < 0)
-            return;
+        changes = 0;
         offset = int'(written_value[separation_register(k, SEP_OFFSET)] & 32'h7FF);
         pitch = int'(written_value[separation_register(k, SEP_PITCH)] & 32'h00FF_FFC0);
-        band_address = separation_base[k] + 32'(((int'(dma.tile_tag[k][first][15:12]) - int'(written_value[separation_register(k, SEP_BAND)])) & 15) * 32 * pitch);
-        first_position = 32 * int'(dma.tile_tag[k][first][9:0]) + offset;
-        last_position = 32 * int'(dma.tile_tag[k][last][9:0]) + 31 + offset;
+        band_register = int'(written_value[separation_register(k, SEP_BAND)] & 32'hF);
 
         // Index the write address times
         for (int i = 0; i < memory.burst_count && i < memory.MAX_BURSTS; i++)
             if (int'(memory.burst_id[i]) == k)
                 address_cycle[memory.burst_address[i]] = memory.burst_address_cycle[i];
 
-        // Compare consecutive segments that a tile inside the band finishes
-        previous_column = -1;
+        // Compare consecutive tiles that finish a segment, in stream order
+        band_open = 0;
+        previous_tile = -1;
+        previous_band = -1;
         previous_cycle = 0;
-        for (int segment = first_position / 64; 64 * segment + 63 <= last_position; segment++) begin
-            int column;
+        for (int n = 0; n < dma.tile_total[k]; n++) begin
+            logic [15:0] tag;
+            int first_position;
+            int segment;
+            int band;
             logic [31:0] line_address;
-            column = (64 * segment + 63 - offset) / 32;
-            line_address = band_address + 32'(64 * segment);
-            if (column < int'(dma.tile_tag[k][first][9:0]) || !address_cycle.exists(line_address))
+            tag = dma.tile_tag[k][n];
+            band = int'(tag[15:12]);
+            if (tag[10])
+                band_open = 1;
+            if (!band_open)
                 continue;
-            if (previous_column >= 0 && column > previous_column) begin
+            if (tag[11])
+                band_open = 0;
+
+            // Find the segment whose last byte the tile covers
+            first_position = 32 * int'(tag[9:0]) + offset;
+            segment = (first_position + 32) / 64 - 1;
+            if (segment < 0 || 64 * segment + 63 < first_position)
+                continue;
+            line_address = separation_base[k] + 32'(((band - band_register) & 15) * 32 * pitch) + 32'(64 * segment);
+            if (!address_cycle.exists(line_address))
+                continue;
+
+            // Report the interval from the tile before
+            if (previous_tile >= 0) begin
                 longint interval;
                 int per_block;
                 interval = address_cycle[line_address] - previous_cycle;
-                per_block = int'((interval + 16 * (column - previous_column) - 1) / (16 * (column - previous_column)));
-                $display("    separation %0d columns %0d to %0d: %0d cycles, %0d a block", k, previous_column, column, interval, per_block);
+                per_block = int'((interval + 16 * (n - previous_tile) - 1) / (16 * (n - previous_tile)));
+                $display("    separation %0d tiles %0d to %0d%s: %0d cycles, %0d a block", k, previous_tile, n,
+                         pick(band != previous_band, " across a band change", ""), interval, per_block);
                 if (per_block > separation_worst)
                     separation_worst = per_block;
                 windows++;
+                if (band != previous_band)
+                    changes++;
             end
-            previous_column = column;
+            previous_tile = n;
+            previous_band = band;
             previous_cycle = address_cycle[line_address];
         end
     endtask
@@ -1598,6 +1613,7 @@ module rie_top_tb;
             "offset16": begin
                 configure(16, 10, 0, 0, 4, 3);
                 test_plain();
+                measure_block_cycles(0);
             end
             "offset28": begin
                 configure(20, 0, 20, 0, 2, 4);
