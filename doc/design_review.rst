@@ -54,8 +54,11 @@ for the top bench).
        separation after reset, one per freed two-beat slot.
      - ``top:workload`` with a 12-cycle credit round trip and one
        separation on DC-only tiles, and the bench's assertion that the
-       stream never stalls while credits are held. The run fails so far
-       (``block_cycles`` 119) and is listed as open.
+       stream never stalls while credits are held. Timed at the AXI port,
+       the tiles inside each band take 64 cycles a block. The earlier 119
+       came from credit returns on the stream side, which runs up to a
+       tile ahead of the pixels. The run fails at its band changes, which
+       DR-21 covers.
    * - DR-5
      - Reading and refilling each word halves the segment drain, so four
        separations need 97 to 129% of the W channel.
@@ -214,6 +217,48 @@ Findings from the first synthesis and placement runs
        The outlines follow the synthesized area as the plan states, the
        top's width follows the lanes, and the chain count is listed as open.
      - Run records of the first synthesis and placement of each level.
+
+Findings from the top testbench
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 25 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - At a band change with a non-zero offset, the first tile of the next
+       band waits for the segment drain. The band's last tile finishes two
+       segments, which leaves 64 lines a separation, 1,024 beats for four,
+       and the W channel moves one beat every two cycles because each beat
+       comes from one separation's 64-bit buffer port. That is over 2,048
+       cycles against the next tile's 1,024. In the workload run at offset
+       10 with ``m_axi_wready`` low a tenth of the time, separations 0 to 2
+       take 1,589 to 1,615 cycles for that tile on the pixel link (100 to
+       101 cycles a block, seen by a probe on the lane links outside the
+       bench), and ``pix_ready`` of separation 0 is low for
+       585 cycles in it. In one 359-cycle wait the W channel moved 144
+       beats, about one from each separation in turn, and was idle in 191
+       cycles while a writer held a beat. Each later wait of about 38
+       cycles ends after one burst from each separation, as the line the
+       tile needs is written.
+     - serious
+     - Open. The W channel needs more drain bandwidth, for example beats
+       built from two separations' buffers in alternate cycles so that it
+       moves one beat a cycle, or a drain that starts further ahead of the
+       band end. At one beat a cycle the 1,024 beats take about 1,140
+       cycles with ``m_axi_wready`` low a tenth of the time (an estimate),
+       so the run must show whether the wait is gone.
+     - ``top:workload`` (both bands of every separation start at an odd
+       column, so the band change is timed over one tile): 153, 154, 154
+       and 90 cycles a block at the AXI port, where the interval also holds
+       the drain of the previous band's lines. ``top:offset10``,
+       ``top:offset16`` and ``top:offset28`` print their band-change
+       intervals (146, 129 and 142 at the worst).
 
 Two smaller points were folded into the plan without a separate test:
 the transposed read needs a 32-coefficient input buffer in the
