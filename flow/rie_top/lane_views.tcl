@@ -31,18 +31,21 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # Extract the routed wires
-# The clock tree is built, so the view's arcs carry the lane's own insertion
-# delay, which the top's trunk is balanced against. A placed lane has neither,
-# so its wires are estimated and its clock stays ideal.
-if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
-  define_process_corner -ext_model_index 0 $view
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  report_clock_latency -clock clk
-} else {
+# Once the lane's clock tree is built, the view's arcs carry the lane's own
+# insertion delay, which the top's trunk is balanced against. Before that, the
+# clock stays ideal.
+set block [ord::get_db_block]
+if {[[$block findNet clk] getITermCount] > 8} {
   unset_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
 }
+if {[[$block findNet clk] getWire] ne "NULL"} {
+  define_process_corner -ext_model_index 0 $view
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+report_clock_latency -clock clk
 
 # Write the timing view
 write_timing_model -scene $view -library_name rie_lane_$view -cell_name rie_lane $views/rie_lane_$view.lib
