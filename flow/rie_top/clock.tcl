@@ -1,9 +1,10 @@
 # Core clock figures
 
 # Lane latency
-# The lane's registers sit 1.7 to 2.0 ns behind its clk pin at the slow corner
-# after its clock tree (lane run at 3806da0), so the taps count their mean.
-set lane_latency 1.85
+# The lane's registers sit 1.4 to 1.8 ns behind its clk pin at the slow corner
+# after its clock tree (lane run at 3806da0, global-routed), so the taps count
+# about their mean.
+set lane_latency 1.65
 
 # Read the late rising arrival at a pin, in ns
 proc clock_arrival {pin} {
