@@ -130,3 +130,17 @@ test:
 	$(PYTHON) scripts/bench.py designs/rie_top.json
 
 include checks.mk
+
+# Sign-off of both levels
+# Every level is rebuilt to GDS from the committed files, then judged by the
+# sign-off command and the project's own checks. A failing level doesn't stop
+# the others, so that every miss is known.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-gds
+	$(MAKE) top-gds
+	status=0; \
+	signoff run signoff/rie_lane.toml || status=1; \
+	signoff run signoff/rie_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
