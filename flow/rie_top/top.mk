@@ -24,7 +24,7 @@ endef
 # instead, to start the top early; its figures are then estimates.
 LANE_VIEW_DB ?= $(LANE)/6_final.odb
 
-lane-views: $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_fast.lib
+lane-views: $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_typ.lib $(VIEWS)/rie_lane_fast.lib
 
 # Drop the driving cell and the loads, which write_timing_model would count into every arc
 $(VIEWS)/views.sdc: flow/rie_lane/func.sdc
@@ -91,3 +91,35 @@ top-grt: $(TOP)/5_2_grt.odb
 
 $(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/global_route.tcl flow/rie_top/clock.tcl
 	$(call top_stage,global_route)
+
+.PHONY: top-drt top-final top-gds
+
+top-drt: $(TOP)/5_3_drt.odb
+
+$(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/detail_route.tcl
+	$(call top_stage,detail_route)
+
+top-final: $(TOP)/6_final.odb
+
+$(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/rie_top/final.tcl flow/rie_top/clock.tcl
+	$(call top_stage,final)
+
+# Top GDS
+# KLayout finds the LEFs from the DEF's folder, so the technology file is
+# made there. The lanes and SRAMs are merged from their own GDS. The SRAM's
+# LEF names bit-cell parts that its GDS leaves empty, which the stock flow
+# allows as well. Give LANE_GDS another path to stream the top before the
+# lane is routed.
+LANE_GDS ?= $(BUILD)/rie_lane/6_final.gds
+
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(TOP)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(VIEWS)/rie_lane.lef \
+	  --reference-dir $(TOP) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rie_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(LANE_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; rm -f $@; false)

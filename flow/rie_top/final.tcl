@@ -1,0 +1,58 @@
+# Top final views
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+open_stage $::env(STAGE_DIR)/5_3_drt.odb
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# Find the physical-only cells
+# The netlist leaves out fill, tap and antenna cells, as the stock flow does.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHROUGH} || [string match ENDCAP* [$master getType]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+
+# Write the final database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $::env(STAGE_DIR)/6_final.odb
+write_def $::env(STAGE_DIR)/6_final.def
+write_verilog -remove_cells $physical_only $::env(STAGE_DIR)/6_final.v
+
+# Extract the parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
+}
+
+# Report the clock
+source flow/rie_top/clock.tcl
+report_core_clock $lane_latency
+report_clock_skew
+
+# Report timing in functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/6_final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+report_design_area
+
+# Save the layout picture
+save_image -width 700 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(STAGE_DIR)/6_final.png
