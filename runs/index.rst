@@ -103,3 +103,12 @@ Runs
      - not routed
      - not routed
      - 1,091,377 with macros
+   * - :doc:`rie_top_route`
+     - top
+     - global route; detailed route stopped at 1,384 violations
+     - -0.39
+     - -1.05
+     - 0.05
+     - 0
+     - 1,384, stopped
+     - 1,022,723 own cells after the tree
