@@ -28,8 +28,9 @@ end.
 Clock trunk
 -----------
 
-The trunk is built by script from ``sg13g2_buf_16`` stages at most 600 um
-apart, each net with double width and spacing. The root runs north from the
+The trunk is built by script from ``sg13g2_buf_16`` stages, at most 600 um
+apart in the routed runs and 1,000 um since the last run, each net with
+double width and spacing. The root runs north from the
 ``clk`` pin along the core's west edge and east under the lanes to a hub
 between lanes 1 and 2. From the hub, an H of equal runs reaches each lane's
 ``clk`` pin, and separate runs reach a tap over each register group. The
@@ -292,6 +293,22 @@ come from the placed lane's view, which times the lane's registers at its
 pin while the top's registers are set 1.65 ns later. A view from the routed
 lane carries that latency in its arcs, and these figures should be read
 again on it.
+
+A last tree-stage run spaced the trunk's stages up to 1,000 um instead of
+600 um, which cut the trunk from 109 to 70 buffers and brought the lane pins
+and the taps earlier. It was not routed.
+
+.. code-block:: text
+
+   trunk: clock_trunk_root 5991 um in 6 stages
+   clock: slow corner, lanes at 1.65 ns inside, 7564 sinks: insertion 3.772 ns, skew 0.521 ns, pin to tap 3.264 ns
+   worst slack max -0.87
+   tns max -5.20
+   worst slack min 0.05
+
+Its taps are 0.04 ns inside the plan's 3.3 ns, and global routing added
+0.17 ns to the taps of the 600 um trunk, so this margin may not hold once
+routed. The electrical report was clean, and 942 hold buffers were added.
 
 Not checked
 -----------

@@ -4,7 +4,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell sg13g2_buf_16
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
-set trunk_step 600.0
+
+# Space the trunk's stages up to 1,000 um apart
+# With 600 um stages the trunk was slower, and the top's taps came 3.71 ns
+# after the clk pin against 3.26 ns at this spacing.
+set trunk_step 1000.0
 set trunk_buffers {}
 set trunk_nets {}
 
