@@ -87,7 +87,7 @@ $(LANE)/6_final.gds: $(LANE)/6_final.odb
 	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(LANE)/klayout.lyt \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	  --reference-dir $(LANE) --map-files $(PLATFORM_DIR)/sg13g2.map
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rie_lane -rd in_def=$(LANE)/6_final.def \
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rie_lane -rd in_def=$(LANE)/6_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds.log 2>&1 || (tail -20 $(LANE)/logs/gds.log; rm -f $@; false)

@@ -119,7 +119,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS)
 	  --template $(PLATFORM_DIR)/sg13g2.lyt --output $(TOP)/klayout.lyt \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(VIEWS)/rie_lane.lef \
 	  --reference-dir $(TOP) --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rie_top -rd in_def=$(TOP)/6_final.def \
+	QT_QPA_PLATFORM=offscreen GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=rie_top -rd in_def=$(TOP)/6_final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(LANE_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || (tail -20 $(TOP)/logs/gds.log; rm -f $@; false)
