@@ -74,7 +74,7 @@ $(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl
 
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/rie_lane/final.tcl
+$(LANE)/6_final.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_lane/final.tcl
 	$(call lane_stage,final)
 
 # Lane GDS

@@ -16,6 +16,10 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
+# Free the port names
+source flow/common/ports.tcl
+free_port_names
+
 # Write the final database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_DIR)/6_final.odb

@@ -1,0 +1,19 @@
+# Port net names
+
+# Rename nets that carry a port's name but don't reach the port
+# buffer_ports can move a port onto a new net and leave the port's name on
+# the driver's net, which the netlist writer then joins to the port, so a
+# chain's last flop would drive the port twice and through a loop.
+proc free_port_names {} {
+  set block [ord::get_db_block]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$port getNet] eq "NULL" || [$net getId] == [[$port getNet] getId]} {
+      continue
+    }
+    set free_name "[string map {[ _ ] {}} $name]_driver"
+    $net rename $free_name
+    puts "ports: net $name renamed $free_name, as port $name is on [[$port getNet] getName]"
+  }
+}
