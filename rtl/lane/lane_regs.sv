@@ -38,6 +38,7 @@ module lane_regs #(
 
     localparam logic [9:0] STATUS_ADDRESS = 10'h000;
     localparam logic [9:0] PARAM_ADDRESS = 10'h001;
+    localparam int SYMBOL_GROUPS = (HUFF_SYMBOLS + 15) / 16;
 
     logic        request;
     logic        request_write;
@@ -52,6 +53,12 @@ module lane_regs #(
     logic        symbol_present;
     logic        refused;
     logic        table_write;
+
+    logic [7:0]               quant_group_select;
+    logic [3:0]               code_group_select;
+    logic [7:0]               offset_select;
+    logic [SYMBOL_GROUPS-1:0] symbol_group_select;
+    logic [15:0]              symbol_offset_select;
 
     logic [3:0]  entry_length;
     logic [15:0] written_first_code;
@@ -89,11 +96,19 @@ module lane_regs #(
         end
     end
 
+    // Hold the request fields until the next request
+    // A table write lands two cycles after its request is registered, so its
+    // address and data must be kept past the following cycle.
     always_ff @(posedge clk) begin
-        request_write <= cfg_write;
-        request_address <= cfg_addr;
-        request_data <= cfg_wdata;
+        if (cfg_req) begin
+            request_write <= cfg_write;
+            request_address <= cfg_addr;
+            request_data <= cfg_wdata;
+        end
     end
+
+    // Check that no request overtakes a table write
+    assert property (@(posedge clk) !(request && cfg_req));
 
     // Decode the address
     always_comb begin
@@ -122,6 +137,26 @@ module lane_regs #(
         table_write = request && request_write && !refused;
     end
 
+    // Register the entry selects
+    // An entry's gate enable is a group select, which carries the accepted
+    // write, ANDed with an offset select. This keeps the decode out of the
+    // gate enables, which are timed against the early gate clock.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quant_group_select <= '0;
+            code_group_select <= '0;
+            offset_select <= '0;
+            symbol_group_select <= '0;
+            symbol_offset_select <= '0;
+        end else begin
+            quant_group_select <= 8'(table_write && is_quant) << request_address[5:3];
+            code_group_select <= 4'(table_write && is_code) << request_address[4:3];
+            offset_select <= 8'd1 << request_address[2:0];
+            symbol_group_select <= SYMBOL_GROUPS'(table_write && is_symbol) << request_address[7:4];
+            symbol_offset_select <= 16'd1 << request_address[3:0];
+        end
+    end
+
     // Derive the stored code entry
     // A code length keeps its first code and two sums: the limit of its
     // codes for the range compare, and the array index less the first code.
@@ -139,7 +174,7 @@ module lane_regs #(
 
         rie_clock_gate u_gate (
             .clk         (clk),
-            .enable      (table_write && is_quant && request_address[5:0] == 6'(entry)),
+            .enable      (quant_group_select[entry / 8] && offset_select[entry % 8]),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
         );
@@ -166,7 +201,7 @@ module lane_regs #(
 
         rie_clock_gate u_gate (
             .clk         (clk),
-            .enable      (table_write && is_code && request_address[4:0] == 5'(entry)),
+            .enable      (code_group_select[entry / 8] && offset_select[entry % 8]),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
         );
@@ -201,7 +236,7 @@ module lane_regs #(
 
         rie_clock_gate u_gate (
             .clk         (clk),
-            .enable      (table_write && is_symbol && request_address[7:0] == 8'(entry)),
+            .enable      (symbol_group_select[entry / 16] && symbol_offset_select[entry % 16]),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
         );
