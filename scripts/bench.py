@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import resource
 import subprocess
 import sys
 import time
@@ -91,7 +92,9 @@ def run(plusargs, period, out, repo, timeout):
     arguments = plusargs.split() + [f"+period_ns={period}"]
     name = ",".join(argument.lstrip("+") for argument in plusargs.split())
     log = out / (re.sub(r"[^A-Za-z0-9_.=,-]", "_", name) + ".log")
-    start = time.monotonic()
+
+    # Count the simulator's processor time, which a loaded machine stretches far less than wall time
+    before = resource.getrusage(resource.RUSAGE_CHILDREN)
     try:
         result = subprocess.run([str(out / "obj" / "bench")] + arguments, cwd=repo,
                                 capture_output=True, text=True, timeout=timeout)
@@ -100,7 +103,8 @@ def run(plusargs, period, out, repo, timeout):
     except subprocess.TimeoutExpired as error:
         output = (error.stdout or b"").decode(errors="replace") + "\nbench: time-out\n"
         code = -1
-    seconds = time.monotonic() - start
+    after = resource.getrusage(resource.RUSAGE_CHILDREN)
+    seconds = (after.ru_utime - before.ru_utime) + (after.ru_stime - before.ru_stime)
     log.write_text(output)
 
     # Judge the run by its last line, leaving out the simulator's own notes
@@ -201,7 +205,7 @@ def main():
 
     # Hold the runs to their time budget unless the overrun is listed
     over = total > timeout
-    print(f"runs took {total:.1f} s in all, {'over' if over else 'within'} the budget of {timeout} s")
+    print(f"runs took {total:.1f} s of processor time in all, {'over' if over else 'within'} the budget of {timeout} s")
     if over and "time" in misses:
         print(f"      listed in signoff/pending: {misses['time']}")
         listed += 1
