@@ -17,3 +17,18 @@ proc free_port_names {} {
     puts "ports: net $name renamed $free_name, as port $name is on [[$port getNet] getName]"
   }
 }
+
+# Rename nets that carry an instance's name
+# Verilog readers refuse a net and a cell of one name, which a delay cell
+# inserted with its net's name leaves behind.
+proc free_instance_names {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    $net rename "${name}_net"
+    puts "ports: net $name renamed ${name}_net, as a cell has its name"
+  }
+}

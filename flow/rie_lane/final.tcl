@@ -19,6 +19,7 @@ foreach library [[ord::get_db] getLibs] {
 # Free the port names
 source flow/common/ports.tcl
 free_port_names
+free_instance_names
 
 # Write the final database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
