@@ -112,3 +112,21 @@ Runs
      - 0
      - 1,384, stopped
      - 1,022,723 own cells after the tree
+   * - :doc:`lane_route`
+     - lane
+     - routed, GDS, sign-off (misses listed; DRC unfinished)
+     - -0.571 (sign-off, slow, extracted)
+     - -5.73
+     - met
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,192,777 with macros, 61%
+   * - :doc:`rie_top_signoff`
+     - top
+     - routed, GDS, sign-off as far as it reached
+     - +0.22 (flow, nominal extraction)
+     - 0.00
+     - -0.30
+     - 0
+     - 0 router markers; sign-off DRC not reached
+     - 9,730,962 with macros, 39%

@@ -102,3 +102,53 @@ gate-level run failed on the corrupted transform data.
 The final stages of both levels now rename any net that carries a port's name
 without reaching that port (``36eb364``). The final stage was run again on the
 same routed database, and the layout is unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/rie_lane.toml`` ran on the final layout from the export
+of the run, with the bench, model, cases and sign-off files of ``36eb364``
+and the lane's RTL and flow unchanged since ``3806da0``. Its lines, in
+short:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   OPEN  electrical   15 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_backend/u_coef_buffer/u_sram/u_low/A_DOUT[30] 71.62 fF (at most 64)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.57102 ns (at least 0), u_regs/request_address[0]$_DFF_P_/Q to u_regs/g_code[11].u_gate/u_gate/GATE; 33 of 15861 endpoints miss, by 5.732 ns in all
+   PASS  gatesim      24 of 24 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  power        3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  rtl          6 of 7 items passed
+           fail sync/rst_n: the design's JSON says "sync": true, but rst_n resets registers only asynchronously
+   PASS  lvs          10 of 10 items passed
+
+DRC had not ended when the session ended, after 90 minutes. Every rule deck
+that had finished (front, back, wells, and the extra decks 1, 2, 3 and 5)
+reported no item; extra decks 0 and 4 were still running, so DRC is not
+judged yet.
+
+Hold is met in both modes at every corner. The workload takes 64.9 mW at the
+typical corner, and the static drop is 0.08% fed over the 23 TopMetal1 pin
+shapes of each supply.
+
+The setup miss is the clock-gating check of the code table's clock gates.
+The entry decode from the request address takes 5.5 ns through weak cells on
+long wires, and the gates' clock pins sit 0.8 ns ahead of the request
+registers, because the gates are the tree's macro sinks. ``6b261cd`` now
+enables each gate from registered selects; that RTL has not been routed yet.
+The ``A_DOUT`` load is the read-data wire from the west SRAM to its capture
+registers. The ``rtl`` item was the design description, which called the
+lane's reset synchronous; it says asynchronous since ``71b65b6``.
