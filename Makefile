@@ -69,7 +69,7 @@ $(LANE)/5_2_grt.odb: $(LANE)/5_1_cts.odb $(STAGE_SCRIPTS) flow/common/report.tcl
 
 lane-drt: $(LANE)/5_3_drt.odb
 
-$(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/rie_lane/detail_route.tcl
+$(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
 lane-final: $(LANE)/6_final.odb

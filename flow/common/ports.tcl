@@ -1,4 +1,4 @@
-# Port net names
+# Final netlist
 
 # Rename nets that carry a port's name but don't reach the port
 # buffer_ports can move a port onto a new net and leave the port's name on
@@ -31,4 +31,17 @@ proc free_instance_names {} {
     $net rename "${name}_net"
     puts "ports: net $name renamed ${name}_net, as a cell has its name"
   }
+}
+
+# List the physical-only cells, which the netlist leaves out as the stock flow does
+proc physical_only_masters {} {
+  set masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHROUGH} || [string match ENDCAP* [$master getType]]} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
 }

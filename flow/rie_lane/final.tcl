@@ -5,17 +5,6 @@ source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/5_3_drt.odb
 set reports $::env(STAGE_DIR)/reports
 
-# Find the physical-only cells
-# The netlist leaves out fill and antenna cells, as the stock flow does.
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-
 # Free the port names
 source flow/common/ports.tcl
 free_port_names
@@ -25,7 +14,7 @@ free_instance_names
 # They are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
-write_verilog -remove_cells $physical_only $::env(STAGE_DIR)/6_final.v
+write_verilog -remove_cells [physical_only_masters] $::env(STAGE_DIR)/6_final.v
 
 # Extract and report in functional mode
 set_case_analysis 0 [get_ports scan_en]

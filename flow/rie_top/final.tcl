@@ -3,20 +3,8 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/5_3_drt.odb
-set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
-
-# Find the physical-only cells
-# The netlist leaves out fill, tap and antenna cells, as the stock flow does.
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHROUGH} || [string match ENDCAP* [$master getType]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
 
 # Free the port names
 source flow/common/ports.tcl
@@ -27,7 +15,7 @@ free_instance_names
 # They are written ahead of extraction, which drops the router's patches.
 write_db $::env(STAGE_DIR)/6_final.odb
 write_def $::env(STAGE_DIR)/6_final.def
-write_verilog -remove_cells $physical_only $::env(STAGE_DIR)/6_final.v
+write_verilog -remove_cells [physical_only_masters] $::env(STAGE_DIR)/6_final.v
 
 # Extract the parasitics
 define_process_corner -ext_model_index 0 X

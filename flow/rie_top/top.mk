@@ -96,7 +96,7 @@ $(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 
 top-drt: $(TOP)/5_3_drt.odb
 
-$(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/detail_route.tcl
+$(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_top/detail_route.tcl
 	$(call top_stage,detail_route)
 
 top-final: $(TOP)/6_final.odb
