@@ -22,7 +22,7 @@ global_route -congestion_report_file $reports/5_2_congestion.rpt
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 20
 repair_timing -setup -max_passes 10 -repair_tns 50
 repair_timing -hold -hold_margin 0.05
 

@@ -4,8 +4,11 @@ source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/4_1_gpl.odb
 
 # Buffer ports and repair slew, capacitance and fanout
+# The 20% capacitance margin is for the coefficient buffer's read-data pins,
+# whose routed load came out 12% over the global-route estimate (71.6 fF
+# against the macro's 64 fF limit).
 buffer_ports
-repair_design
+repair_design -cap_margin 20
 
 # Legalize
 detailed_placement
