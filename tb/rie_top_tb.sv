@@ -620,9 +620,18 @@ module rie_top_tb;
     // Apply both resets and wait for the core
     task automatic reset_both();
         step("applying rst_n and presetn");
+        // At time zero, start both resets high and drop them before the first
+        // clock edge, so that the asynchronous resets see a falling edge
+        // whatever the variables' initial values are (gate-level runs start
+        // them at random)
+        if ($time == 0) begin
+            rst_n = 1'b1;
+            presetn = 1'b1;
+            #(1.0);
+        end
         rst_n = 1'b0;
         presetn = 1'b0;
-        #(100.0);
+        #(99.0);
         @(posedge pclk);
         #(3.3);
         presetn = 1'b1;
