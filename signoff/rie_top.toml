@@ -154,3 +154,19 @@ reason = "the access is held in APB-side registers from before the request rises
 scheme = "qualified"
 from = ["u_regs/response_*"]
 reason = "the response is held in core registers from before the acknowledge rises until the APB side has seen it"
+
+# Fixed outputs and ignored inputs
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb"]
+reason = "every burst is one 64-byte line at a 64-byte aligned address, written as an INCR burst of four full 16-byte beats"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the registers have no protection levels, so the interface ignores the protection attribute"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[7]", "s_axis_tkeep[9]", "s_axis_tkeep[10]", "s_axis_tkeep[11]", "s_axis_tkeep[12]", "s_axis_tkeep[13]", "s_axis_tkeep[14]", "s_axis_tkeep[15]"]
+reason = "the stream carries whole 64-bit record words, whose eight keep bits must be equal, so the first bit of each word stands for it"
