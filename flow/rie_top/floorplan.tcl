@@ -187,6 +187,10 @@ set sram_bottom [expr {$lane_bottom - $band - $sram_height}]
 for {set separation 0} {$separation < 4} {incr separation} {
   set middle [expr {$lane_left($separation) + ($pixel_left + $pixel_right) / 2.0}]
   set pair_left($separation) [expr {round(($middle - $pair_width / 2.0) / $site_width) * $site_width}]
+
+  # Keep the pair inside the core, since the lane's pixel pins follow its placement
+  set pair_limit [expr {floor(($core_left + $core_width - $pair_width) / $site_width) * $site_width}]
+  set pair_left($separation) [expr {min(max($pair_left($separation), $core_left), $pair_limit)}]
   set low [buffer_macro $buffers $separation low]
   set high [buffer_macro $buffers $separation high]
   place_macro -macro_name [$low getName] -location [list $pair_left($separation) $sram_bottom] -orientation MX -exact
