@@ -63,6 +63,11 @@ def build(design, bench, out, root, repo):
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "+define+FUNCTIONAL",
     ]
+
+    # Compile the C++ at -O1 instead of Verilator's -Os
+    # The top bench's test tasks are inlined into one very large function,
+    # which builds faster at -O1, and the simulation runs faster too.
+    command += ["-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1"]
     if bench.get("timescale"):
         command += ["--timescale", bench["timescale"]]
     for define in design.get("defines", []) + bench.get("defines", []):
