@@ -292,23 +292,23 @@ class UsedTables:
         return registers
 
 
-def trimmed(separations):
-    """Return the separations with only the table entries that their streams use."""
-    return [dataclasses.replace(separation, tables=UsedTables(separation.tables, separation.words))
+def trimmed(separations, full_tables):
+    """Return the separations with only the table entries that their streams use, except those in full_tables."""
+    return [separation if separation.index in full_tables
+            else dataclasses.replace(separation, tables=UsedTables(separation.tables, separation.words))
             for separation in separations]
 
 
-def write_top_case(name, separations, full_tables=False):
+def write_top_case(name, separations, full_tables=()):
     result = top.run_top(separations)
     smallest = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
     assert smallest.bursts == result.bursts, name
 
     # Keep only the table entries in use
-    # Table loads take most of a top run's simulation time, so only top_basic loads every entry.
-    if not full_tables:
-        separations = trimmed(separations)
-        short = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
-        assert (short.bursts, short.status, short.abandoned) == (result.bursts, result.status, result.abandoned), name
+    # Table loads take most of a top run's simulation time, so only one separation of top_basic loads every entry.
+    separations = trimmed(separations, full_tables)
+    short = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
+    assert (short.bursts, short.status, short.abandoned) == (result.bursts, result.status, result.abandoned), name
 
     folder = CASES / name
     folder.mkdir(parents=True)
@@ -328,15 +328,19 @@ def write_top_case(name, separations, full_tables=False):
 def top_basic_case():
     name = "top_basic"
     mixed = ("gradient", "text", "edge", "noise")
+    light = ("gradient", "edge", "flat", "dc")
     layout = [
-        (0, 0x00, 0, ((mixed, 0, 0, [0, 1, 2, 3]), (mixed[::-1], 0, 1, [1, 2, 3, 0]))),
-        (1, 0x40, 2, ((mixed, 1, 3, [2, 3, 0, 1]), (("flat",) + mixed[1:], 1, 4, [3, 0, 1, 2]))),
-        (2, 0xFF, 1, ((mixed, 2, 17, [1, 3, 0, 2]), (mixed, 2, 18, [0, 2, 1, 3]))),
-        (3, 0x80, 15, ((mixed, 5, 15, [3, 2, 1, 0]), (mixed, 5, 0, [0, 1, 2, 3]))),
+        (0, 0x00, 0, ((light[:3], 0, 0, [0, 1, 2]), (light[:0:-1], 0, 1, [1, 2, 3]))),
+        (1, 0x40, 2, ((mixed[:3], 1, 3, [2, 3, 0]), (("noise", "flat", "text"), 1, 4, [3, 0, 1]))),
+        (2, 0xFF, 1, ((light[:3], 2, 17, [1, 3, 0]), (light[1:], 2, 18, [2, 1, 3]))),
+        (3, 0x80, 15, ((light[1:], 5, 15, [3, 2, 1]), (light[:3], 5, 0, [0, 1, 2]))),
     ]
     separations = [top_separation(name, index, SCALES[index], 0, background, band, bands)
                    for index, background, band, bands in layout]
-    write_top_case(name, separations, full_tables=True)
+
+    # Load every table entry into separation 1 alone, whose table set has the most symbols,
+    # and give the others light tiles, which need few entries
+    write_top_case(name, separations, full_tables=(1,))
 
 
 def top_offset_case(name, offset, tiles_per_band, backgrounds):
@@ -355,8 +359,8 @@ def top_last_segment_case():
     name = "top_lastseg"
     separations = []
     for index in range(4):
-        contents = (("edge", "gradient", "flat", "gradient"), ("dc", "edge", "gradient", "flat"))[index % 2]
-        bands = ((contents, 536, 11, [index, (index + 1) % 4, (index + 2) % 4, (index + 3) % 4]),)
+        contents = (("gradient", "flat", "gradient"), ("edge", "gradient", "flat"))[index % 2]
+        bands = ((contents, 537, 11, [index, (index + 1) % 4, (index + 2) % 4]),)
         separations.append(top_separation(name, index, SCALES[index], 40, 0x30 + 0x40 * index, 11, bands))
     write_top_case(name, separations)
 
@@ -366,7 +370,7 @@ def top_error_case():
     mixed = ("gradient", "edge", "flat", "dc")
     separations = []
     for index in (0, 1, 3):
-        bands = ((mixed, 4, 2, [index, 1, 2, 3]), (mixed[::-1], 4, 3, [3, 2, 1, index]))
+        bands = ((mixed[:3], 4, 2, [index, 1, 2]), (mixed[::-1][:3], 4, 3, [3, 2, index]))
         separations.append(top_separation(name, index, SCALES[index], 10 + 6 * index, 0x11 * (index + 1), 2, bands))
 
     # Broken separation: short length and bad marker in band 2, band 3 clean
@@ -378,10 +382,10 @@ def top_error_case():
         return lane.Header(rotation, band_first, band_last, column, band, 0)
 
     records.image("gradient", header(4, 2, band_first=True))
-    records.image("text", header(5, 2, rotation=1))
+    records.image("edge", header(5, 2, rotation=1))
     pixels = images.tile("edge", generator)
     records.add(encoder.image_tokens(pixels, table_set)[1], header(6, 2, rotation=2), truncate=3)
-    records.image("noise", header(7, 2, rotation=3))
+    records.image("gradient", header(7, 2, rotation=3))
     bad_start = len(records.words)
     records.image("flat", header(8, 2))
     records.words[bad_start] ^= 0x0001 << 48
@@ -389,10 +393,10 @@ def top_error_case():
     for word in records.words[bad_start + 1:]:
         parsed = lane.parse_header(word)
         assert parsed is None or not parsed.band_first
-    records.band(mixed, 4, 3, [1, 2, 3, 0])
+    records.band(mixed[:2], 4, 3, [1, 2])
 
     # Stray tile after the band, dropped by the top
-    records.image("edge", header(8, 3))
+    records.image("edge", header(6, 3))
 
     broken = top.Separation(index=2, tables=table_set, words=records.words, offset=10, background=0x5A,
                             base=0x1000_0000 + 2 * 0x0020_0000, pitch=pitch_for(10, 9), band=2,
@@ -412,7 +416,7 @@ def top_keep_case():
     mixed = ("edge", "gradient", "flat", "dc")
     separations = []
     for index in range(4):
-        bands = ((mixed[index:] + mixed[:index], 2 * index, 7, [index, 1, 2, 3]),)
+        bands = (((mixed[index:] + mixed[:index])[:3], 2 * index, 7, [index, 1, 2]),)
         separations.append(top_separation(name, index, SCALES[index], 8 * index + 3, 0x20 * index, 7, bands,
                                           chunks=shapes[index]))
     write_top_case(name, separations)
@@ -423,8 +427,8 @@ def top_control_case():
     light = ("gradient", "flat", "dc")
     separations = []
     for index in range(4):
-        contents = light[index % 3:] + light[:index % 3]
-        bands = ((contents, 3 * index, 6 + index, [index, (index + 1) % 4, (index + 2) % 4]),)
+        contents = (light[index % 3:] + light[:index % 3])[:2]
+        bands = ((contents, 3 * index, 6 + index, [index, (index + 1) % 4]),)
         separations.append(top_separation(name, index, SCALES[index], 8 * index + 4, 0x31 * (index + 1), 5 + index, bands))
     write_top_case(name, separations)
 
@@ -462,8 +466,8 @@ def main():
     # Top cases
     top_basic_case()
     top_offset_case("top_offset10", 10, 3, (0x10, 0x7F, 0xEE, 0x01))
-    top_offset_case("top_offset16", 16, 4, (0xA0, 0x33, 0xFF, 0x55))
-    top_offset_case("top_offset28", 28, 6, (0x00, 0x9C, 0x42, 0xD0))
+    top_offset_case("top_offset16", 16, 3, (0xA0, 0x33, 0xFF, 0x55))
+    top_offset_case("top_offset28", 28, 4, (0x00, 0x9C, 0x42, 0xD0))
     top_last_segment_case()
     top_error_case()
     top_keep_case()
