@@ -71,7 +71,6 @@
       "+test=axi +pclk_ns=5.3",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=tablewrite +pclk_ns=5.3",
       "+test=workload +pclk_ns=5.3"
     ]
   },

@@ -10,7 +10,8 @@ module rie_top_tb;
     localparam int APB_WAIT_LIMIT = 64;
     localparam int RECOVERY_TRIES = 48;
     localparam int STALL_LIMIT = 30000;
-    localparam int QUIET_CYCLES = 300;
+    localparam int QUIET_CYCLES = 150;
+    localparam int IDLE_TRIES = 64;
     localparam real PCLK_HALF = 10.0;
     localparam real PCLK_IDLE_HALF = 50.0;
     localparam real PCLK_PHASE = 7.071;
@@ -729,9 +730,22 @@ module rie_top_tb;
                 break;
             end
         end
-        step($sformatf("stream done: %0d beats, %0d bursts; watching %0d quiet cycles", dma.beats_sent, memory.burst_count, QUIET_CYCLES));
-        repeat (QUIET_CYCLES) @(posedge clk);
         idle_clock(0);
+        step($sformatf("stream done: %0d beats, %0d bursts; waiting for idle lanes, then watching %0d quiet cycles",
+                       dma.beats_sent, memory.burst_count, QUIET_CYCLES));
+        wait_lanes_idle();
+        repeat (QUIET_CYCLES) @(posedge clk);
+    endtask
+
+    // Poll each lane's STATUS until IDLE, since a lane may still decode a tile that the top drops
+    task automatic wait_lanes_idle();
+        logic [31:0] value;
+        bit error;
+        for (int k = 0; k < 4; k++) begin
+            value = '0;
+            for (int i = 0; i < IDLE_TRIES && value[3] !== 1'b1; i++)
+                apb_read(lane_register(k, LANE_STATUS), value, error);
+        end
     endtask
 
     function automatic int total_credits();
@@ -1247,6 +1261,10 @@ module rie_top_tb;
         expect_true(!error && value[separation] === 1'b0, $sformatf("IRQ_PENDING read %h after clearing, expected bit %0d clear", value, separation));
         apb_write(IRQ_ENABLE, {28'h0, irq_enable_value}, 0, "IRQ_ENABLE");
         irq_mode = ((irq_enable_value & status_possible()) != 0) ? 2 : 0;
+
+        // Check table writes while the stream still runs
+        expect_true(memory.burst_count < expected_bursts, "the stream ended before the refused writes");
+        refuse_writes_while_running();
         wait_traffic_done();
         check_run();
     endtask
@@ -1508,16 +1526,14 @@ module rie_top_tb;
         apb_read_check(APB_STATUS, 32'h0, "APB_STATUS after the test mode resets");
     endtask
 
-    // Table writes refused while the separation runs
-    task automatic test_tablewrite();
+    // Write tables and locked registers, which the running separations refuse
+    task automatic refuse_writes_while_running();
         logic [15:0] register_address;
         logic [31:0] mask;
         bit done_range [0:3][0:3];
         int lane;
         int lane_address;
         int range;
-        start_run();
-        wait_bursts(expected_bursts / 4);
         step("writing lane tables and locked registers of enabled separations");
         for (int k = 0; k < 4; k++)
             for (int r = 0; r < 4; r++)
@@ -1550,8 +1566,6 @@ module rie_top_tb;
                 end
             end
         end
-        wait_traffic_done();
-        check_run();
     endtask
 
     // Set the models for a run
@@ -1604,7 +1618,7 @@ module rie_top_tb;
             test_name = "basic";
         case (test_name)
             "offset10", "offset16", "offset28", "lastseg", "errors", "tkeep", "workload": case_name = test_name;
-            "axi", "core_reset", "apb_reset", "tablewrite": case_name = "control";
+            "axi", "core_reset", "apb_reset": case_name = "control";
             default: case_name = "basic";
         endcase
         step($sformatf("test %s on case top_%s, clk period %0.3f ns", test_name, case_name, clk_period));
@@ -1655,10 +1669,6 @@ module rie_top_tb;
             "apb_reset": begin
                 configure(12, 0, 0, 0, 2, 10);
                 test_apb_reset();
-            end
-            "tablewrite": begin
-                configure(12, 0, 0, 0, 2, 11);
-                test_tablewrite();
             end
             "workload": begin
                 configure(12, 0, 0, 10, 2, 12);
