@@ -1,10 +1,10 @@
 # Core clock figures
 
 # Lane latency
-# The lane's registers sit 1.4 to 1.8 ns behind its clk pin at the slow corner
-# after its clock tree (lane run at 3806da0, global-routed), so the taps count
-# about their mean.
-set lane_latency 1.65
+# The routed and extracted lane's registers sit 0.9 to 1.3 ns behind its clk
+# pin at the slow corner (lane run at 3806da0), so the taps count about their
+# mean. The tree builder's own estimate before routing reads up to 2.1 ns.
+set lane_latency 1.10
 
 # Read the late rising arrival at a pin, in ns
 proc clock_arrival {pin} {
