@@ -7,62 +7,6 @@ set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
-# Delay the SRAM clock pins to their registers
-# The tree builder hangs each SRAM pair right below its tap, about 0.4 ns
-# ahead of the pair's read registers, which counts fully into the core skew.
-# One delay cell goes ahead of each SRAM clock pin, the largest that keeps
-# the pin within 50 ps past its group's mean.
-source flow/rie_top/clock.tcl
-estimate_parasitics -placement
-set arrivals [clock_group_arrivals $lane_latency]
-set sram_delays 0
-foreach sram [$block getInsts] {
-  if {![[$sram getMaster] isBlock] || [[$sram getMaster] getName] eq "rie_lane"} {
-    continue
-  }
-  set clock_pin [$sram findITerm A_CLK]
-  set group [clock_tap $clock_pin]
-  set times [dict get $arrivals $group]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set before [clock_arrival [get_pins [$sram getName]/A_CLK]]
-  foreach delay_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} {
-    set name clock_delay_sram_[incr sram_delays]
-    set input [$clock_pin getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    $clock_pin disconnect
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect $output
-    $clock_pin connect $output
-    set box [$clock_pin getBBox]
-    $cell setLocation [$box xMin] [$box yMax]
-    $cell setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set after [clock_arrival [get_pins [$sram getName]/A_CLK]]
-    if {$after <= $mean + 0.05} {
-      puts [format "global_route: %s clock %.3f ns, %s, now %.3f ns against its group's mean %.3f" \
-        [$sram getName] $before $delay_cell $after $mean]
-      break
-    }
-
-    # Take the cell out again if it overshoots
-    $clock_pin disconnect
-    [$cell findITerm A] disconnect
-    [$cell findITerm X] disconnect
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $output
-    $clock_pin connect $input
-    incr sram_delays -1
-  }
-}
-global_connect
-detailed_placement -max_displacement {1500 1200}
-if {$sram_delays > 0} {
-  set_dont_touch [get_nets clock_delay_sram_*]
-  set_dont_touch [get_cells clock_delay_sram_*]
-}
-
 # Protect the lanes' pins from antennas
 # The lane's abstract has no antenna figures, so the router cannot see the
 # gate area behind a lane input or the wire that a lane output drives. A
