@@ -1,10 +1,10 @@
 # Core clock figures
 
 # Lane latency
-# The routed and extracted lane's registers sit 0.9 to 1.3 ns behind its clk
-# pin at the slow corner (lane run at 3806da0), so the taps count about their
-# mean. The tree builder's own estimate before routing reads up to 2.1 ns.
-set lane_latency 1.10
+# The routed and extracted lane's registers sit 1.50 to 1.91 ns behind its clk
+# pin at the slow corner (lane run at 31d7f97, scripts/clock_tree.tcl), so the
+# taps count about their mean.
+set lane_latency 1.70
 
 # Read the late rising arrival at a pin, in ns
 proc clock_arrival {pin} {
