@@ -57,8 +57,8 @@ for the top bench).
        stream never stalls while credits are held. Timed at the AXI port,
        the tiles inside each band take 64 cycles a block. The earlier 119
        came from credit returns on the stream side, which runs up to a
-       tile ahead of the pixels. The run fails at its band changes, which
-       DR-21 covers.
+       tile ahead of the pixels. The band changes take 65 since the fix
+       of DR-21.
    * - DR-5
      - Reading and refilling each word halves the segment drain, so four
        separations need 97 to 129% of the W channel.
@@ -212,10 +212,13 @@ Findings from the first synthesis and placement runs
        5.4. The top's own logic is over the 42,000 cells that its locked
        planned size allows.
      - serious
-     - Open. The storage that drives it is the transform's buffers, the
-       tables in flops, the block register and the router's chunk slots.
-       The outlines follow the synthesized area as the plan states, the
-       top's width follows the lanes, and the chain count is listed as open.
+     - Open for the lane. The storage that drives it is the transform's
+       buffers, the tables in flops and the block register. The outlines
+       follow the synthesized area as the plan states, the top's width
+       follows the lanes, and the chain count is listed as open. The top's
+       wide registers that load on one enable now load through clock
+       gates, which brings its own logic to 34,729 cells, under the
+       42,000 (``make top-synth-rtl``).
      - Run records of the first synthesis and placement of each level.
 
 Findings from the top testbench
@@ -247,18 +250,20 @@ Findings from the top testbench
        cycles ends after one burst from each separation, as the line the
        tile needs is written.
      - serious
-     - Open. The W channel needs more drain bandwidth, for example beats
-       built from two separations' buffers in alternate cycles so that it
-       moves one beat a cycle, or a drain that starts further ahead of the
-       band end. At one beat a cycle the 1,024 beats take about 1,140
-       cycles with ``m_axi_wready`` low a tenth of the time (an estimate),
-       so the run must show whether the wait is gone.
-     - ``top:workload`` (both bands of every separation start at an odd
-       column, so the band change is timed over one tile): 153, 154, 154
-       and 90 cycles a block at the AXI port, where the interval also holds
-       the drain of the previous band's lines. ``top:offset10``,
-       ``top:offset16`` and ``top:offset28`` print their band-change
-       intervals (146, 129 and 142 at the worst).
+     - Each writer reads a line into an eight-word burst buffer and asks
+       for the burst once the line's third beat is held. The AXI master
+       invites the owner a cycle ahead into a data register backed by a
+       spare register, so the W channel moves one beat a cycle and the
+       next separation's burst follows at once. Each separation drains
+       its lowest finished line first. The plan derives the drain figures:
+       the band end's 1,024 beats take about 1,140 cycles with
+       ``m_axi_wready`` low one cycle in ten (an estimate), overlapped
+       with the last tile and the next.
+     - ``top:workload``: 65 cycles a block across the band change for
+       every separation (1,029 to 1,040 cycles, against 153, 154, 154 and
+       90 before), 64 inside the bands. ``top:offset10``,
+       ``top:offset16`` and ``top:offset28`` give 65, 64 and 65 at their
+       band changes (146, 129 and 142 before).
 
 Two smaller points were folded into the plan without a separate test:
 the transposed read needs a 32-coefficient input buffer in the

@@ -794,6 +794,10 @@ lane window ends at once with ``apb_pslverr``. The DMA and the band
 memory controller share this reset.
 
 An APB reset alone leaves the core running and clears the APB side.
+The APB side leaves reset two ``pclk`` cycles after ``presetn`` rises.
+An access whose setup phase falls in those cycles is taken in its access
+phase, so an access may start in the first cycle after ``presetn``
+rises. At any other time an access starts only in its setup phase.
 The APB side holds an access's address, direction, strobes and write
 data in registers that reset does not clear, loaded only when it raises
 a new request and kept until the core has finished or dropped that

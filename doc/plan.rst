@@ -51,8 +51,8 @@ therefore take 1,056 cycles.
      - 36%
      - 256 masked writes and 128 drain reads in 1,056 cycles
    * - AXI W channel use
-     - 48%
-     - four separations x 64 beats x 2 cycles in 1,056 cycles
+     - 24%
+     - four separations x 64 beats x 1 cycle in 1,056 cycles
 
 Lane
 ----
@@ -164,6 +164,66 @@ pixel with the background value latched at the band's first tile, so no
 fill pass is needed. The AXI write master drains finished lines as
 64-byte INCR bursts of four 128-bit beats, one burst a line, with the
 separation as the burst ID.
+
+Segment drain
+~~~~~~~~~~~~~
+
+Each writer reads a finished line's eight words from its own buffer port
+into an eight-word burst buffer, word ``w`` into place ``w``, and asks
+the AXI master for the burst once the line's third beat is held. The
+placement writes keep priority on the port, and the drain reads take the
+free cycles. The master grants the bursts round-robin and invites the
+owner of the oldest burst one cycle ahead. Its data register is backed
+by a spare register that takes the beat arriving while ``m_axi_wready``
+is low, so the W channel moves one beat a cycle whenever bursts wait, and
+the next burst, usually another separation's, follows the last beat of
+the one before. The next line's words fill the places as the beats
+leave. Each separation drains its lowest finished line first, because
+the tiles write lines in that order and a line of a half is free for the
+next segment only once it is drained.
+
+At a band end the last tile finishes two segments, so every separation
+has 64 lines to drain in that tile instead of the usual 16. The lines
+finish in line order across the tile and drain behind it, and the next
+band's first tile needs its lines of both halves in the same order.
+
+.. list-table:: Drain figures
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Drain reads per segment
+     - 256
+     - 32 lines x 8 words, each read once
+   * - Buffer port per segment
+     - 768 of 2,112 cycles
+     - 512 placement writes and 256 drain reads over two tiles
+   * - One separation alone
+     - 13 cycles a line
+     - 5 cycles from a line's request to the next line's first read, and
+       8 more until that line's sixth word is captured and it asks
+   * - W channel, four separations
+     - 4 cycles a burst
+     - channel-bound, since four writers offer 16 beats per 13 cycles
+   * - W channel inside a band
+     - 27%
+     - 4 x 64 beats in 1,056 cycles, with ``m_axi_wready`` low one cycle
+       in ten
+   * - W channel at a band end
+     - about 1,140 cycles
+     - 1,024 beats with ``m_axi_wready`` low one cycle in ten, overlapped
+       with the last tile and the next
+   * - W channel over the band end's two tiles
+     - 81%
+     - 1,024 and 512 beats in 2,112 cycles, with ``m_axi_wready`` low one
+       cycle in ten
+
+The channel figures with ``m_axi_wready`` low are estimates for the
+testbench's workload pattern, in which ``m_axi_wready`` is low in a
+random tenth of the cycles. The workload run measures the outcome at the
+AXI port, where the band change takes 65 cycles a block (design review
+DR-21).
 
 Clocks, resets and modes
 ------------------------
@@ -302,7 +362,16 @@ The first synthesis came out far above these figures, so
 the size is the transform's buffers, the tables in flops, the block
 register and the router's chunk slots.
 
-.. list-table:: Measured sizes (lane: third placement run, top: first synthesis run)
+The library has no flop with an enable, so a register that loads on an
+enable costs a multiplexer for every bit. In the top, every wide register
+that loads on a single enable is clocked through a clock gate instead:
+the router's chunk slots, the drain burst buffers, the AXI data and spare
+registers, the serializers' and writers' input registers, the separation
+registers, the lane requests and both sides of the APB crossing. This
+took the top's own logic from 43,693 to 34,729 cells, the drain burst
+buffers of design review DR-21 included.
+
+.. list-table:: Measured sizes (lane: third placement run, top: synthesis with the lane as a black box)
    :header-rows: 1
 
    * - Item
@@ -310,10 +379,10 @@ register and the router's chunk slots.
      - Top's own logic
    * - Cells, without buffers and tie cells
      - 43,981
-     - 43,693
+     - 34,729
    * - Flops
      - 7,729
-     - 7,648
+     - 8,808
    * - Outline
      - 1,733 x 1,157 um die at 52%
      - set by four lanes in a row (about 7.05 mm) at 2:1

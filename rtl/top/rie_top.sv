@@ -115,11 +115,13 @@ module rie_top (
   );
 
   // Serve APB
-  // apb_pprot is ignored, and apb_penable is not needed by the slave.
+  // apb_pprot is ignored.
   top_apb u_apb (
     .pclk           (pclk),
     .apb_reset_n    (apb_reset_n),
+    .scan_en        (scan_en),
     .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata),
@@ -144,6 +146,7 @@ module rie_top (
   top_regs u_regs (
     .clk           (clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .request       (request),
     .hold_address  (hold_address),
     .hold_write    (hold_write),
@@ -179,6 +182,7 @@ module rie_top (
   top_router u_router (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tready   (s_axis_tready),
     .s_axis_tdata    (s_axis_tdata),
@@ -198,6 +202,7 @@ module rie_top (
   top_serializer u_serializer0 (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .enable    (enable[0]),
     .beat_valid(stream_valid[0]),
     .beat_data (stream_data[0]),
@@ -211,6 +216,7 @@ module rie_top (
   top_serializer u_serializer1 (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .enable    (enable[1]),
     .beat_valid(stream_valid[1]),
     .beat_data (stream_data[1]),
@@ -224,6 +230,7 @@ module rie_top (
   top_serializer u_serializer2 (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .enable    (enable[2]),
     .beat_valid(stream_valid[2]),
     .beat_data (stream_data[2]),
@@ -237,6 +244,7 @@ module rie_top (
   top_serializer u_serializer3 (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .enable    (enable[3]),
     .beat_valid(stream_valid[3]),
     .beat_data (stream_data[3]),
@@ -370,6 +378,7 @@ module rie_top (
   top_band_writer u_writer0 (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .enable     (enable[0]),
     .offset     (offset[0]),
     .background (background[0]),
@@ -395,6 +404,7 @@ module rie_top (
   top_band_writer u_writer1 (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .enable     (enable[1]),
     .offset     (offset[1]),
     .background (background[1]),
@@ -420,6 +430,7 @@ module rie_top (
   top_band_writer u_writer2 (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .enable     (enable[2]),
     .offset     (offset[2]),
     .background (background[2]),
@@ -445,6 +456,7 @@ module rie_top (
   top_band_writer u_writer3 (
     .clk        (clk),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .enable     (enable[3]),
     .offset     (offset[3]),
     .background (background[3]),
@@ -471,6 +483,7 @@ module rie_top (
   top_axi_master u_axi (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .burst_valid  (burst_valid),
     .burst_ready  (burst_ready),
     .burst_addr   (burst_addr),

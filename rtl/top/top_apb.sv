@@ -2,7 +2,9 @@
 module top_apb (
   input  logic pclk,
   input  logic apb_reset_n,
+  input  logic scan_en,
   input  logic apb_psel,
+  input  logic apb_penable,
   input  logic apb_pwrite,
   input  logic [15:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -30,9 +32,12 @@ module top_apb (
   logic acknowledge_sync;
   logic core_running;
   logic start;
+  logic waiting;
+  logic fresh;
   logic local_access;
   logic [31:0] local_data;
   logic raise;
+  logic hold_clk;
 
   // Synchronize acknowledge
   // It reads 1 through an APB reset, so that a request is raised only after a
@@ -67,10 +72,11 @@ module top_apb (
     .q    (irq)
   );
 
+  // Start in the setup phase
+  // An access that waits for the previous acknowledge to fall is started again in each access-phase cycle until its request rises. The first access after a reset may also start in its access phase, since its setup phase can fall in the cycles in which the reset synchronizer still holds this side.
+  assign start = apb_psel && (!apb_penable || waiting || fresh) && !apb_pready && !request;
+
   // Decode local registers
-  // Every response is registered at the setup phase or later, so it always
-  // falls in the access phase and apb_penable is not needed.
-  assign start = apb_psel && !apb_pready && !request;
   assign local_access = (apb_paddr == ID_ADDRESS) || (apb_paddr == STATUS_ADDRESS);
 
   always_comb begin
@@ -88,16 +94,33 @@ module top_apb (
   // Hold the access for the core
   // These registers have no reset, so an APB reset cannot change an access
   // that the core may be taking. They load only when a request is raised.
-  always_ff @(posedge pclk) begin
-    if (raise) begin
-      hold_address <= apb_paddr;
-      hold_write <= apb_pwrite;
-      hold_strobe <= apb_pstrb;
-      hold_wdata <= apb_pwdata;
-    end
+  rie_clock_gate u_hold_gate (
+    .clk        (pclk),
+    .enable     (raise),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_address <= apb_paddr;
+    hold_write <= apb_pwrite;
+    hold_strobe <= apb_pstrb;
+    hold_wdata <= apb_pwdata;
   end
 
   // Run the transfer
+  always_ff @(posedge pclk or negedge apb_reset_n) begin
+    if (!apb_reset_n) begin
+      waiting <= 1'b0;
+      fresh <= 1'b1;
+    end else begin
+      waiting <= start && !local_access && core_running && acknowledge_sync;
+      if (start || !apb_psel) begin
+        fresh <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge pclk or negedge apb_reset_n) begin
     if (!apb_reset_n) begin
       request <= 1'b0;

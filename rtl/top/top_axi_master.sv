@@ -2,6 +2,7 @@
 module top_axi_master (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [3:0] burst_valid,
   output logic [3:0] burst_ready,
   input  logic [3:0][31:6] burst_addr,
@@ -58,10 +59,20 @@ module top_axi_master (
   logic load;
   logic [127:0] load_data;
   logic load_last;
+  logic send;
+  logic head_from_spare;
+  logic head_from_load;
+  logic spare_from_load;
   logic data_valid;
   logic data_valid_next;
   logic [127:0] data;
   logic data_last;
+  logic spare_valid;
+  logic spare_valid_next;
+  logic [127:0] spare_data;
+  logic spare_last;
+  logic data_clk;
+  logic spare_clk;
 
   // Response channel
   logic response_ready;
@@ -159,36 +170,69 @@ module top_axi_master (
     end
   end
 
-  // Data register
-  // Invite a beat only when the data register will be free, because the ready is registered.
+  // Data and spare registers
+  // The spare register takes the beat that arrives while the port stalls, so a writer can be invited a cycle ahead and the channel still moves one beat a cycle.
   always_comb begin
-    data_valid_next = load || (data_valid && !m_axi_wready);
+    send = data_valid && m_axi_wready;
+    head_from_spare = send && spare_valid;
+    head_from_load = load && (!data_valid || (send && !spare_valid));
+    spare_from_load = load && data_valid && !(send && !spare_valid);
+    data_valid_next = head_from_spare || head_from_load || (data_valid && !send);
+    spare_valid_next = spare_from_load || (spare_valid && !send);
   end
 
+  // Invite the owner while the spare register will be free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_valid <= 1'b0;
+      spare_valid <= 1'b0;
       ready <= 4'b0000;
     end else begin
       data_valid <= data_valid_next;
+      spare_valid <= spare_valid_next;
       ready <= 4'b0000;
-      if (!data_valid_next && (order_count_next != 3'd0)) begin
+      if (!spare_valid_next && (order_count_next != 3'd0)) begin
         ready[owner_next] <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      data <= load_data;
-    end
+  // Gate the beat registers
+  rie_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (head_from_spare || head_from_load),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  rie_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_from_load),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= spare_valid ? spare_data : load_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= load_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_last <= 1'b0;
-    end else if (load) begin
-      data_last <= load_last;
+      spare_last <= 1'b0;
+    end else begin
+      if (head_from_spare) begin
+        data_last <= spare_last;
+      end else if (head_from_load) begin
+        data_last <= load_last;
+      end
+      if (spare_from_load) begin
+        spare_last <= load_last;
+      end
     end
   end
 

@@ -1,7 +1,8 @@
-// Segment drain beat assembly
+// Segment drain burst buffer
 module top_band_beats (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic read_start,
   input  logic [2:0] read_word,
   input  logic [63:0] read_data,
@@ -17,24 +18,19 @@ module top_band_beats (
   output logic beat_last
 );
 
-  localparam int WORD_CREDITS = 4;
+  localparam logic [3:0] WORD_PLACES = 4'd8;
 
   logic issue_valid;
   logic [2:0] issue_word;
   logic memory_valid;
   logic [2:0] memory_word;
   logic [63:0] capture_data;
-  logic capture_odd;
-  logic capture_last;
   logic [63:0] word_data;
 
-  logic [1:0] entry_valid;
-  logic [63:0] entry_low [2];
-  logic [63:0] entry_high [2];
-  logic [1:0] entry_last;
-  logic write_pointer;
-  logic read_pointer;
-  logic [2:0] words_held;
+  logic [7:0][63:0] place;
+  logic [3:0] beat_full;
+  logic [1:0] read_beat;
+  logic [3:0] words_held;
   logic pop;
 
   // Read information pipeline
@@ -56,8 +52,6 @@ module top_band_beats (
     capture_word <= memory_word;
   end
 
-  assign capture_odd = capture_word[0];
-  assign capture_last = (capture_word == 3'd7);
   assign pipeline_empty = !issue_valid && !memory_valid && !capture_valid;
 
   // Capture the macro output
@@ -73,50 +67,58 @@ module top_band_beats (
     end
   end
 
-  // Beat entries
+  // Word places
+  // Word w of a line always lands in place w, so one line fills the buffer
+  // and the next line's words follow its beats out place by place.
+  for (genvar w = 0; w < 8; w++) begin : gen_place
+    logic gated_clk;
+    logic [63:0] value;
+
+    rie_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (capture_valid && (capture_word == 3'(w))),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= word_data;
+    end
+
+    assign place[w] = value;
+  end
+
+  // Track full beats
   assign pop = beat_valid && beat_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      entry_last <= 2'b00;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      beat_full <= 4'b0000;
+      read_beat <= 2'd0;
     end else begin
       if (pop) begin
-        entry_valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
+        beat_full[read_beat] <= 1'b0;
+        read_beat <= read_beat + 2'd1;
       end
-      if (capture_valid && capture_odd) begin
-        entry_valid[write_pointer] <= 1'b1;
-        entry_last[write_pointer] <= capture_last;
-        write_pointer <= !write_pointer;
+      if (capture_valid && capture_word[0]) begin
+        beat_full[capture_word[2:1]] <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture_valid && !capture_odd) begin
-      entry_low[write_pointer] <= word_data;
-    end
-    if (capture_valid && capture_odd) begin
-      entry_high[write_pointer] <= word_data;
     end
   end
 
   // Word credits
-  // Count each word from its read until its beat leaves, and start a read only when its word has a place.
+  // Count each word from its read until its beat leaves, and start a read only when its place is free.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      words_held <= 3'd0;
+      words_held <= 4'd0;
     end else begin
-      words_held <= words_held + {2'b00, read_start} - (pop ? 3'd2 : 3'd0);
+      words_held <= words_held + {3'b000, read_start} - (pop ? 4'd2 : 4'd0);
     end
   end
 
-  assign read_allowed = (words_held < 3'(WORD_CREDITS)) || pop;
-  assign beat_valid = entry_valid[read_pointer];
-  assign beat_data = {entry_high[read_pointer], entry_low[read_pointer]};
-  assign beat_last = entry_last[read_pointer];
+  assign read_allowed = (words_held < WORD_PLACES) || pop;
+  assign beat_valid = beat_full[read_beat];
+  assign beat_data = {place[{read_beat, 1'b1}], place[{read_beat, 1'b0}]};
+  assign beat_last = (read_beat == 2'd3);
 
 endmodule

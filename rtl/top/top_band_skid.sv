@@ -2,6 +2,7 @@
 module top_band_skid (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic flush,
   input  logic in_valid,
   output logic in_ready,
@@ -37,6 +38,9 @@ module top_band_skid (
   logic spare_valid_next;
   logic head_load;
   logic spare_load;
+  logic head_clk;
+  logic spare_clk;
+  logic tag_clk;
 
   // Entry moves
   always_comb begin
@@ -69,30 +73,50 @@ module top_band_skid (
   end
 
   // Entry data
-  // The data registers load without looking at in_valid, which keeps that late input off their enables. Their valid flags decide.
-  always_ff @(posedge clk) begin
+  // The data registers load without looking at in_valid, which keeps that late input off their clock gates. Their valid flags decide.
+  rie_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_from_spare || head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  rie_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (spare_load),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_from_spare) begin
       head_data <= spare_data;
       head_first <= spare_first;
       head_last <= spare_last;
-    end else if (head_load) begin
+    end else begin
       head_data <= in_data;
       head_first <= in_first;
       head_last <= in_last;
     end
-    if (spare_load) begin
-      spare_data <= in_data;
-      spare_first <= in_first;
-      spare_last <= in_last;
-    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= in_data;
+    spare_first <= in_first;
+    spare_last <= in_last;
   end
 
   // Tile tag
   // Only a tile's first beat needs the tag, and two such beats are never held at once. One register serves both entries.
-  always_ff @(posedge clk) begin
-    if (take && in_first && !in_last) begin
-      tag <= in_tag;
-    end
+  rie_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (take && in_first && !in_last),
+    .test_enable(scan_en),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag <= in_tag;
   end
 
   assign in_ready = ready;

@@ -2,6 +2,7 @@
 module top_band_writer (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
   input  logic [10:0] offset,
   input  logic [7:0] background,
@@ -114,6 +115,7 @@ module top_band_writer (
   logic priority_half;
   logic [1:0] drain_choice [2];
   logic [1:0] line_ready;
+  logic [4:0] choice_line [2];
   logic half_one_older;
   logic same_band;
   logic pick_half;
@@ -178,6 +180,7 @@ module top_band_writer (
   top_band_skid u_skid (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .flush    (flush),
     .in_valid (pix_valid),
     .in_ready (pix_ready),
@@ -253,20 +256,33 @@ module top_band_writer (
   end
 
   // Drain line choice
-  // Drain the older segment first. Around a band end, when both halves hold one band's segments, the half that the next band's first tile needs goes first.
+  // Drain the lowest line first, since tiles write lines in that order and a line of a half is free for the next segment only once drained. On a tie the older segment goes first, except around a band end, when both halves hold one band's segments and the half that the next band's first tile needs goes first.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
-      if (slot_active[{h[0], !fill_generation[h]}]) begin
-        drain_choice[h] = {h[0], !fill_generation[h]};
+      logic [1:0] old_slot;
+      logic [1:0] fill_slot;
+      logic old_ready;
+      logic fill_ready;
+      old_slot = {h[0], !fill_generation[h]};
+      fill_slot = {h[0], fill_generation[h]};
+      old_ready = (slot_drained[old_slot] < slot_finished[old_slot]);
+      fill_ready = (slot_drained[fill_slot] < slot_finished[fill_slot]);
+      if (old_ready && (!fill_ready || (slot_drained[old_slot] <= slot_drained[fill_slot]))) begin
+        drain_choice[h] = old_slot;
       end else begin
-        drain_choice[h] = {h[0], fill_generation[h]};
+        drain_choice[h] = fill_slot;
       end
-      line_ready[h] = (slot_drained[drain_choice[h]] < slot_finished[drain_choice[h]]);
+      line_ready[h] = old_ready || fill_ready;
+      choice_line[h] = slot_drained[drain_choice[h]][4:0];
     end
     half_one_older = 1'((slot_stamp[drain_choice[1]] - slot_stamp[drain_choice[0]]) >> 2);
     same_band = (slot_band[drain_choice[0]] == slot_band[drain_choice[1]]);
     if (line_ready[0] && line_ready[1]) begin
-      pick_half = (priority_active && same_band) ? priority_half : half_one_older;
+      if (choice_line[0] != choice_line[1]) begin
+        pick_half = (choice_line[1] < choice_line[0]);
+      end else begin
+        pick_half = (priority_active && same_band) ? priority_half : half_one_older;
+      end
     end else begin
       pick_half = line_ready[1];
     end
@@ -653,11 +669,16 @@ module top_band_writer (
         drain_slot <= candidate_slot;
         drain_line <= slot_drained[candidate_slot][4:0];
         drain_word <= 4'd0;
-        burst_valid_q <= 1'b1;
         burst_address_q <= slot_address[candidate_slot];
       end
       if (read_issue) begin
         drain_word <= drain_word + 4'd1;
+      end
+
+      // Ask for the burst once the line's third beat is buffered
+      // The master invites the first beat three cycles after the request at the earliest, so the last two words normally arrive before their beat is due. A word held up by placement writes only leaves a gap in the channel.
+      if (capture_valid && (capture_word == 3'd5)) begin
+        burst_valid_q <= 1'b1;
       end
       if (burst_valid_q && burst_ready) begin
         burst_valid_q <= 1'b0;
@@ -717,8 +738,9 @@ module top_band_writer (
   );
 
   top_band_beats u_beats (
-    .clk            (clk),
-    .rst_n          (rst_n),
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .read_start        (read_issue),
     .read_word         (drain_word[2:0]),
     .read_data         (memory_rdata),

@@ -2,6 +2,7 @@
 module top_regs (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic request,
   input  logic [15:0] hold_address,
   input  logic hold_write,
@@ -55,6 +56,9 @@ module top_regs (
   logic dropped;
   state_t state;
 
+  logic access_clk;
+  logic response_clk;
+  logic register_write;
   logic [15:0] access_address;
   logic access_write;
   logic [3:0] access_strobe;
@@ -107,13 +111,20 @@ module top_regs (
   // Copy the held access
   // The APB side keeps the held registers still from raising the request
   // until the acknowledge, so they are sampled here without a synchronizer.
-  always_ff @(posedge clk or negedge rst_n) begin
+  rie_clock_gate u_access_gate (
+    .clk        (clk),
+    .enable     (state == IDLE && armed && request_sync),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_address <= 16'd0;
       access_write <= 1'b0;
       access_strobe <= 4'd0;
       access_wdata <= 32'd0;
-    end else if (state == IDLE && armed && request_sync) begin
+    end else begin
       access_address <= hold_address;
       access_write <= hold_write;
       access_strobe <= hold_strobe;
@@ -241,39 +252,126 @@ module top_regs (
   // Hold the response
   // The response has no reset, so it cannot change under an APB side that
   // has already seen the acknowledge when a core reset arrives.
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      response_data <= finish_data;
-      response_error <= finish_error;
-    end
+  rie_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (finish),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= finish_data;
+    response_error <= finish_error;
   end
 
   // Write core registers
+  assign register_write = state == EXECUTE && access_write && !refused;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= 4'd0;
-      enable <= 4'd0;
-      offset <= '0;
-      background <= '0;
-      base <= '0;
-      pitch <= '0;
-      band <= '0;
-    end else if (state == EXECUTE && access_write && !refused) begin
-      if (irq_enable_hit) begin
-        irq_enable <= access_wdata[3:0];
-      end
-      if (separation_hit) begin
-        case (index)
-          CTRL_INDEX: enable[separation] <= access_wdata[0];
-          OFFSET_INDEX: offset[separation] <= access_wdata[10:0];
-          BACKGROUND_INDEX: background[separation] <= access_wdata[7:0];
-          BASE_INDEX: base[separation] <= access_wdata[31:6];
-          PITCH_INDEX: pitch[separation] <= access_wdata[23:6];
-          BAND_INDEX: band[separation] <= access_wdata[3:0];
-          default: ;
-        endcase
+    end else if (register_write && irq_enable_hit) begin
+      irq_enable <= access_wdata[3:0];
+    end
+  end
+
+  // Gate each separation register
+  // Every register loads on its own write enable, so a clock gate replaces its load multiplexers.
+  for (genvar k = 0; k < 4; k++) begin : gen_separation
+    logic [7:0] load;
+    logic offset_clk;
+    logic background_clk;
+    logic base_clk;
+    logic pitch_clk;
+    logic [10:0] offset_value;
+    logic [7:0] background_value;
+    logic [25:0] base_value;
+    logic [17:0] pitch_value;
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        load[i] = register_write && separation_hit && (separation == 2'(k)) && (index == 3'(i));
       end
     end
+
+    rie_clock_gate u_offset_gate (
+      .clk        (clk),
+      .enable     (load[OFFSET_INDEX]),
+      .test_enable(scan_en),
+      .gated_clk  (offset_clk)
+    );
+
+    rie_clock_gate u_background_gate (
+      .clk        (clk),
+      .enable     (load[BACKGROUND_INDEX]),
+      .test_enable(scan_en),
+      .gated_clk  (background_clk)
+    );
+
+    rie_clock_gate u_base_gate (
+      .clk        (clk),
+      .enable     (load[BASE_INDEX]),
+      .test_enable(scan_en),
+      .gated_clk  (base_clk)
+    );
+
+    rie_clock_gate u_pitch_gate (
+      .clk        (clk),
+      .enable     (load[PITCH_INDEX]),
+      .test_enable(scan_en),
+      .gated_clk  (pitch_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable[k] <= 1'b0;
+        band[k] <= 4'd0;
+      end else begin
+        if (load[CTRL_INDEX]) begin
+          enable[k] <= access_wdata[0];
+        end
+        if (load[BAND_INDEX]) begin
+          band[k] <= access_wdata[3:0];
+        end
+      end
+    end
+
+    always_ff @(posedge offset_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_value <= 11'd0;
+      end else begin
+        offset_value <= access_wdata[10:0];
+      end
+    end
+
+    always_ff @(posedge background_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        background_value <= 8'd0;
+      end else begin
+        background_value <= access_wdata[7:0];
+      end
+    end
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_value <= 26'd0;
+      end else begin
+        base_value <= access_wdata[31:6];
+      end
+    end
+
+    always_ff @(posedge pitch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pitch_value <= 18'd0;
+      end else begin
+        pitch_value <= access_wdata[23:6];
+      end
+    end
+
+    assign offset[k] = offset_value;
+    assign background[k] = background_value;
+    assign base[k] = base_value;
+    assign pitch[k] = pitch_value;
   end
 
   // Register lane status pulses
@@ -333,20 +431,41 @@ module top_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_req <= 4'd0;
-      cfg_write <= 4'd0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        cfg_req[k] <= 1'b0;
-        if (lane_issue && lane == 2'(k)) begin
-          cfg_req[k] <= 1'b1;
-          cfg_write[k] <= access_write;
-          cfg_addr[k] <= access_address[11:2];
-          cfg_wdata[k] <= access_wdata;
-        end
+        cfg_req[k] <= lane_issue && (lane == 2'(k));
       end
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_lane
+    logic request_clk;
+    logic write_value;
+    logic [9:0] address_value;
+    logic [31:0] data_value;
+
+    rie_clock_gate u_request_gate (
+      .clk        (clk),
+      .enable     (lane_issue && (lane == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk  (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_value <= 1'b0;
+        address_value <= 10'd0;
+        data_value <= 32'd0;
+      end else begin
+        write_value <= access_write;
+        address_value <= access_address[11:2];
+        data_value <= access_wdata;
+      end
+    end
+
+    assign cfg_write[k] = write_value;
+    assign cfg_addr[k] = address_value;
+    assign cfg_wdata[k] = data_value;
   end
 
   // Register lane responses

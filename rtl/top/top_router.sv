@@ -2,6 +2,7 @@
 module top_router (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic s_axis_tvalid,
   output logic s_axis_tready,
   input  logic [127:0] s_axis_tdata,
@@ -44,8 +45,8 @@ module top_router (
   end
 
   for (genvar k = 0; k < 4; k++) begin : gen_separation
-    logic [127:0] slot_data [2][2];
-    logic [1:0] slot_keep [2][2];
+    logic [1:0][1:0][127:0] slot_data;
+    logic [1:0][1:0][1:0] slot_keep;
     logic [1:0] slot_count [2];
     logic [1:0] slot_complete;
     logic write_slot;
@@ -69,11 +70,26 @@ module top_router (
                        && slot_count[read_slot] == {1'b0, read_beat} + 2'd1;
 
     // Store the beat
-    always_ff @(posedge clk) begin
-      if (store) begin
-        slot_data[write_slot][receiving] <= input_data;
-        slot_keep[write_slot][receiving] <= input_keep;
+    // Each beat entry loads on one enable, so a clock gate replaces its load multiplexers.
+    for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+      logic gated_clk;
+      logic [127:0] data;
+      logic [1:0] keep;
+
+      rie_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (store && (write_slot == entry[1]) && (receiving == entry[0])),
+        .test_enable(scan_en),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        data <= input_data;
+        keep <= input_keep;
       end
+
+      assign slot_data[entry / 2][entry % 2] = data;
+      assign slot_keep[entry / 2][entry % 2] = keep;
     end
 
     // Track chunk slots

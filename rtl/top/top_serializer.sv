@@ -2,6 +2,7 @@
 module top_serializer (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
   input  logic beat_valid,
   input  logic [127:0] beat_data,
@@ -20,6 +21,10 @@ module top_serializer (
   logic [63:0] word;
   logic skid_valid;
   logic [63:0] skid_data;
+  logic output_load;
+  logic skid_load;
+  logic output_clk;
+  logic skid_clk;
 
   // Pick the next valid word
   // The skid register makes the beat side's ready a flop, so tile_ready only
@@ -64,18 +69,30 @@ module top_serializer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_valid && tile_ready) begin
-      tile_data <= skid_data;
-    end else if (!skid_valid && push && !(tile_valid && !tile_ready)) begin
-      tile_data <= word;
-    end
+  // Gate the word registers
+  assign output_load = (skid_valid && tile_ready) || (!skid_valid && push && !(tile_valid && !tile_ready));
+  assign skid_load = push && tile_valid && !tile_ready;
+
+  rie_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  rie_clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    tile_data <= skid_valid ? skid_data : word;
   end
 
-  always_ff @(posedge clk) begin
-    if (push && tile_valid && !tile_ready) begin
-      skid_data <= word;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= word;
   end
 
 endmodule
