@@ -20,7 +20,8 @@ it read:
      - the same lane at global routing, with its clock tree and estimated
        wires, 1.37 to 1.81 ns behind its ``clk`` pin
    * - Final stage and sign-off
-     - the routed lane, extracted, 0.91 to 1.33 ns behind its ``clk`` pin
+     - the routed lane, extracted; its registers sit 1.50 to 1.74 ns behind
+       its ``clk`` pin by ``scripts/clock_tree.tcl``, run on that lane later
 
 ``make`` from a clean checkout takes every view from the routed lane. The
 lane's placed view puts the load of the lane's whole clock net (13.9 pF) on
@@ -66,9 +67,9 @@ Clock tree and routing
 The clock figures are the flow's own, at the slow corner with the lane counted
 at 1.65 ns behind its pin. The pin-to-tap figure is over the plan's 3.3 ns;
 the 1,000 um trunk stages of ``9b9b04e`` bring it to 3.26 ns at the tree stage
-but were not routed in this run. The routed lane turned out 0.5 ns faster
-than the 1.65 ns the taps were balanced to, so the top's own registers are
-now late against the lanes' by about that much.
+but were not routed in this run. The routed lane's registers sit 1.50 to
+1.74 ns behind its pin by ``scripts/clock_tree.tcl``, around the 1.65 ns that
+the taps were balanced to.
 
 Detailed routing took 14,991 violations after the first pass to none, then
 three rounds of antenna repair (44, 12 and 3 nets), each rerouted to no
@@ -87,9 +88,8 @@ fails by 0.30 ns (TNS -9.07 ns) at the fast corner, first in the ``pclk``
 domain from the APB reset synchronizer into ``u_apb/apb_prdata``. The flow's
 clock figure, which still counts the lane at 1.65 ns behind its pin, is
 3.59 ns of insertion, 0.71 ns of skew and 3.05 ns from the pin to the taps.
-With the lane's measured 0.9 to 1.3 ns, the lanes' registers are clocked
-about 0.5 ns ahead of the top's, which a second tree stage with the routed
-lane's figure would remove.
+An earlier reading of 0.9 to 1.3 ns for the lane came from its view's
+output arcs, not from its registers' clock arrivals, and is withdrawn.
 
 The first sign-off run could not read the final netlist:
 
