@@ -6,7 +6,7 @@ BUILD := $(CURDIR)/build
 
 include flow/common/platform.mk
 
-.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-grt lane-drt lane-final lane-gds lane-gpl-check lane-check top-synth-rtl test cases
+.PHONY: platform lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-cts lane-grt lane-drt lane-eco lane-final lane-gds lane-gpl-check lane-check top-synth-rtl test cases
 
 # Run-time platform
 
@@ -72,9 +72,16 @@ lane-drt: $(LANE)/5_3_drt.odb
 $(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
+lane-eco: $(LANE)/5_4_eco.odb
+
+$(LANE)/5_4_eco.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/eco.tcl flow/rie_lane/eco.tcl
+	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc EXTRACT_DB=$(LANE)/5_3_drt.odb EXTRACT_SPEF=$(LANE)/5_3_drt.spef \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LANE)/logs/extract.log flow/common/extract.tcl
+	$(call lane_stage,eco)
+
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_lane/final.tcl
+$(LANE)/6_final.odb: $(LANE)/5_4_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_lane/final.tcl
 	$(call lane_stage,final)
 
 # Lane GDS

@@ -9,7 +9,7 @@ file mkdir $reports
 # Route in detail and fill the rows
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
-route_and_fill $reports
+route_and_fill $reports 5_3
 
 # Report and save
 source flow/common/report.tcl

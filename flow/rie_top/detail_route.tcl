@@ -10,7 +10,7 @@ file mkdir $reports
 # The layers are those of global routing.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-TopMetal1
 source flow/common/route.tcl
-set antenna_nets [route_and_fill $reports]
+set antenna_nets [route_and_fill $reports 5_3]
 puts "detail_route: $antenna_nets nets break the antenna rules"
 global_connect
 

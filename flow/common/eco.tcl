@@ -1,0 +1,72 @@
+# Routed-database change
+
+# Repair on the extracted wires and route the changed nets again
+# Capacitance, slew, fanout and hold are repaired on the routed database's own
+# parasitics, extracted in a session before, since the global-route estimate
+# missed the longest detours by half. Only new and resized cells may move, and
+# only the nets on them lose their wires. Returns the number of nets still
+# over the antenna rules.
+proc eco_repair {reports spef} {
+  set block [ord::get_db_block]
+
+  # Read the routed wires' parasitics into every corner
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
+  report_worst_slack -min
+
+  # Note each cell's place and master
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Repair
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 0.02
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Free the wires of every net on a new, resized or moved cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+
+  # Route in detail, repair antennas and fill the rows
+  return [route_and_fill $reports 5_4]
+}
