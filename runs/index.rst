@@ -130,3 +130,21 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not reached
      - 9,730,962 with macros, 39%
+   * - :doc:`lane_second_route`
+     - lane
+     - routed, change stage, GDS, sign-off (misses listed; DRC unfinished)
+     - -1.064 (sign-off, slow, extracted)
+     - -22.7
+     - met after the change stage
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,215,248 with macros, 62%
+   * - :doc:`rie_top_second_route`
+     - top
+     - detailed route reached 0 violations; antenna repair cut off by a machine stop, no final stage or sign-off
+     - -0.01 (flow, global route)
+     - -0.01
+     - +0.05
+     - 0
+     - 0 router markers
+     - not recorded

@@ -75,9 +75,9 @@ Its lines, in short:
 
 .. code-block:: text
 
-   PASS  size, bench, structure, placement, antenna, crossings, grid, equiv,
-         macros, parasitics, corners, coverage, mutants, gatesim, exceptions,
-         constrained, sdc, power, rtl, ir, routing, lvs
+   PASS  lock, size, bench, structure, placement, antenna, crossings, grid,
+         equiv, macros, parasitics, corners, coverage, mutants, gatesim,
+         exceptions, constrained, sdc, power, rtl, ir, routing, lvs
    OPEN  electrical   11 of 19 items passed
            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_backend/u_coef_buffer/u_sram/u_high/A_ADDR[1] 0.7147 ns (at most 0.5952)
            fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_backend/u_coef_buffer/u_sram/u_high/A_DOUT[8] 106.1 fF (at most 64)
@@ -94,3 +94,87 @@ so the capacitance margin at global route did not cover them. The clock-slew
 item is a gated branch of the dequantizer's table whose four registers lie
 650 um apart, since placement does not keep an entry's registers together.
 The hold item is 5.6 ps on four SRAM data inputs.
+
+DRC had not ended when this record was written, after 100 minutes. The
+decks that ended (front, back, wells and the extra decks 1, 2, 3 and 5)
+report no item; extra decks 0 and 4, each run flat on one thread, were still
+running, so DRC is not judged. The static drop is 0.07% fed over the 23
+TopMetal1 pin shapes of each supply. Sign-off's table of instances sums to
+60.7 mW for the workload at the typical corner (internal 46.4 mW, switching
+14.3 mW); its report, which gives the check's own figure, is written only at
+the end of the run.
+
+The project's own scripts on the final lane: utilization 51.99% at the
+floorplan and 61.64% routed, hold buffers 0.29% of the cell area (189), the
+worst current density 2.0% of a via's limit, no 512x64 in any netlist or DEF,
+all six scan chains shift a pattern through (1,300 or 1,301 flops each, over
+the 1,000 allowed), and no control output is unknown after reset. The
+clock-tree script fails the lane on its 1.911 ns insertion.
+
+Change stage
+------------
+
+The SRAM loads, the fanout misses and the hold item are what a change on the
+routed database can mend, so the flow now has one between detailed routing
+and the final stage (``make lane-eco``, ``flow/common/eco.tcl``). Its first
+version extracted the wires in the same session as the reroute, and the
+router then refused the extracted database:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(507.36, 959.7) end=(509.605, 961.69), layer Metal2 on net net120
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(609.6, 0.42) end=(610.08, 0.84), layer Metal2 on net cfg_rdata[11]
+
+Extraction now runs in a session of its own. The stage repairs capacitance,
+slew, fanout and hold on those parasitics, keeps every unchanged cell where
+it is, and routes the changed nets again with the detailed-route stage's
+antenna rounds. On this run's database (``78707b3``) it added 17 buffers and
+5 hold buffers, routed 41 nets again to no violation, and one antenna round
+left no antenna fault. By the final stage's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the change
+     - After
+   * - Setup, slow corner
+     - -0.71 ns (TNS -10.88 ns)
+     - -0.71 ns (TNS -11.10 ns)
+   * - Hold, fast corner
+     - +0.01 ns
+     - +0.04 ns
+   * - SRAM read-data pins over 64 fF
+     - 7, worst 0.10 pF
+     - 2, worst 0.08 pF
+   * - Fanout over 8
+     - 10 pins
+     - 1 pin (9)
+   * - Slew over the limit
+     - ``A_ADDR[1]``, 0.65 ns
+     - ``A_ADDR[1]``, 0.65 ns
+
+The new buffers cannot sit inside the SRAMs' halo, so the read-data wires
+from the east SRAM still run 20 um or more before they reach one, and the
+address pin's slew comes from its long wire, which the repair does not
+shorten. Both call for the read registers and address drivers to be placed
+at the pins in the floorplan.
+
+``signoff run signoff/rie_lane.toml --only slack,electrical,clocks,structure,equiv,antenna,routing,grid``
+on the changed layout (its GDS streamed by ``make lane-gds``) confirms it:
+hold is met at every corner, and two read-data pins and the address pin
+remain. DRC and LVS were not run on the changed layout.
+
+.. code-block:: text
+
+   PASS  structure, equiv, antenna, grid, routing
+   OPEN  electrical   11 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_backend/u_coef_buffer/u_sram/u_high/A_DOUT[14] 91.54 fF (at most 64), u_backend/u_coef_buffer/u_sram/u_high/A_DOUT[15] 72.55 fF (at most 64)
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_backend/u_coef_buffer/u_sram/u_high/A_ADDR[1] 0.7144 ns (at most 0.5952)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -1.0643 ns (at least 0), u_aligner/window_head[7]$_DFF_PN0_/Q to u_aligner/window_head[1]$_DFF_PN0_/D; 64 of 15945 endpoints miss, by 22.7 ns in all
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/typ_1p20V_25C: 196.42 ps (at most 150), u_dequant/g_entry[15].value[13]$_DFF_P_/CLK; 2 of 7801 pins over
+
+The top of :doc:`rie_top_second_route` reads the views and GDS of the lane
+before the change.
