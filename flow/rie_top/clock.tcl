@@ -12,8 +12,8 @@ proc clock_arrival {pin} {
 }
 
 # Find the trunk tap above a clock sink
-# The walk climbs through the tree's buffers until it meets a buffer named
-# as a tap by the trunk.
+# The walk climbs through the tree's buffers and the clock gates until it
+# meets a buffer named as a tap by the trunk.
 proc clock_tap {iterm} {
   while {1} {
     set driver [[$iterm getNet] getFirstOutput]
@@ -25,6 +25,9 @@ proc clock_tap {iterm} {
       return $group
     }
     set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
     if {$iterm eq "NULL"} {
       return {}
     }

@@ -13,19 +13,37 @@ set_wire_rc -clock -layer Metal5
 source flow/rie_top/trunk.tcl
 source flow/rie_top/clock.tcl
 
+# Find the gated clocks
+# With a list of nets the tree builder builds nothing behind a clock gate
+# that the list leaves out, so every gate's output is listed too. The nets
+# are renamed first, since the tree builder finds no net whose name holds
+# escaped brackets (CTS-0056).
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+    set name clock_gated_[llength $gated_nets]
+    [$gated getNet] rename $name
+    lappend gated_nets $name
+  }
+}
+puts "cts: [llength $gated_nets] gated clock nets"
+
 # Build the trees below the taps and the APB tree
 # The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
-# eight at most and the root is rebuffered every 100 um. The trunk has its
-# own wide rule, so the tree builder adds none.
+# eight at most. Roots are rebuffered every 250 um: at 100 um a gate whose
+# registers spread over the die got eleven buffers in a row and came 1 ns
+# after the rest. The trunk has its own wide rule, so the tree builder adds
+# none.
 set tap_nets [lmap group [dict keys $group_taps] {[dict get $group_taps $group] getName}]
 clock_tree_synthesis \
-  -clk_nets [concat $tap_nets pclk] \
+  -clk_nets [concat $tap_nets pclk $gated_nets] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 250 \
   -apply_ndr none \
   -repair_clock_nets
 detailed_placement -max_displacement {1500 1200}

@@ -65,6 +65,27 @@ proc trunk_run {name input points {tap {}}} {
   return $net
 }
 
+# Name the group of a clock gate
+# A gate whose registers spread over more than 2,000 um gets a tap of its own.
+# Its branch is the longest of the tree, so its tap is the latest, and the
+# delay cells bring the other groups up to it.
+proc gate_group {inst gated area_group} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm [[$gated getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > 2000.0} {
+    puts [format "trunk: gate %s spans %.0f um, tap of its own" [$inst getName] $span]
+    return gates_[string map {/ _} [$inst getName]]
+  }
+  return $area_group
+}
+
 # Sort the clock sinks into groups
 # Each SRAM pair and its read registers, which sit at the pair's pins, form
 # a group. The rest of the top's registers are spread over the die, so they
@@ -90,6 +111,11 @@ foreach iterm [$clock_net getITerms] {
   set box [$inst getBBox]
   set column [expr {int(([$box xMin] - [$core xMin]) / ($area_size * $dbu))}]
   set row [expr {int(([$box yMin] - [$core yMin]) / ($area_size * $dbu))}]
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    dict lappend groups [gate_group $inst $gated gates_${column}_$row] $iterm
+    continue
+  }
   dict lappend groups area_${column}_$row $iterm
 }
 
@@ -107,13 +133,18 @@ proc group_centre {iterms} {
   return [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
 }
 
-# Merge small areas into the nearest large one
+# Merge small areas into the nearest large group
 # A tap over a few registers would need most of its delay ahead of the tap,
-# which makes the trunk itself long.
+# which makes the trunk itself long. An SRAM pair's group takes them too, so
+# that registers beside the east pair need no run from the middle of the die.
+# The clock gates of an area keep a tap of their own, however few, since the
+# tree builder builds each gate's branch apart from the tap's tree. At a tap
+# of their own the gates come one level earlier than the registers, which
+# levels the gated registers with the rest.
 set smallest 32
 set large {}
 dict for {group iterms} $groups {
-  if {[string match memory* $group] || [llength $iterms] >= $smallest} {
+  if {[string match memory* $group] || [string match gates* $group] || [llength $iterms] >= $smallest} {
     dict set large $group [group_centre $iterms]
   }
 }
@@ -125,7 +156,7 @@ dict for {group iterms} $groups {
   set nearest {}
   set distance 1e12
   dict for {other centre} $large {
-    if {[string match memory* $other]} {
+    if {[string match gates* $other]} {
       continue
     }
     set apart [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
