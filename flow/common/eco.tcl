@@ -1,11 +1,12 @@
 # Routed-database change
 
 # Repair on the extracted wires and route the changed nets again
-# Capacitance, slew, fanout and hold are repaired on the routed database's own
-# parasitics, extracted in a session before, since the global-route estimate
-# missed the longest detours by half. Only new and resized cells may move, and
-# only the nets on them lose their wires. Returns the number of nets still
-# over the antenna rules.
+# Capacitance, slew, fanout, setup and hold are repaired on the routed
+# database's own parasitics, extracted in a session before, since the
+# global-route estimate missed the longest detours by half. The margins leave
+# room for the detours of the nets routed again. Only new and resized cells
+# may move, and only the nets on them lose their wires. Returns the number of
+# nets still over the antenna rules.
 proc eco_repair {reports spef} {
   set block [ord::get_db_block]
 
@@ -25,7 +26,8 @@ proc eco_repair {reports spef} {
   # Repair
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -cap_margin 20 -slew_margin 10
+  repair_timing -setup -max_passes 10 -repair_tns 50
   repair_timing -hold -hold_margin 0.02
 
   # Legalize only the new and resized cells

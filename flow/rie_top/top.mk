@@ -92,16 +92,25 @@ top-grt: $(TOP)/5_2_grt.odb
 $(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/global_route.tcl flow/rie_top/clock.tcl
 	$(call top_stage,global_route)
 
-.PHONY: top-drt top-final top-gds
+.PHONY: top-drt top-eco top-final top-gds
 
 top-drt: $(TOP)/5_3_drt.odb
 
 $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_top/detail_route.tcl
 	$(call top_stage,detail_route)
 
+top-eco: $(TOP)/5_4_eco.odb
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
+	STAGE_DIR=$(TOP) SDC_FILE=flow/rie_top/func.sdc EXTRACT_DB=$(TOP)/5_3_drt.odb EXTRACT_SPEF=$(TOP)/5_3_drt.spef \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEWS)/rie_lane_slow.lib" \
+	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/rie_lane_fast.lib" \
+	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract.log flow/common/extract.tcl
+	$(call top_stage,eco)
+
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
+$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
 	$(call top_stage,final)
 
 # Top GDS

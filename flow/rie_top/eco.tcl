@@ -1,0 +1,20 @@
+# Top routed-database change
+
+set ::clock_tree_built 1
+source flow/common/open.tcl
+open_stage $::env(STAGE_DIR)/5_3_drt.odb
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# Repair and route the changed nets
+# The lanes' views are those of the routed lane by now, which the earlier
+# stages may have read from the lane's clock-tree database.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-TopMetal1
+source flow/common/route.tcl
+source flow/common/eco.tcl
+puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef] nets break the antenna rules"
+global_connect
+
+# Report and save
+source flow/common/report.tcl
+finish_stage 5_4_eco -global_routing
