@@ -238,6 +238,47 @@ def dense_tile(generator, variants=None):
     return tokens
 
 
+def mixed_dense_tile(generator, symbols, dense_count=40):
+    """Return tokens of a tile of dense blocks whose tails cycle through the given AC symbols.
+
+    The dense heads drain the lane's bit window, so the tail codes meet it part full.
+    """
+    tokens = []
+    prediction = 0
+    turn = 0
+    for _ in range(lane.BLOCKS):
+        block_tokens_list, prediction = dense_block(generator, prediction, last=dense_count)
+        index = dense_count + 1
+        while True:
+            symbol = symbols[turn % len(symbols)]
+            run = symbol >> 4
+            if index + run > 63:
+                break
+            block_tokens_list.append(("ac", run, _small_value(generator, symbol & 0xF)))
+            index += run + 1
+            turn += 1
+            if index == 64:
+                break
+        if index < 64:
+            block_tokens_list.append(("eob",))
+        tokens += block_tokens_list
+    return tokens
+
+
+def dc_size_tile(generator):
+    """Return tokens of a tile whose DC differences take every size from 0 to 11 in turn."""
+    tokens = []
+    prediction = 0
+    for block in range(lane.BLOCKS):
+        size = block % 12
+        difference = _small_value(generator, size) if size else 0
+        if (difference > 0) == (prediction > 0):
+            difference = -difference
+        tokens += [("dc", difference), ("eob",)]
+        prediction += difference
+    return tokens
+
+
 def dc_only_tile(generator):
     """Return tokens of a tile whose blocks hold only a DC value."""
     tokens = []
@@ -264,6 +305,20 @@ def zero_run_tile(generator, pattern):
             tokens += [("ac", 0, _small_value(generator, 1 + k % 5)) for k in range(block)]
         tokens.append(("eob",))
     return tokens
+
+
+def stalled_error_tile(generator, position, bad):
+    """Return tokens of a tile whose second block breaks `position` tokens after its DC.
+
+    The first block is a DC and an EOB, so a lane that decodes a tile ahead of its
+    reader holds the second block's DC while the bad token is decoded.
+    """
+    first = int(generator.integers(-120, 121))
+    second = int(generator.integers(-120, 121))
+    tokens = [("dc", first), ("eob",), ("dc", second - first)]
+    tokens += [("ac", 0, _small_value(generator, 1 + k % 3)) for k in range(position - 1)]
+    tokens.append(bad)
+    return tokens + dc_only_tile(generator)[:8]
 
 
 def _small_value(generator, size):

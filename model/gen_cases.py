@@ -89,6 +89,12 @@ class Records:
             self.image(content, header)
         elif content == "dense":
             self.dense_tile(header)
+        elif content == "dense_ends":
+            self.dense_tile(header, ["zrl_eob", "zrl_end", "run_to_63", "zrl_zrl_eob", "full"])
+        elif content == "dense_mixed":
+            middle = sorted(symbol for symbol, length in self.tables.ac.lengths.items()
+                            if 8 <= length <= 10 and symbol not in (encoder.EOB, encoder.ZRL))
+            self.add(encoder.mixed_dense_tile(self.generator, middle), header)
         elif content == "dc":
             self.dc_only(header)
         elif content.startswith("runs"):
@@ -241,6 +247,7 @@ def top_separation(name, index, scale, offset, background, band, bands, chunks=(
 
 
 SCALES = (1.0, 0.6, 1.5, 2.2)
+SPARSE_DC_LENGTHS = {0: 3, 1: 3, 2: 4, 3: 5, 4: 6, 5: 7, 6: 8, 7: 9, 8: 10, 9: 12, 10: 14, 11: 16}
 
 
 class ReadLog(list):
@@ -373,10 +380,16 @@ def top_error_case():
         bands = ((mixed[:3], 4, 2, [index, 1, 2]), (mixed[::-1][:3], 4, 3, [3, 2, index]))
         separations.append(top_separation(name, index, SCALES[index], 10 + 6 * index, 0x11 * (index + 1), 2, bands))
 
-    # Broken separation: short length and bad marker in band 2, band 3 clean
-    table_set = tables(SCALES[2])
+    # Broken separation: short length, a bad DC code and a bad marker in band 2, a bad AC code in band 3
+    # Its DC table leaves most of the code space free and has codes of 14 and 16 bits.
+    base = tables(SCALES[2])
+    table_set = huffman.build_table_set(base.quant, SPARSE_DC_LENGTHS, base.ac.lengths)
     generator = case_generator("%s_2" % name)
     records = Records(table_set, generator)
+
+    # A free DC code 512 above the first 16-bit code, whose index taken to 9 bits is that code's own
+    first_long, _, _ = table_set.dc_entries[15]
+    wrapped_code = ("bits", format(first_long + 512, "016b"))
 
     def header(column, band, band_first=False, band_last=False, rotation=0):
         return lane.Header(rotation, band_first, band_last, column, band, 0)
@@ -385,7 +398,10 @@ def top_error_case():
     records.image("edge", header(5, 2, rotation=1))
     pixels = images.tile("edge", generator)
     records.add(encoder.image_tokens(pixels, table_set)[1], header(6, 2, rotation=2), truncate=3)
-    records.image("gradient", header(7, 2, rotation=3))
+    tokens = encoder.image_tokens(images.tile("gradient", generator), table_set)[1]
+    starts = [index for index, item in enumerate(tokens) if item[0] == "dc"]
+    tokens[starts[2]] = wrapped_code
+    records.add(tokens, header(7, 2, rotation=3))
     bad_start = len(records.words)
     records.image("flat", header(8, 2))
     records.words[bad_start] ^= 0x0001 << 48
@@ -393,10 +409,16 @@ def top_error_case():
     for word in records.words[bad_start + 1:]:
         parsed = lane.parse_header(word)
         assert parsed is None or not parsed.band_first
-    records.band(mixed[:2], 4, 3, [1, 2])
+
+    # Band 3 breaks a tile three symbols into its second block, which the lane
+    # decodes while it waits for its reader, and goes on with a clean tile
+    records.image("gradient", header(4, 3, band_first=True, rotation=1))
+    records.add(encoder.dc_size_tile(generator), header(5, 3, rotation=2))
+    records.add(encoder.stalled_error_tile(generator, 3, ("bits", "1" * 16)), header(6, 3, rotation=3))
+    records.image("text", header(7, 3, band_last=True))
 
     # Stray tile after the band, dropped by the top
-    records.image("edge", header(6, 3))
+    records.image("edge", header(8, 3))
 
     broken = top.Separation(index=2, tables=table_set, words=records.words, offset=10, background=0x5A,
                             base=0x1000_0000 + 2 * 0x0020_0000, pitch=pitch_for(10, 9), band=2,
@@ -416,7 +438,11 @@ def top_keep_case():
     mixed = ("edge", "gradient", "flat", "dc")
     separations = []
     for index in range(4):
-        bands = (((mixed[index:] + mixed[:index])[:3], 2 * index, 7, [index, 1, 2]),)
+        contents = (mixed[index:] + mixed[:index])[:3]
+        if index == 3:
+            # Give the narrowest stream tiles that many symbols meet with a part-filled window
+            contents = ("text", "noise", "dense_mixed")
+        bands = ((contents, 2 * index, 7, [index, 1, 2]),)
         separations.append(top_separation(name, index, SCALES[index], 8 * index + 3, 0x20 * index, 7, bands,
                                           chunks=shapes[index]))
     write_top_case(name, separations)
@@ -440,12 +466,12 @@ def top_workload_case():
     separations = []
     for index in range(4):
         if index == 3:
-            contents = ("dc",) * 6
+            contents = ("dense", "dense_mixed", "dense_ends", "text", "dense_mixed", "runs1")
         else:
             contents = ("dense", ("text", "gradient", "edge")[index], "dense", "noise", "dense", "text")
         first_column = 10 * index + 1
-        bands = ((contents[:3], first_column, 1, [0, 1, 2]),
-                 (contents[3:], first_column, 2, [3, index, (index + 1) % 4]))
+        bands = ((contents[:3], first_column, 1, [(index + 1) % 4, (index + 2) % 4, (index + 3) % 4]),
+                 (contents[3:], first_column, 2, [index, (index + 1) % 4, (index + 3) % 4]))
         separations.append(top_separation(name, index, SCALES[index], 10, 0xC0 + index, 1, bands))
     write_top_case(name, separations)
 
