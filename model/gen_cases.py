@@ -350,11 +350,14 @@ def top_basic_case():
     write_top_case(name, separations, full_tables=(1,))
 
 
-def top_offset_case(name, offset, tiles_per_band, backgrounds):
+def top_offset_case(name, offset, tiles_per_band, backgrounds, textured=()):
+    """Write an offset case; the separations in textured carry noise and text tiles."""
     kinds = ("edge", "gradient", "flat", "gradient", "dc", "edge")
     separations = []
     for index in range(4):
         contents = tuple(kinds[(index + position) % len(kinds)] for position in range(tiles_per_band))
+        if index in textured:
+            contents = tuple(("noise", "text")[position % 2] for position in range(tiles_per_band))
         first_column = (3, 0, 8, 13)[index]
         bands = ((contents, first_column, 4, [index, 0, 1, 2, 3]),
                  (contents[::-1], first_column + index % 2, 5, [3, 2, 1, 0, index]))
@@ -491,7 +494,7 @@ def main():
 
     # Top cases
     top_basic_case()
-    top_offset_case("top_offset10", 10, 3, (0x10, 0x7F, 0xEE, 0x01))
+    top_offset_case("top_offset10", 10, 3, (0x10, 0x7F, 0xEE, 0x01), textured=(0,))
     top_offset_case("top_offset16", 16, 3, (0xA0, 0x33, 0xFF, 0x55))
     top_offset_case("top_offset28", 28, 4, (0x00, 0x9C, 0x42, 0xD0))
     top_last_segment_case()

@@ -1581,6 +1581,14 @@ module rie_top_tb;
                  round_trip, gap_percent, awready_low, wready_low, response_delay);
     endtask
 
+    // Hold m_axi_wready mostly low for a while, so that the writers wait for halves and the pixel links back up
+    task automatic throttle_write_data(int after_bursts, int cycles, int percent);
+        memory.throttle_after = after_bursts;
+        memory.throttle_cycles = cycles;
+        memory.throttle_percent = percent;
+        $display("  wready low %0d%% for %0d cycles after burst %0d", percent, cycles, after_bursts);
+    endtask
+
     // End the run with a summary
     task automatic finish_run();
         int total;
@@ -1630,6 +1638,7 @@ module rie_top_tb;
             end
             "offset10": begin
                 configure(12, 0, 0, 10, 2, 2);
+                throttle_write_data(100, 3000, 90);
                 test_plain();
                 measure_block_cycles(0);
             end

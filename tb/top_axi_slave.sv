@@ -30,6 +30,9 @@ module top_axi_slave (
     int awready_low_percent = 0;
     int wready_low_percent = 0;
     int response_delay_max = 0;
+    int throttle_after = -1;
+    int throttle_cycles = 0;
+    int throttle_percent = 0;
     int inject_index = -1;
     logic [1:0] inject_response = 2'b10;
     logic [31:0] random_state = 32'h9E37_79B9;
@@ -48,6 +51,7 @@ module top_axi_slave (
     logic [31:0] injected_address = 32'd0;
     int errors = 0;
     longint cycle = 0;
+    longint throttle_start = -1;
 
     // Address and data queues
     logic [31:0] aw_address [0:QUEUE-1];
@@ -124,6 +128,7 @@ module top_axi_slave (
 
     task automatic clear_run();
         burst_count = 0;
+        throttle_start = -1;
         responses_sent = 0;
         responses_taken = 0;
         injected = 0;
@@ -270,9 +275,14 @@ module top_axi_slave (
             previous_wready = m_axi_wready;
             previous_w = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
 
-            // Stall the ready lines at random
+            // Stall the ready lines at random, harder for a while once enough bursts are in
+            if (throttle_after >= 0 && throttle_start < 0 && burst_count >= throttle_after)
+                throttle_start = cycle;
             m_axi_awready <= !roll(awready_low_percent);
-            m_axi_wready <= !roll(wready_low_percent);
+            if (throttle_start >= 0 && cycle - throttle_start < throttle_cycles)
+                m_axi_wready <= !roll(throttle_percent);
+            else
+                m_axi_wready <= !roll(wready_low_percent);
         end
     end
 
