@@ -52,8 +52,8 @@ for the top bench).
      - serious
      - Credit flow control on ``dma_credit[k]``, two credits per
        separation after reset, one per freed two-beat slot.
-     - ``top:workload`` with a 12-cycle credit round trip and one
-       separation on DC-only tiles, and the bench's assertion that the
+     - ``top:workload`` with a 12-cycle credit round trip and dense
+       tiles in every separation, and the bench's assertion that the
        stream never stalls while credits are held. Timed at the AXI port,
        the tiles inside each band take 64 cycles a block. The earlier 119
        came from credit returns on the stream side, which runs up to a
@@ -65,7 +65,9 @@ for the top bench).
      - serious
      - Each word is read once, and no fill pass exists: bytes outside
        the band are replaced while draining.
-     - ``top:offset10`` with ``m_axi_wready`` low a tenth of the time.
+     - ``top:offset10`` with ``m_axi_wready`` low a tenth of the time,
+       and low nine cycles in ten for 3,000 cycles after the 100th burst,
+       until the pixel links back up.
    * - DR-6
      - A bad header or a length one word short stops a lane until a core
        reset, which clears every lane's tables, and the open segment never
@@ -261,9 +263,10 @@ Findings from the top testbench
        with the last tile and the next.
      - ``top:workload``: 65 cycles a block across the band change for
        every separation (1,029 to 1,040 cycles, against 153, 154, 154 and
-       90 before), 64 inside the bands. ``top:offset10``,
-       ``top:offset16`` and ``top:offset28`` give 65, 64 and 65 at their
-       band changes (146, 129 and 142 before).
+       90 before), 64 inside the bands. ``top:offset16`` and
+       ``top:offset28`` give 64 and 65 at their band changes (129 and 142
+       before). ``top:offset10`` holds the write data back on purpose and
+       is not a throughput figure.
 
 Two smaller points were folded into the plan without a separate test:
 the transposed read needs a 32-coefficient input buffer in the
