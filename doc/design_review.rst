@@ -262,7 +262,7 @@ Findings from the top testbench
        ``m_axi_wready`` low one cycle in ten (an estimate), overlapped
        with the last tile and the next.
      - ``top:workload``: 65 cycles a block across the band change for
-       every separation (1,029 to 1,040 cycles, against 153, 154, 154 and
+       every separation (1,027 to 1,033 cycles, against 153, 154, 154 and
        90 before), 64 inside the bands. ``top:offset16`` and
        ``top:offset28`` give 64 and 65 at their band changes (129 and 142
        before). ``top:offset10`` holds the write data back on purpose and
