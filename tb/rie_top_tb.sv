@@ -619,27 +619,33 @@ module rie_top_tb;
     endtask
 
     // Apply both resets and wait for the core
+    // At time zero the resets are applied twice. A gate-level run starts the
+    // lane reset register in the top at a random value, and when it starts low
+    // no falling edge reaches the lanes, so their gated table registers keep
+    // their start values; the second reset falls from a released reset tree.
     task automatic reset_both();
-        step("applying rst_n and presetn");
-        // At time zero, start both resets high and drop them before the first
-        // clock edge, so that the asynchronous resets see a falling edge
-        // whatever the variables' initial values are (gate-level runs start
-        // them at random)
-        if ($time == 0) begin
-            rst_n = 1'b1;
+        int passes;
+        passes = ($time == 0) ? 2 : 1;
+        for (int pass = 0; pass < passes; pass++) begin
+            if (pass > 0)
+                repeat (4) @(posedge clk);
+            step("applying rst_n and presetn");
+            if ($time == 0) begin
+                rst_n = 1'b1;
+                presetn = 1'b1;
+                #(1.0);
+            end
+            rst_n = 1'b0;
+            presetn = 1'b0;
+            #(99.0);
+            @(posedge pclk);
+            #(3.3);
             presetn = 1'b1;
-            #(1.0);
+            @(posedge clk);
+            #(clk_period * 0.37);
+            rst_n = 1'b1;
+            wait_core_up();
         end
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        #(99.0);
-        @(posedge pclk);
-        #(3.3);
-        presetn = 1'b1;
-        @(posedge clk);
-        #(clk_period * 0.37);
-        rst_n = 1'b1;
-        wait_core_up();
     endtask
 
     task automatic wait_core_up();
