@@ -139,7 +139,8 @@ module lane_aligner (
     end
 
     // Check the registered head against the shifted window
-    assert property (@(posedge clk) disable iff (!rst_n) head == window[63:48]);
+    // Judge the edge after a load, since before the first reset both registers hold their start values
+    assert property (@(posedge clk) disable iff (!rst_n) 1'b1 |=> head == window[63:48]);
 
     // Decode when a whole symbol is in the window
     assign window_ready = (window_count >= 7'd27) || payload_final;

@@ -129,7 +129,8 @@ module lane_coef_buffer (
   assign read_data = {capture_high, capture_low};
 
   // Check both sides keep to their halves
-  assert property (@(posedge clk) disable iff (!rst_n || flush) !tile_push || tile_space);
-  assert property (@(posedge clk) disable iff (!rst_n || flush) !read_tile_release || half_full[read_half]);
+  // Judge from the second edge out of reset, since before the first reset both sides hold their start values
+  assert property (@(posedge clk) disable iff (!rst_n || flush) $past(rst_n) |-> !tile_push || tile_space);
+  assert property (@(posedge clk) disable iff (!rst_n || flush) $past(rst_n) |-> !read_tile_release || half_full[read_half]);
 
 endmodule

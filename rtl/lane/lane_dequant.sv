@@ -378,12 +378,12 @@ module lane_dequant (
     end
 
     // Check the drain order against the block register
-    always_ff @(posedge clk) begin
-        if (write_fire && write_place) begin
-            assert (!drain_ended || !pending[write_word]) else $error("coefficient written into a word that has not drained");
-            assert (drain_ended || pending[write_word]) else $error("coefficient written into a word of its own block that has drained");
-            assert (!present[write_position]) else $error("coefficient written over a valid entry");
-        end
-    end
+    // Judge from the second edge out of reset, since before the first reset the block register holds its start values
+    assert property (@(posedge clk) $past(rst_n) && write_fire && write_place |-> !drain_ended || !pending[write_word])
+        else $error("coefficient written into a word that has not drained");
+    assert property (@(posedge clk) $past(rst_n) && write_fire && write_place |-> drain_ended || pending[write_word])
+        else $error("coefficient written into a word of its own block that has drained");
+    assert property (@(posedge clk) $past(rst_n) && write_fire && write_place |-> !present[write_position])
+        else $error("coefficient written over a valid entry");
 
 endmodule

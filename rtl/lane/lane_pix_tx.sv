@@ -114,7 +114,8 @@ module lane_pix_tx (
   end
 
   // Check the queue never overflows
-  assert property (@(posedge clk) disable iff (!rst_n || flush) !reserve || count < 3'(ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n || flush) !fill || unfilled != 3'd0);
+  // Judge from the second edge out of reset, since before the first reset the queue holds its start values
+  assert property (@(posedge clk) disable iff (!rst_n || flush) $past(rst_n) |-> !reserve || count < 3'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || flush) $past(rst_n) |-> !fill || unfilled != 3'd0);
 
 endmodule

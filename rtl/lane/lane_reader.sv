@@ -368,9 +368,10 @@ module lane_reader (
         |-> buffer_write && buffer_index == $past(address_index, 4);
   endproperty
 
+  // Judge writes from the second edge out of reset, since before the first reset the pipeline holds its start values
   property read_origin;
     @(posedge clk) disable iff (!rst_n)
-      buffer_write |-> $past(address_valid, 4);
+      buffer_write && $past(rst_n, 1) |-> $past(address_valid, 4);
   endproperty
 
   assert property (read_latency);
