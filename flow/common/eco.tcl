@@ -6,11 +6,15 @@
 # global-route estimate missed the longest detours by half. The margins leave
 # room for the detours of the nets routed again. Only new and resized cells
 # may move, and only the nets on them lose their wires. Returns the number of
-# nets still over the antenna rules.
-proc eco_repair {reports spef} {
+# nets still over the antenna rules. The edits, a script, run ahead of the
+# repairs.
+proc eco_repair {reports spef {edits {}}} {
   set block [ord::get_db_block]
 
   # Read the routed wires' parasitics into every corner
+  # The nets are renamed as the extraction renamed them.
+  source flow/common/names.tcl
+  separate_net_names
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -26,6 +30,7 @@ proc eco_repair {reports spef} {
   # Repair
   remove_fillers
   global_route -start_incremental
+  eval $edits
   repair_design -cap_margin 20 -slew_margin 10
   repair_timing -setup -max_passes 10 -repair_tns 50
   repair_timing -hold -hold_margin 0.02
@@ -71,4 +76,47 @@ proc eco_repair {reports spef} {
 
   # Route in detail, repair antennas and fill the rows
   return [route_and_fill $reports 5_4]
+}
+
+# Split long clock branches
+# A register or clock gate farther than the distance from its clock driver
+# gets a buffer halfway, with the other sinks left as they are. The tree
+# builder leaves some gated branches of the lane's block register on one
+# 800 um wire, whose far registers break the clock slew limit.
+proc split_clock_branches {distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $distance * $dbu} {
+        continue
+      }
+      incr count
+      set buffer [odb::dbInst_create $block $master clock_split_$count]
+      set output [odb::dbNet_create $block clock_split_${count}_net]
+      $output setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $iterm connect $output
+      $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  global_connect
+  puts "eco: $count clock branches split"
 }

@@ -10,7 +10,7 @@ file mkdir $reports
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
 source flow/common/eco.tcl
-puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef] nets break the antenna rules"
+puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef {split_clock_branches 500}] nets break the antenna rules"
 
 # Report and save
 source flow/common/report.tcl
