@@ -99,6 +99,9 @@ top-drt: $(TOP)/5_3_drt.odb
 $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_top/detail_route.tcl
 	$(call top_stage,detail_route)
 
+# Change stage on the routed top
+# Not in the chain to the final stage: its reroute left the clk net without
+# the Metal2 segment from the pin to the trunk's first via.
 top-eco: $(TOP)/5_4_eco.odb
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/names.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
@@ -110,7 +113,7 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/6_final.odb: $(TOP)/5_4_eco.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
+$(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
 	$(call top_stage,final)
 
 # Top GDS
