@@ -142,7 +142,7 @@ reason = "test mode takes each reset past its synchronizer to every register, an
 # APB crossing
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb/request", "u_regs/acknowledge", "u_reset/hold_done", "u_regs/irq_level"]
+from = ["u_apb/request", "u_regs/acknowledge", "u_reset/core_reset_done", "u_regs/irq_level"]
 reason = "four-phase request and acknowledge, the core reset state and the interrupt, each a single register into a two-flop synchronizer"
 
 [[crossing]]
