@@ -148,3 +148,21 @@ Runs
      - 0
      - 0 router markers
      - not recorded
+   * - :doc:`lane_third_route`
+     - lane
+     - rebuilt; change stage with setup repair and split clock branches, GDS, sign-off
+     - -0.992 (sign-off, slow, extracted)
+     - -20.73
+     - met
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,216,758 with macros, 61.72%
+   * - :doc:`rie_top_third_route`
+     - top
+     - routed, final, GDS, sign-off (change stage outside the chain)
+     - -1.89 (flow, extracted)
+     - -19.10
+     - -0.36
+     - 0
+     - 0 router markers; DRC in the record
+     - 9,620,335 with macros, 38%
