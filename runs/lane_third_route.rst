@@ -86,7 +86,8 @@ signoff/rie_lane.toml`` on that layout:
 
    PASS  lock, design, size, structure, antenna, equiv, grid, placement,
          crossings, macros, routing, coverage, parasitics, corners, lvs,
-         power, exceptions, constrained, sdc
+         power, exceptions, constrained, sdc, ir, bench, gatesim, rtl,
+         mutants
    OPEN  electrical   15 of 19 items passed
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_backend/u_coef_buffer/u_sram/u_high/A_DOUT[15] 71.98 fF (at most 64)
    OPEN  slack        41 of 42 items passed
@@ -99,9 +100,9 @@ The clock slew is met, and its pending row is gone. The static drop is
 of each supply, and sign-off's table of instances sums to 60.7 mW for the
 workload at the typical corner (an estimate). DRC decks front, back, wells and extra 1, 2, 3
 and 5 report no item. Extra decks 0 and 4, each flat on one thread, had
-not ended after an hour, so DRC is not judged. The run's RTL, gate-level and
-mutant checks had not reported either; the mutant figures of
-:doc:`lane_second_route` are on the same lane RTL.
+not ended after an hour, so DRC is not judged. The bench, gate-level (24 of
+24), RTL and mutant checks pass, the mutants at 30 of 30 and 19 of 20 in
+control logic, with 3 and 1 more proved equivalent.
 
 .. list-table::
    :header-rows: 1
