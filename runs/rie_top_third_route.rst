@@ -174,10 +174,22 @@ this record was written:
    FAIL  crossings    5 of 7 items passed
            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_reset.core_reset_done (clk) to u_apb.u_core_reset_status_sync.stage1 (pclk).
            fail synchroniser/u_apb/request: u_reset/hold_done: matches no crossing that an earlier entry has not taken
+   PASS  grid, parasitics, corners
+   FAIL  electrical   5 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 39 pins over; worst u_regs/_1369_/A 4.04 ns (at most 2.507), u_regs/_1368_/Y 4.037 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 10 pins over; worst place23996/X 421.7 fF (at most 300), place24011/X 408.5 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 45 pins over; worst clkbuf_0_clock_tap_area_8_3/X 32 (at most 8), clkbuf_0_clock_tap_area_8_4/X 32 (at most 8)
+   FAIL  slack        32 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -2.7648 ns (at least 0), u_regs/access_address[9]$_DFF_PN0_/Q to u_regs/enable[0]$_DFFE_PN0P_/D; 100 of 18788 endpoints miss, by 58.55 ns in all
+           fail hold/func/slow_1p08V_125C: -0.38646 ns (at least 0), u_lane2/pix_tag[3] to u_writer2/u_skid/out_tag[3]$_DFF_P_/D; 394 of 18728 endpoints miss, by 54.6 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.20341 ns (at least 0), u_lane2/pix_tag[3] to u_writer2/u_skid/out_tag[3]$_DFF_P_/D; 556 of 18728 endpoints miss, by 43.77 ns in all
 
-The timing, electrical, clock, IR, DRC and LVS checks had not reported when
-this record was written, so they are not judged here; the project's own
-flat timing below stands in for the timing figures.
+The clock, power, IR, DRC and LVS checks had not reported when this record
+was written, so they are not judged here. The electrical and slack misses
+were not in the pending list when the run started, so they read FAIL; they
+are listed now. The slew and capacitance misses are the access registers'
+long wires. The fanout item counts the root buffer of each tap's tree, which
+the tree builder left driving 32 sinks.
 
 Every gate-level run passes on the synthesized and the routed netlists, so
 the pending row went. The merged RTL names the synchronized core reset state
