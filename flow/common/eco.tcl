@@ -13,8 +13,8 @@ proc eco_repair {reports spef {edits {}}} {
 
   # Read the routed wires' parasitics into every corner
   # The nets are renamed as the extraction renamed them.
-  source flow/common/names.tcl
-  separate_net_names
+  source flow/common/ports.tcl
+  free_instance_names
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

@@ -7,8 +7,8 @@
 set ::clock_tree_built 1
 source flow/common/open.tcl
 open_stage $::env(EXTRACT_DB)
-source flow/common/names.tcl
-separate_net_names
+source flow/common/ports.tcl
+free_instance_names
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)

@@ -20,7 +20,10 @@ proc free_port_names {} {
 
 # Rename nets that carry an instance's name
 # Verilog readers refuse a net and a cell of one name, which a delay cell
-# inserted with its net's name leaves behind.
+# inserted with its net's name leaves behind. A SPEF reader also takes a node
+# such as clock_tap_memory0:12 for a pin of the cell clock_tap_memory0 and
+# drops the net's parasitics (STA-1652), so the extraction and every session
+# that reads its SPEF rename by this same rule.
 proc free_instance_names {} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {

@@ -104,7 +104,7 @@ $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 # the Metal2 segment from the pin to the trunk's first via.
 top-eco: $(TOP)/5_4_eco.odb
 
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/names.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
 	STAGE_DIR=$(TOP) SDC_FILE=flow/rie_top/func.sdc EXTRACT_DB=$(TOP)/5_3_drt.odb EXTRACT_SPEF=$(TOP)/5_3_drt.spef \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEWS)/rie_lane_slow.lib" \
 	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/rie_lane_fast.lib" \
