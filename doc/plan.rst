@@ -259,6 +259,11 @@ internal reset is held for 16 cycles, so the APB side always sees it.
 The lanes receive the synchronized core reset as an ordinary timed input.
 The APB crossing is a four-phase request and acknowledge pair with the
 access held in APB-side registers that reset does not clear.
+On the core side the access is copied into access registers, decoded in
+a cycle of its own into registered selects and read data, and written or
+answered in the cycle after. The separation registers lie beside their
+band writers, up to 3.5 mm from the access registers, so that no cycle
+both decodes the address and crosses the die.
 
 Floorplan
 ---------

@@ -32,8 +32,9 @@ module top_regs (
   input  logic [3:0] cfg_error
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     LANE,
     ANSWER
@@ -82,6 +83,14 @@ module top_regs (
   logic finish;
   logic [31:0] finish_data;
   logic finish_error;
+
+  logic decode_refused;
+  logic decode_write;
+  logic decode_lane;
+  logic decode_irq_enable;
+  logic [3:0] decode_separation;
+  logic [7:0] decode_index;
+  logic [31:0] decode_read;
 
   logic [3:0] irq_enable;
   logic [3:0][4:0] status;
@@ -166,7 +175,40 @@ module top_regs (
   assign refused = !(register_hit || lane_hit)
                 || strobe_refused
                 || (access_write && register_hit && !writable);
-  assign lane_issue = state == EXECUTE && lane_hit && !strobe_refused;
+
+  // Register the decode
+  // The separation registers lie beside their band writers, up to 3.5 mm
+  // from the access registers, so the decode and the read data are taken in
+  // a cycle of their own, and the cycle that writes or answers starts from
+  // these registers. The access registers hold still from the decode to the
+  // end of the access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_refused <= 1'b0;
+      decode_write <= 1'b0;
+      decode_lane <= 1'b0;
+      decode_irq_enable <= 1'b0;
+      decode_separation <= 4'd0;
+      decode_index <= 8'd0;
+    end else begin
+      decode_refused <= refused;
+      decode_write <= access_write && !refused;
+      decode_lane <= lane_hit && !strobe_refused;
+      decode_irq_enable <= irq_enable_hit;
+      for (int k = 0; k < 4; k++) begin
+        decode_separation[k] <= separation_hit && separation == 2'(k);
+      end
+      for (int i = 0; i < 8; i++) begin
+        decode_index[i] <= index == 3'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_read <= read_value;
+  end
+
+  assign lane_issue = state == EXECUTE && decode_lane;
 
   // Select read data
   always_comb begin
@@ -197,8 +239,8 @@ module top_regs (
     finish_error = 1'b0;
     if (state == EXECUTE && !lane_issue) begin
       finish = 1'b1;
-      finish_data = (access_write || refused) ? 32'd0 : read_value;
-      finish_error = refused;
+      finish_data = (access_write || decode_refused) ? 32'd0 : decode_read;
+      finish_error = decode_refused;
     end else if (state == LANE && lane_ack[lane]) begin
       finish = 1'b1;
       finish_data = (access_write || lane_error[lane]) ? 32'd0 : lane_rdata[lane];
@@ -223,8 +265,14 @@ module top_regs (
         IDLE: begin
           dropped <= 1'b0;
           if (armed && request_sync) begin
-            state <= EXECUTE;
+            state <= DECODE;
           end
+        end
+        DECODE: begin
+          if (!request_sync) begin
+            dropped <= 1'b1;
+          end
+          state <= EXECUTE;
         end
         EXECUTE, LANE: begin
           if (!request_sync) begin
@@ -265,12 +313,12 @@ module top_regs (
   end
 
   // Write core registers
-  assign register_write = state == EXECUTE && access_write && !refused;
+  assign register_write = state == EXECUTE && decode_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable <= 4'd0;
-    end else if (register_write && irq_enable_hit) begin
+    end else if (register_write && decode_irq_enable) begin
       irq_enable <= access_wdata[3:0];
     end
   end
@@ -290,7 +338,7 @@ module top_regs (
 
     always_comb begin
       for (int i = 0; i < 8; i++) begin
-        load[i] = register_write && separation_hit && (separation == 2'(k)) && (index == 3'(i));
+        load[i] = register_write && decode_separation[k] && decode_index[i];
       end
     end
 
@@ -390,8 +438,7 @@ module top_regs (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       status_clear[k] = 5'd0;
-      if (state == EXECUTE && access_write && !refused && separation_hit
-          && index == STATUS_INDEX && separation == 2'(k)) begin
+      if (register_write && decode_separation[k] && decode_index[STATUS_INDEX]) begin
         status_clear[k] = access_wdata[4:0];
       end
       status_event[k] = {abandoned[k], overflow[k], axi_error[k], header_error_register[k], decode_error_register[k]};
