@@ -3,6 +3,31 @@
 source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/3_pdn.odb
 
+# Fence the symbol array beside the decoder
+# The Huffman symbol array is 768 registers and their read gates, tied to
+# the decoder by 32 index lines and 8 data bits, so that global placement
+# is free to put it anywhere: it went to the far corner from the aligner,
+# and the symbol loop, which runs through its read, missed setup by 0.96 ns
+# after placement. Fenced in a box between the code tables and the
+# dequantizer, the loop missed by 0.42 ns, for 4% more wire. The box holds
+# the array's registers at 63% of its area.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set symbol_region [odb::dbRegion_create $block symbol_array]
+$symbol_region setRegionType EXCLUSIVE
+odb::dbBox_create $symbol_region [expr {380 * $dbu}] [expr {300 * $dbu}] [expr {720 * $dbu}] [expr {540 * $dbu}]
+set symbol_group [odb::dbGroup_create $symbol_region symbol_array]
+foreach inst [$block getInsts] {
+  if {[string match {u_regs/g_symbol*} [$inst getName]]} {
+    $symbol_group addInst $inst
+  }
+}
+set members [llength [$symbol_group getInsts]]
+puts "global_place: $members symbol-array cells fenced"
+if {$members == 0} {
+  error "global_place: no symbol-array cell found"
+}
+
 # Place cells with the pins held
 set density 0.60
 global_placement -skip_io -density $density -pad_left 1 -pad_right 1
