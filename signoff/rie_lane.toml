@@ -2,10 +2,14 @@
 include = "signoff/rie_lane.limits.toml"
 design = "designs/rie_lane.json"
 
+# Build folders, which a run may name with -D
+[vars]
+lane_build = "build/rie_lane"
+
 [files]
-synth = "build/rie_lane/1_synth.v"
-odb = "build/rie_lane/6_final.odb"
-gds = "build/rie_lane/6_final.gds"
+synth = "$lane_build/1_synth.v"
+odb = "$lane_build/6_final.odb"
+gds = "$lane_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,16 @@
 include = "signoff/rie_top.limits.toml"
 design = "designs/rie_top.json"
 
+# Build folders, which a run may name with -D
+[vars]
+top_build = "build/rie_top"
+lane_build = "build/rie_lane"
+lane_views = "build/lane_views"
+
 [files]
-synth = "build/rie_top/1_synth.v"
-odb = "build/rie_top/6_final.odb"
-gds = "build/rie_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +26,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "rie_lane"
-lef = "build/lane_views/rie_lane.lef"
-gds = "build/rie_lane/6_final.gds"
-lib = { slow = "build/lane_views/rie_lane_slow.lib", typical = "build/lane_views/rie_lane_typ.lib", fast = "build/lane_views/rie_lane_fast.lib" }
+lef = "$lane_views/rie_lane.lef"
+gds = "$lane_build/6_final.gds"
+lib = { slow = "$lane_views/rie_lane_slow.lib", typical = "$lane_views/rie_lane_typ.lib", fast = "$lane_views/rie_lane_fast.lib" }
 
 # Scan port budgets, half the period of each chain's clock
 [[timing.port]]

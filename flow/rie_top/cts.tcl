@@ -48,6 +48,77 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement -max_displacement {1500 1200}
 
+# Split the tree roots' fanout
+# Over a tap's or a gate's small area the H-tree puts no buffer at its branch
+# points, so each root drove 16 to 32 buffers, against the cells' fanout limit
+# of 8. The loads of each tree buffer with more than eight are halved across
+# the wider side of their box until no part holds more than eight, and each
+# part gets a buffer at its center. Every load of such a driver gets the same
+# one buffer more, so the skew below it is kept, and the taps are balanced
+# after this.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend points [list $x $y $load]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set split_buffers 0
+set split_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8 || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  incr split_drivers
+  foreach part [split_loads $loads 8] {
+    set name clock_fanout_[incr split_buffers]
+    set cell [odb::dbInst_create $block $split_master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $load disconnect
+      $load connect $output
+    }
+    set count [llength $part]
+    $cell setLocation [expr {$sum_x / $count - [$split_master getWidth] / 2}] [expr {$sum_y / $count}]
+    $cell setPlacementStatus PLACED
+  }
+}
+puts "cts: $split_buffers buffers split the loads of $split_drivers clock drivers"
+global_connect
+detailed_placement -max_displacement {1500 1200}
+
 # Delay the taps to the latest group
 # Delay cells go ahead of each tap, coarse ones first, until its registers'
 # mean arrival comes within half a buffer's delay of the latest group's. A

@@ -30,7 +30,7 @@ set scan_pins [port_names {scan_in* scan_out*}]
 
 # Put clk at the south-west corner with rst_n and the test pins beside it
 # The reset synchronizers and the test mode bypass sit at this corner.
-place_pin -pin_name clk -layer Metal2 -location {10.0 0} -pin_size {0.2 1.0} -force_to_die_boundary
+place_pin -pin_name clk -layer Metal4 -location {10.0 0} -pin_size {0.2 1.0} -force_to_die_boundary
 place_pin -pin_name rst_n -layer Metal2 -location {12.0 0} -pin_size {0.2 1.0} -force_to_die_boundary
 place_pin -pin_name test_mode -layer Metal2 -location {14.0 0} -pin_size {0.2 1.0} -force_to_die_boundary
 place_pin -pin_name scan_en -layer Metal2 -location {16.0 0} -pin_size {0.2 1.0} -force_to_die_boundary
