@@ -1,5 +1,5 @@
 # rie_top sign-off
-include = "signoff/rie_top.limits.toml"
+include = ["signoff/rie_top.limits.toml", "signoff/rie_top.sources.toml"]
 design = "designs/rie_top.json"
 
 # Build folders, which a run may name with -D
@@ -176,3 +176,10 @@ reason = "the registers have no protection levels, so the interface ignores the 
 what = "unread_input"
 names = ["s_axis_tkeep[1]", "s_axis_tkeep[2]", "s_axis_tkeep[3]", "s_axis_tkeep[4]", "s_axis_tkeep[5]", "s_axis_tkeep[6]", "s_axis_tkeep[7]", "s_axis_tkeep[9]", "s_axis_tkeep[10]", "s_axis_tkeep[11]", "s_axis_tkeep[12]", "s_axis_tkeep[13]", "s_axis_tkeep[14]", "s_axis_tkeep[15]"]
 reason = "the stream carries whole 64-bit record words, whose eight keep bits must be equal, so the first bit of each word stands for it"
+
+# Power from the sustained workload with pclk at its signed-off period
+# The bench's other runs give pclk 5.3 ns to shorten the register loads; the
+# workload is run again here with pclk at 20 ns, as the functional mode
+# signs it off.
+[power]
+workload = "+test=workload +pclk_ns=20"
