@@ -15,6 +15,19 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Route the clock nets with the default rule
+# With the tree's wide rules, the reroute after antenna repair stopped on a
+# gated clock net of the fenced symbol array (GRT-0183, heap underflow during
+# 3D maze routing). The top builds its tree without such rules too.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "global_route: $ruled clock nets routed with the default rule"
+
 # Route globally
 # global_route stops with an error on overflow.
 pin_access
