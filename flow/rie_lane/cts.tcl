@@ -4,6 +4,18 @@ source flow/common/open.tcl
 open_stage $::env(STAGE_DIR)/4_place.odb
 set block [ord::get_db_block]
 
+# Release the symbol array's region
+# The region guides global placement only. Kept, it held the tree's buffers
+# outside it, away from the 96 clock gates and their registers inside: with
+# it released the latest register came 0.26 ns sooner (2.05 against 2.31 ns
+# behind the pin) and setup after the tree read -0.42 ns instead of -0.55 ns.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Build the tree from the clk pin
 # The cells' fanout limit of 8 binds the tree too, so leaves are clustered by
 # eight at most, in two levels to keep the tree shallow. The clock gates and
