@@ -12,7 +12,11 @@ file mkdir $reports
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-TopMetal1
 source flow/common/route.tcl
 source flow/common/eco.tcl
-puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef] nets break the antenna rules"
+# Registers far from their clock driver get a buffer halfway, as in the
+# lane: the access registers' gate drives registers spread over 3,500 um, and
+# 16 of them broke the clock slew limit at sign-off (268 ps at the typical
+# corner).
+puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef {split_clock_branches 500}] nets break the antenna rules"
 global_connect
 
 # Report and save
