@@ -287,6 +287,14 @@ of the south edge. The lane routes signals on Metal1 to Metal5. Its grid
 has Metal1 rails, Metal5 straps that also cross the macros' Metal4
 supply pins, and TopMetal1 straps that are its supply pins.
 
+Two placement rules follow the data flow inside the lane. The Huffman
+symbol array, whose registers are tied to the decoder by only its index
+lines and data bits, is held during global placement in a region of
+340 x 240 um beside the decoder, since the single-cycle symbol loop runs
+through its read; the region is released before the clock tree is built.
+Each register that captures an SRAM read-data pin is seated right below
+its pin, so that the pin drives a short wire.
+
 Top
 ~~~
 

@@ -166,3 +166,21 @@ Runs
      - 0
      - 0 router markers; DRC in the record
      - 9,620,335 with macros, 38%
+   * - :doc:`lane_fourth_route`
+     - lane
+     - symbol array fenced, read registers seated; routed, change stage, GDS, sign-off
+     - -0.635 (sign-off, slow, extracted)
+     - -10.05
+     - met
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,200,916 with macros, 61%
+   * - :doc:`rie_top_fourth_route`
+     - top
+     - decoded APB access, split tree roots; routed, final, GDS, sign-off (change stage outside the chain)
+     - -0.81 (flow, extracted)
+     - -3.45
+     - -0.11
+     - 0
+     - 0 router markers; DRC in the record
+     - 9,779,224 with macros, 39%

@@ -7,6 +7,7 @@ design = "designs/rie_top.json"
 top_build = "build/rie_top"
 lane_build = "build/rie_lane"
 lane_views = "build/lane_views"
+lane_report = "build/signoff/rie_lane/report.json"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -29,6 +30,7 @@ name = "rie_lane"
 lef = "$lane_views/rie_lane.lef"
 gds = "$lane_build/6_final.gds"
 lib = { slow = "$lane_views/rie_lane_slow.lib", typical = "$lane_views/rie_lane_typ.lib", fast = "$lane_views/rie_lane_fast.lib" }
+report = "$lane_report"
 
 # Scan port budgets, half the period of each chain's clock
 [[timing.port]]

@@ -1,0 +1,105 @@
+Top: fourth route, decoded APB access and split tree roots
+==========================================================
+
+This run built the top from the RTL of ``cb6a8eb``, whose core registers
+decode an APB access in a cycle of their own, with the flow of ``0f5789d``
+on 8 threads. Its lanes are the routed lane of :doc:`lane_third_route` (RTL
+``6b261cd``, flow ``fcf377d``), whose views and GDS all stages and sign-off
+read. The lane of :doc:`lane_fourth_route` was routed at the same time; its
+pins moved with its placement, so the top was not built on it. The flow's
+own figures are at the slow corner for setup and the fast corner for hold.
+
+RTL change
+----------
+
+In the third route the worst setup paths ran from the access registers of
+the APB crossing's core side (``u_regs/access_address``) through the address
+decode and the write-enable of each separation register to registers beside
+the band writers, up to 3.5 mm away (sign-off: -2.765 ns, 100 endpoints).
+The decode, the refusal, the per-separation and per-index selects and the
+read data are now registered in a cycle of their own (``DECODE``), and the
+cycle that writes or answers starts from those registers. An access takes
+one ``clk`` cycle more, which the four-phase crossing absorbs. The top bench
+passes 11 of 11 runs (``FIGURE block_cycles 65``).
+
+Stages
+------
+
+.. code-block:: text
+
+   placement       -0.10 ns  TNS  -0.79 ns   (third route: -0.46 ns, TNS -10.90 ns)
+   clock tree      +0.09 ns                  hold +0.05 ns after 653 hold buffers
+   global route    +0.08 ns                  hold -0.05 ns (TNS -0.13 ns), no overflow
+   detailed route  +0.09 ns                  hold -0.05 ns, no violation, no antenna fault
+
+The placed top meets the trial netlist's mark of about -0.42 ns. Detailed
+routing on 8 threads took about 50 minutes to no violation; two rounds of
+antenna repair put 50 and then 8 diodes.
+
+Clock tree
+----------
+
+The third route's sign-off found 45 tree roots driving 16 or 32 buffers,
+against the cells' fanout limit of 8: over a tap's or a gate's small area
+the H-tree puts no buffer at its branch points. Two levels of sink
+clustering (``-sink_clustering_levels 2``, as in the lane) left all 45 as
+they were. The tree stage now splits the loads of each tree buffer that
+drives more than eight by halving them across the wider side of their box,
+with a buffer at each part's center, before the taps are balanced: 100
+buffers for the 45 roots, and no clock driver over eight loads after it.
+
+At the tree stage, on placement parasitics and with the lanes counted at
+1.70 ns inside, insertion is 4.305 ns, skew 0.789 ns and pin to tap 3.378 ns
+(third route: 4.12, 0.58 and 3.45 before repair). The spread comes from the
+53 registers behind the APB access gate, which lie along the die because
+their write data feeds every separation: their clocks arrive from 3.567 to
+4.305 ns. Without that group the registers span 3.515 to 3.863 ns. The
+figure that counts is the flat one on the routed layouts (below).
+
+The ``clk`` pin is on Metal4, the lowest clock routing layer, so that no
+Metal2 segment joins it to the trunk: in the third route the change stage's
+reroute had dropped that segment.
+
+Change stage
+------------
+
+The change stage (``make top-eco``) ran on the routed top with the SPEF of
+its own extraction and the routed lane's views. Before repair, hold read
+-0.11 ns. It split 44 clock branches whose register lay over 500 um from
+its driver (the APB access gate's registers), put 27 buffers on 35 nets for
+slew, capacitance and fanout, found no setup miss, and put 225 hold buffers
+for 266 endpoints; 561 nets were routed again to no violation and no
+antenna fault. Its final report read +0.19 ns of setup, but extraction
+warned:
+
+.. code-block:: text
+
+   [WARNING RCX-0114] Net 680 clk does not start from an iterm or a bterm.
+
+The reroute had written the clk net's 983 um Metal4 segment, from the pin
+to the trunk's first buffer, as a path with a start and no end; the routed
+database before the stage has it whole. The Metal4 pin did not prevent it:
+in the third route the same happened to the Metal2 segment at the pin. A
+script that writes such a wire again from the database before the stage
+was begun, but the database's Python and Tcl interfaces do not return a
+wire's patch rectangles, so it was not finished. The stage stays outside
+the chain, and the final stage reads the detailed-route database.
+
+Final stage
+-----------
+
+On extracted wires, with the routed lane's views:
+
+.. code-block:: text
+
+   worst slack max -0.81
+   tns max -3.45
+   worst slack min -0.11
+   tns min -3.60
+   clock: slow corner, lanes at 1.70 ns inside, 8770 sinks: insertion 4.326 ns, skew 0.664 ns, pin to tap 3.517 ns
+
+The worst setup path now runs from the access address to the registered
+read data (``u_regs/decode_read``): the decode cycle still selects among
+registers up to 3.5 mm away. The change stage's repair had met it. The
+worst hold paths run from the lanes' outputs into the top (-0.11 ns at the
+fast corner), which the change stage's hold buffers mended.
