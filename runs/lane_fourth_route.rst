@@ -159,3 +159,24 @@ hold delay cell (``sg13g2_dlygate4sd3_1``) drives the west SRAM's
 high-fanout net drives eight buffers spread over 1,000 um (363.8 fF at the
 slow corner, 300.5 fF at the fast one). Sign-off's table of instances sums
 to 60.5 mW for the workload at the typical corner (an estimate).
+
+A second run, ``--only ir,gatesim,rtl,mutants``, judged what the first had
+not reached: the gate-level runs pass 24 of 24, the RTL check and the
+mutants pass (30 of 30, 19 of 20 in control logic, the survivor a reader
+register that is never reset), and the static drop is 0.10% (1.24 mV) fed
+over the 23 TopMetal1 pin shapes of each supply. DRC is not judged.
+
+The project's own scripts on this layout: utilization 51.99% at the
+floorplan and 60.92% routed, 164 hold buffers (0.26% of the cell area),
+worst supply current 14.7% of a Metal1 rail's limit, no 512x64 in any
+netlist or DEF, and all six chains shift a pattern through (1,300 or 1,301
+flops each, over the 1,000 allowed). The clock-tree script puts the
+registers 1.475 to 1.933 ns behind the ``clk`` pin (skew 0.458 ns) and fails
+the lane on the plan's 1.5 ns; the latest are still the symbol array's
+gated registers. The lane's synthesized netlist is the same as in
+:doc:`lane_third_route`, whose four-state reset run passed.
+
+The symbol loop still misses by 0.635 ns. Its worst paths now run through
+the aligner's fill and the head's fan-out to the compares; the next step is
+in the RTL (the trial above shows the fan-out cut but moved the miss), with
+the pins frozen once the top is placed on this lane.

@@ -103,3 +103,83 @@ read data (``u_regs/decode_read``): the decode cycle still selects among
 registers up to 3.5 mm away. The change stage's repair had met it. The
 worst hold paths run from the lanes' outputs into the top (-0.11 ns at the
 fast corner), which the change stage's hold buffers mended.
+
+Sign-off
+--------
+
+``signoff run signoff/rie_top.toml -D top_build=build/rie_top4`` on the
+final layout and its GDS, with the routed lane's views and GDS of
+:doc:`lane_third_route`, every check but DRC, on 4 jobs. DRC was started in
+a run of its own and stopped after 10 minutes, when the machine came under
+1 GB of free memory with three sign-off runs side by side; it is not
+judged. The top's LVS names the lane report of an LVS-only run on that
+lane's GDS (``-D lane_report=...``), which passed 10 of 10 items. The lines
+that the run had printed when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, design, size, equiv, structure, bench, rtl, coverage,
+         gatesim (22 of 22), grid, placement, mutants, antenna, power,
+         crossings, macros, parasitics, corners, ir
+   OPEN  slack        34 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -1.6534 ns (at least 0), u_regs/access_address[2]$_DFF_PN0_/Q to u_regs/decode_read[1]$_DFF_P_/D; 9 of 18883 endpoints miss, by 10.01 ns in all
+           fail hold/func/typ_1p20V_25C: -0.075369 ns (at least 0), u_lane0/pix_data[45] to u_writer0/u_skid/out_data[45]$_DFF_P_/D; 31 of 18824 endpoints miss, by 0.9354 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.097027 ns (at least 0), u_lane0/pix_data[45] to u_writer0/u_skid/out_data[45]$_DFF_P_/D; 138 of 18824 endpoints miss, by 3.115 ns in all
+   OPEN  electrical   13 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 24 pins over; worst u_regs/_1153_/A 3.697 ns (at most 2.507), u_regs/decode_index[2]$_DFF_PN0_/D 3.695 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 6 pins over; worst place24166/X 357.3 fF (at most 300), place23616/X 331 fF (at most 300)
+   ERROR lvs          11 of 12 items passed
+           error inside/rie_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Against the third route, setup went from -2.765 ns over 100 endpoints to
+-1.653 ns over 9, hold from -0.386/-0.277/-0.203 ns (slow, typical, fast)
+over up to 556 endpoints to met/-0.075/-0.097 ns over up to 138, and no
+clock driver is over the fanout limit (45 before). The remaining setup
+paths end at the decode cycle's read data: the read select, decoded from
+the access address, still reaches registers up to 3.5 mm away, so the read
+needs a register at each separation or a second decode cycle. The slew and
+capacitance misses are on the same wires. The top's LVS passes but for the
+lane's inside, which needs a lane run that passes sign-off as a whole. The
+static drop, fed only at the 70 VDD and 72 VSS ends of the TopMetal2 straps,
+is 0.49% (5.9 mV) against 1.8%; sign-off's table of instances sums to
+45.4 mW for the top's own cells with ``pclk`` at 20 ns (an estimate at the
+typical corner, the lanes by their Liberty only). The mutant check passes
+with 4 survivors of 30 and 5 of 20 in control logic, among them a reset
+that is never applied to the pixel queue's count, an inverted SRAM clock
+in a lane and a band writer's slot selects; they are listed here as the
+benches' known weaknesses.
+
+The project's own scripts, on this run's netlist and SPEF for the top and
+those of the lane's sign-off run of ``fcf377d`` for the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Insertion and skew over 39,994 clock pins of the flat design, slow corner
+     - insertion 4.316 ns against 5.1 ns; skew 0.890 ns against 0.7 ns:
+       fail. The latest pin is one access register (``access_wdata[30]``,
+       4.316 ns) on the access gate's branch along the die, which the
+       change stage's split branches were to mend; the next is 4.021 ns,
+       the earliest 3.426 ns
+   * - Flat timing, functional mode, slow corner
+     - setup -1.800 ns (TNS -125.3 ns, most of it the four lanes' own
+       symbol loops) at ``u_regs/decode_read``; hold -0.239 ns
+   * - Flat timing, functional mode, fast corner
+     - setup +2.873 ns; hold -0.164 ns (TNS -12.96 ns) at the stream
+       router's input registers
+   * - Flat timing, shift mode
+     - setup met (+11.678 ns slow, +16.693 ns fast); hold as in functional
+       mode
+   * - Utilization
+     - 39.08% routed (cells and macros over the core): pass
+   * - Hold buffers
+     - 783 delay cells, 1.20% of the cell area: pass
+   * - Current density
+     - worst 32.0% of a Metal1 rail's limit: pass
+   * - 512x64 in any netlist or DEF (both levels)
+     - none: pass
+
+Sign-off's clocks, sdc, constrained, exceptions and levels checks had not
+reported when this record was written; they are not judged here.
