@@ -120,7 +120,7 @@ that the run had printed when this record was written:
 
    PASS  lock, design, size, equiv, structure, bench, rtl, coverage,
          gatesim (22 of 22), grid, placement, mutants, antenna, power,
-         crossings, macros, parasitics, corners, ir
+         crossings, macros, parasitics, corners, ir, routing
    OPEN  slack        34 of 39 items passed
            fail setup/func/slow_1p08V_125C: -1.6534 ns (at least 0), u_regs/access_address[2]$_DFF_PN0_/Q to u_regs/decode_read[1]$_DFF_P_/D; 9 of 18883 endpoints miss, by 10.01 ns in all
            fail hold/func/typ_1p20V_25C: -0.075369 ns (at least 0), u_lane0/pix_data[45] to u_writer0/u_skid/out_data[45]$_DFF_P_/D; 31 of 18824 endpoints miss, by 0.9354 ns in all
