@@ -181,5 +181,22 @@ those of the lane's sign-off run of ``fcf377d`` for the lanes:
    * - 512x64 in any netlist or DEF (both levels)
      - none: pass
 
-Sign-off's clocks, sdc, constrained, exceptions and levels checks had not
-reported when this record was written; they are not judged here.
+The run ended after the project's scripts:
+
+.. code-block:: text
+
+   PASS  constrained, exceptions, sdc, goals, routing
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 263.75 ps (at most 150), u_regs/access_wdata[27]$_DFF_PN0_/CLK; 14 of 8856 pins over
+   FAIL  levels       0 of 1 items passed
+           fail rie_lane: build/signoff/rie_lane_fcf377d_lvs/report.json says PARTIAL
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for rie_top: run once with --record, and commit it
+   SIGNOFF FAIL rie_top (not signed off): 24 passed; failed: lvs, clocks, levels, record; open: slack, electrical; not applicable: frozen, rebuilt, faults; not run: drc
+
+The clock slew misses are the access gate's far registers, which the change
+stage's split branches mend but which stay in the layout while that stage
+is outside the chain. ``levels`` wants a lane run that passes as a whole.
+``record`` wants ``runs/signoff.csv``, which a whole run with ``--record``
+writes; no such run was made, since a partial one records only its own
+checks' figures.
