@@ -178,9 +178,9 @@ Runs
    * - :doc:`rie_top_fourth_route`
      - top
      - decoded APB access, split tree roots; routed, final, GDS, sign-off (change stage outside the chain)
-     - -0.81 (flow, extracted)
-     - -3.45
-     - -0.11
+     - -1.653 (sign-off, slow, extracted)
+     - -10.01
+     - -0.097 (sign-off, fast)
      - 0
      - 0 router markers; DRC in the record
      - 9,779,224 with macros, 39%
