@@ -94,3 +94,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped at the floorplan and stitched into six chains after global placement"
+
+# Design rules
+# The kit's main rules only. A release run leaves the extra rules out for a
+# block of over 10,000 cells, and both levels are far over that; on the lane
+# two of the extra decks had not finished after 75 minutes each.
+[decks]
+extra_rules = false

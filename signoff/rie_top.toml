@@ -185,3 +185,10 @@ reason = "the stream carries whole 64-bit record words, whose eight keep bits mu
 # signs it off.
 [power]
 workload = "+test=workload +pclk_ns=20"
+
+# Design rules
+# The kit's main rules only. A release run leaves the extra rules out for a
+# block of over 10,000 cells, and both levels are far over that; on the lane
+# two of the extra decks had not finished after 75 minutes each.
+[decks]
+extra_rules = false
