@@ -57,7 +57,7 @@ module top_regs (
   logic dropped;
   state_t state;
 
-  logic access_clk;
+  logic capture;
   logic response_clk;
   logic register_write;
   logic [15:0] access_address;
@@ -79,7 +79,7 @@ module top_regs (
   logic strobe_refused;
   logic refused;
   logic lane_issue;
-  logic [31:0] read_value;
+  logic [31:0] common_read;
   logic finish;
   logic [31:0] finish_data;
   logic finish_error;
@@ -91,6 +91,8 @@ module top_regs (
   logic [3:0] decode_separation;
   logic [7:0] decode_index;
   logic [31:0] decode_read;
+  logic [3:0][31:0] separation_read;
+  logic [31:0] selected_read;
 
   logic [3:0] irq_enable;
   logic [3:0][4:0] status;
@@ -120,20 +122,17 @@ module top_regs (
   // Copy the held access
   // The APB side keeps the held registers still from raising the request
   // until the acknowledge, so they are sampled here without a synchronizer.
-  rie_clock_gate u_access_gate (
-    .clk        (clk),
-    .enable     (state == IDLE && armed && request_sync),
-    .test_enable(scan_en),
-    .gated_clk  (access_clk)
-  );
+  // They load through an enable rather than a clock gate, because their loads
+  // spread over the die and a gated branch that long came late and slow.
+  assign capture = state == IDLE && armed && request_sync;
 
-  always_ff @(posedge access_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_address <= 16'd0;
       access_write <= 1'b0;
       access_strobe <= 4'd0;
       access_wdata <= 32'd0;
-    end else begin
+    end else if (capture) begin
       access_address <= hold_address;
       access_write <= hold_write;
       access_strobe <= hold_strobe;
@@ -204,31 +203,53 @@ module top_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    decode_read <= read_value;
-  end
-
   assign lane_issue = state == EXECUTE && decode_lane;
 
   // Select read data
+  // Each separation selects its own register in the decode cycle, next to
+  // the registers, and the answer picks the separation a cycle later, so no
+  // path runs out to a separation and back in one cycle.
   always_comb begin
-    read_value = 32'd0;
+    common_read = 32'd0;
     if (pending_hit) begin
-      read_value[3:0] = pending;
+      common_read[3:0] = pending;
     end else if (irq_enable_hit) begin
-      read_value[3:0] = irq_enable;
-    end else if (separation_hit) begin
+      common_read[3:0] = irq_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_read <= common_read;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_read
+    logic [31:0] read_value;
+
+    always_comb begin
+      read_value = 32'd0;
       case (index)
-        CTRL_INDEX: read_value[0] = enable[separation];
-        OFFSET_INDEX: read_value[10:0] = offset[separation];
-        BACKGROUND_INDEX: read_value[7:0] = background[separation];
-        BASE_INDEX: read_value[31:6] = base[separation];
-        PITCH_INDEX: read_value[23:6] = pitch[separation];
-        BAND_INDEX: read_value[3:0] = band[separation];
-        STATUS_INDEX: read_value[4:0] = status[separation];
-        ABANDONED_INDEX: read_value[7:0] = abandoned_count[separation];
-        default: read_value = 32'd0;
+        CTRL_INDEX: read_value[0] = enable[k];
+        OFFSET_INDEX: read_value[10:0] = offset[k];
+        BACKGROUND_INDEX: read_value[7:0] = background[k];
+        BASE_INDEX: read_value[31:6] = base[k];
+        PITCH_INDEX: read_value[23:6] = pitch[k];
+        BAND_INDEX: read_value[3:0] = band[k];
+        STATUS_INDEX: read_value[4:0] = status[k];
+        default: read_value[7:0] = abandoned_count[k];
       endcase
+    end
+
+    always_ff @(posedge clk) begin
+      separation_read[k] <= read_value;
+    end
+  end
+
+  always_comb begin
+    selected_read = decode_read;
+    for (int k = 0; k < 4; k++) begin
+      if (decode_separation[k]) begin
+        selected_read = selected_read | separation_read[k];
+      end
     end
   end
 
@@ -239,7 +260,7 @@ module top_regs (
     finish_error = 1'b0;
     if (state == EXECUTE && !lane_issue) begin
       finish = 1'b1;
-      finish_data = (access_write || decode_refused) ? 32'd0 : decode_read;
+      finish_data = (access_write || decode_refused) ? 32'd0 : selected_read;
       finish_error = decode_refused;
     end else if (state == LANE && lane_ack[lane]) begin
       finish = 1'b1;
