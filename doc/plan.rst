@@ -259,11 +259,14 @@ internal reset is held for 16 cycles, so the APB side always sees it.
 The lanes receive the synchronized core reset as an ordinary timed input.
 The APB crossing is a four-phase request and acknowledge pair with the
 access held in APB-side registers that reset does not clear.
-On the core side the access is copied into access registers, decoded in
-a cycle of its own into registered selects and read data, and written or
-answered in the cycle after. The separation registers lie beside their
+On the core side the access is copied into access registers, which load
+on an enable rather than through a clock gate because their loads spread
+over the die. The access is decoded in a cycle of its own into registered
+selects, and in the same cycle each separation registers its own register
+selected by the index. The cycle after writes, or answers with the read
+data of the selected separation. The separation registers lie beside their
 band writers, up to 3.5 mm from the access registers, so that no cycle
-both decodes the address and crosses the die.
+crosses the die more than once.
 
 Floorplan
 ---------
@@ -380,9 +383,11 @@ enable costs a multiplexer for every bit. In the top, every wide register
 that loads on a single enable is clocked through a clock gate instead:
 the router's chunk slots, the drain burst buffers, the AXI data and spare
 registers, the serializers' and writers' input registers, the separation
-registers, the lane requests and both sides of the APB crossing. This
+registers, the lane requests and the APB side of the crossing. This
 took the top's own logic from 43,693 to 34,729 cells, the drain burst
-buffers of design review DR-21 included.
+buffers of design review DR-21 included. The core side's access registers
+went back to an enable, because their gate's branch ran along the die and
+came last in the tree.
 
 .. list-table:: Measured sizes (lane: third placement run, top: synthesis with the lane as a black box)
    :header-rows: 1
