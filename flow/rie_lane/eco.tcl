@@ -6,11 +6,68 @@ open_stage $::env(STAGE_DIR)/5_3_drt.odb
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
+# Buffer slow SRAM inputs
+# Hold delay cells on the coefficient buffer's write data sit up to 140 um
+# from the SRAM pins, and their weak outputs on the routed wires broke the
+# SRAM's 0.5952 ns input slew limit. repair_design, run on the same routed
+# parasitics, left two of these nets over the limit. Every SRAM input slower
+# than the threshold on the routed wires gets a buffer at the pin instead.
+proc buffer_macro_inputs {threshold} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew <= $threshold} {
+        continue
+      }
+
+      # Drive the pin from a buffer on it, which legalizing moves to the nearest free site
+      incr count
+      set buffer [odb::dbInst_create $block $master macro_input_$count]
+      set output [odb::dbNet_create $block macro_input_${count}_net]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $iterm connect $output
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "eco: [get_full_name $pin] buffered at [format %.3f $slew] ns"
+    }
+  }
+  global_connect
+  puts "eco: $count macro inputs buffered"
+}
+
 # Repair and route the changed nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
 source flow/common/eco.tcl
-puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef {split_clock_branches 500}] nets break the antenna rules"
+
+# Keep the smallest buffer out of the repairs
+# Fanout repair sizes the buffer it adds on a net that has no wire yet. On the
+# reset tree it put seven far loads behind a sg13g2_buf_1, and their routed
+# 0.33 pF broke that cell's 0.3 pF limit. sg13g2_buf_2 allows 0.6 pF.
+set_dont_use sg13g2_buf_1
+
+# Buffer the SRAM inputs above three quarters of their limit
+# Sign-off's extraction reads about 11% more slew on these wires than the
+# stage's, and the rerouted wires need room as well.
+set edits {
+  split_clock_branches 500
+  buffer_macro_inputs 0.45
+}
+puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
 
 # Report and save
 source flow/common/report.tcl
