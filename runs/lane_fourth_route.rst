@@ -209,3 +209,54 @@ judged. The record item failed only on its own pending row, which is
 removed. The open items are those of the runs above: setup -0.635 ns on the
 symbol loop and the three electrical misses. The metal density rules were
 not run, since the flow adds no metal fill.
+
+Change stage of 48a0410
+-----------------------
+
+The two slew misses came from hold delay cells 142 um from the west SRAM's
+``A_DIN[23]`` and ``A_DIN[22]``, whose only drive strength can't be sized
+up. The capacitance miss came from the change stage itself: its fanout
+repair put seven reset-tree loads behind a new ``sg13g2_buf_1`` before the
+net had a wire, and the routed net came to 0.33 pF. The change stage now
+puts a ``sg13g2_buf_4`` at every SRAM input whose routed slew is over
+0.45 ns, three quarters of the limit, since sign-off's extraction reads
+about 11% more slew than the flow's (seven pins buffered, about 12 um below
+the pins), and keeps ``sg13g2_buf_1`` out of its repairs. The stage was run
+again on the same detailed route; the abstract it gives is the same, byte
+for byte, as that of the run above, so the top's pins still hold.
+
+Whole sign-off run of this lane (``signoff run signoff/rie_lane.toml -D
+lane_build=build/rie_lane8 -j 4 --record`` on a clean checkout of
+``d19646f``), 33 minutes:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, placement, crossings, antenna,
+         grid, bench, macros, routing, coverage, drc, parasitics, electrical,
+         corners, clocks, constrained, exceptions, sdc, lvs, ir, gatesim,
+         power, rtl, mutants, goals
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.6346 ns (at least 0), u_aligner/window_head[1]$_DFF_PN0_/Q to u_aligner/window_head[5]$_DFF_PN0_/D; 43 of 15945 endpoints miss, by 10.16 ns in all
+   SIGNOFF OPEN rie_lane (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Before and after the new change stage (slow corner unless named)
+   :header-rows: 1
+
+   * - Item
+     - Change stage of a48d3d9
+     - Change stage of 48a0410
+   * - Slew
+     - ``A_DIN[23]`` 0.690 ns, ``A_DIN[22]`` 0.627 ns (limit 0.595)
+     - none over; worst ``A_ADDR[8]`` 0.488 ns
+   * - Capacitance
+     - ``fanout27405/X`` 363.8 fF (limit 300)
+     - none over; worst 252.4 fF
+   * - Setup
+     - -0.6345 ns, 43 endpoints, -10.05 ns
+     - -0.6346 ns, 43 endpoints, -10.16 ns
+   * - Hold, fast corner
+     - +0.0176 ns
+     - +0.0138 ns
+
+The lane now misses only the symbol loop's setup. Its figures are in
+``runs/signoff.csv``.
