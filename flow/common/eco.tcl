@@ -7,8 +7,9 @@
 # room for the detours of the nets routed again. Only new and resized cells
 # may move, and only the nets on them lose their wires. Returns the number of
 # nets still over the antenna rules. The edits, a script, run ahead of the
-# repairs.
-proc eco_repair {reports spef {edits {}}} {
+# repairs. The kept nets are left out of the repairs and leave the stage with
+# the wires they came with.
+proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
   set block [ord::get_db_block]
 
   # Read the routed wires' parasitics into every corner
@@ -25,6 +26,11 @@ proc eco_repair {reports spef {edits {}}} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # Keep the repairs off the kept nets
+  foreach name $kept_nets {
+    [$block findNet $name] setDoNotTouch 1
   }
 
   # Repair
@@ -65,6 +71,11 @@ proc eco_repair {reports spef {edits {}}} {
       }
     }
   }
+  foreach name $kept_nets {
+    if {[dict exists $touched $name]} {
+      error "eco: kept net $name is on a changed cell"
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -75,7 +86,11 @@ proc eco_repair {reports spef {edits {}}} {
   global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
 
   # Route in detail, repair antennas and fill the rows
-  return [route_and_fill $reports 5_4]
+  set antenna_nets [route_and_fill $reports 5_4 $kept_nets]
+  foreach name $kept_nets {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  return $antenna_nets
 }
 
 # Split long clock branches

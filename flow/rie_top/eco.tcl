@@ -16,7 +16,9 @@ source flow/common/eco.tcl
 # lane: the access registers' gate drives registers spread over 3,500 um, and
 # 16 of them broke the clock slew limit at sign-off (268 ps at the typical
 # corner).
-puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef {split_clock_branches 500}] nets break the antenna rules"
+# The clk net keeps its routed wire from the pin to the trunk's root buffer,
+# which the detailed router would otherwise cut to the pin.
+puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef {split_clock_branches 500} clk] nets break the antenna rules"
 global_connect
 
 # Report and save
