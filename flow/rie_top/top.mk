@@ -100,10 +100,11 @@ $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 	$(call top_stage,detail_route)
 
 # Change stage on the routed top
-# Not in the chain to the final stage: its reroute writes the clk net's
-# segment from the pin to the trunk's first buffer with a start and no end
-# (a Metal2 stub with the pin on Metal2, the 983 um Metal4 segment with the
-# pin on Metal4), which extraction refuses (RCX-0114).
+# Not in the chain to the final stage. The detailed router, reading the
+# routed database in a new session, writes some wide-rule trunk segments
+# back as their first point alone. The clk net's 983 um Metal4 segment is
+# now restored after every pass, but 24 other trunk nets still lose about
+# 9 mm of Metal5 and Metal4 in all, and other nets are routed into the gaps.
 top-eco: $(TOP)/5_4_eco.odb
 
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
