@@ -241,10 +241,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # Repair setup, then hold at both corners
-# The SRAM inputs need two delay cells each at the tree's clock slews.
+# The SRAM inputs need two delay cells each at the tree's clock slews. Their
+# hold is repaired here with 0.15 ns to spare, because the routed wires took
+# up to 0.14 ns of a 0.05 ns margin on those paths, and the repair after
+# global routing added no buffer.
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10 -repair_tns 50
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.15
 detailed_placement -max_displacement {1500 1200}
 check_placement -verbose
 
