@@ -242,12 +242,23 @@ unset_case_analysis [get_ports test_mode]
 
 # Repair setup, then hold at both corners
 # The SRAM inputs need two delay cells each at the tree's clock slews. Their
-# hold is repaired here with 0.15 ns to spare, because the routed wires took
-# up to 0.14 ns of a 0.05 ns margin on those paths, and the repair after
-# global routing added no buffer.
+# hold is repaired with 0.1 ns more to spare, set as hold uncertainty on the
+# SRAM clock pins for the repair alone, because the routed wires took up to
+# 0.14 ns of the 0.05 ns margin on those paths and the repair after global
+# routing added no buffer. A margin of 0.15 ns everywhere cost 4,322 delay
+# cells against 806.
 estimate_parasitics -placement
 repair_timing -setup -max_passes 10 -repair_tns 50
-repair_timing -hold -hold_margin 0.15
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rie_lane"} {
+    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins with 0.15 ns of hold uncertainty for the repair"
+set_clock_uncertainty -hold 0.15 $sram_clocks
+repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clocks
 detailed_placement -max_displacement {1500 1200}
 check_placement -verbose
 
