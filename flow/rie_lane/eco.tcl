@@ -49,6 +49,53 @@ proc buffer_macro_inputs {threshold} {
   puts "eco: $count macro inputs buffered"
 }
 
+# Repair the symbol loop to a setup margin
+# Sign-off times the slow corner on the kit's maximum RC, about 11% over the
+# nominal extraction read here, which costs the loop's 8 ns paths about
+# 0.42 ns. With no placement estimate the resizer's buffer moves build their
+# trees from global routes, which this routed database doesn't hold in full
+# (RSZ-0074, RSZ-0075), so this step asks only for sizing and pin swaps. A
+# swapped pin leaves its net's wire on the old pin, so every net whose
+# connections changed is routed again.
+proc repair_loop {margin spef} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [lmap iterm [$inst getITerms] {$iterm getNet}]
+  }
+
+  # Estimate the wires from placement, then read the routed parasitics again
+  # A net that the repair changes then gets a placement estimate instead of
+  # none (EST-0027), and the estimate also covers the cells added above.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 50 \
+    -skip_buffering -skip_buffer_removal
+
+  # Free the wires of the nets on changed pins, the old nets included
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq $nets} {
+        continue
+      }
+      lappend nets {*}[dict get $before $name]
+    }
+    foreach net $nets {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  puts "eco: $count nets on changed pins to route again"
+}
+
 # Repair and route the changed nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
@@ -66,6 +113,7 @@ set_dont_use sg13g2_buf_1
 set edits {
   split_clock_branches 500
   buffer_macro_inputs 0.45
+  repair_loop 0.5 $::env(STAGE_DIR)/5_3_drt.spef
 }
 puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
 
