@@ -168,9 +168,9 @@ Runs
      - 9,620,335 with macros, 38%
    * - :doc:`lane_fourth_route`
      - lane
-     - symbol array fenced, read registers seated; routed, change stage, GDS, sign-off
-     - -0.635 (sign-off, slow, extracted)
-     - -10.05
+     - symbol array fenced, read registers seated; routed, change stage (SRAM input buffers, loop sizing), GDS, whole sign-off
+     - -0.402 (sign-off, slow, extracted; -0.635 before the loop sizing)
+     - -3.99
      - met
      - 0
      - 0 router markers; DRC in the record

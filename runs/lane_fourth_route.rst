@@ -260,3 +260,62 @@ lane_build=build/rie_lane8 -j 4 --record`` on a clean checkout of
 
 The lane now misses only the symbol loop's setup. Its figures are in
 ``runs/signoff.csv``.
+
+Change stage of 23f57de
+-----------------------
+
+On the lane above, the change stage saw the symbol loop at -0.215 ns on the
+flow's nominal extraction, where sign-off reads -0.635 ns: the kit's
+maximum RC at the slow corner is the nominal capacitance times 1.12, which
+costs these 8 ns paths about 0.42 ns. Its setup repair therefore stopped
+near zero in its own view, worked on 12 of 24 endpoints, and every buffer
+move failed (RSZ-0075), since the routed database holds no full global
+routes to build trees from. The stage now adds a step for the loop: a
+placement estimate under the routed parasitics, then ``repair_timing
+-setup -setup_margin 0.5 -repair_tns 100 -max_passes 50 -skip_buffering
+-skip_buffer_removal`` (347 upsizes and 236 pin swaps), and the nets on
+swapped pins are routed again (954 nets). Detailed routing ended at no
+violation. The abstract is the same, byte for byte.
+
+Whole sign-off run (``signoff run signoff/rie_lane.toml -D
+lane_build=build/rie_lane9 -j 4 --record`` at ``23f57de``), 30 minutes:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 1544 s
+           fail setup/func/slow_1p08V_125C: -0.40183 ns (at least 0), u_aligner/window_head[7]$_DFF_PN0_/Q to u_aligner/window_head[5]$_DFF_PN0_/D; 20 of 15945 endpoints miss, by 3.986 ns in all
+   PASS  electrical   19 of 19 items passed, 1542 s
+   PASS  drc          3 of 3 items passed, 1598 s
+   PASS  lvs          10 of 10 items passed, 903 s
+   SIGNOFF OPEN rie_lane (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Symbol loop at sign-off, slow corner
+   :header-rows: 1
+
+   * - Change stage
+     - Setup
+     - Endpoints
+     - TNS
+     - Hold, fast corner
+   * - ``48a0410``
+     - -0.635 ns
+     - 43
+     - -10.16 ns
+     - +0.014 ns
+   * - ``23f57de``
+     - -0.402 ns
+     - 20
+     - -3.99 ns
+     - +0.013 ns
+
+The remaining misses are 16 head registers, one tail register and three
+token registers of the decoder. Their paths still carry placement buffers,
+and the last gate before ``window_head[5]`` drives 59 fF of wire to its D
+pin. Removing light buffers outright made a probe worse (the driver's other
+loads grew), so the next steps are a guarded buffer removal and the D-pin
+net, or the RTL. The run's figures are in ``runs/signoff.csv``.
+
+This lane's change stage ran with the shared routing procedures of
+``08ebd58``; ``228d938`` later added an optional list of kept nets to them,
+which the lane leaves empty. The top of :doc:`rie_top_fifth_route` holds
+the lane of ``48a0410``, whose abstract is the same.
