@@ -184,3 +184,12 @@ Runs
      - 0
      - 0 router markers; DRC in the record
      - 9,779,224 with macros, 39%
+   * - :doc:`rie_top_fifth_route`
+     - top
+     - per-separation read registers, access registers on an enable; routed, final, GDS, timing sign-off (whole run not out)
+     - +0.942 (sign-off, slow, extracted)
+     - 0
+     - -0.096 (sign-off, typical)
+     - 0
+     - 0 router markers; sign-off DRC not out
+     - 9,785,907 with macros, 39%
