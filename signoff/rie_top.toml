@@ -2,6 +2,10 @@
 include = ["signoff/rie_top.limits.toml", "signoff/rie_top.sources.toml"]
 design = "designs/rie_top.json"
 
+# Tool time-outs times four: the top's well rules alone ran for over two
+# hours on its 25 mm2 layout, against five minutes on the lane
+patience = 4
+
 # Build folders, which a run may name with -D
 [vars]
 top_build = "build/rie_top"
