@@ -39,7 +39,7 @@ $(LANE)/1_synth.odb: $(PLATFORM_DIR)/manifest.txt $(LANE_SOURCES) designs/rie_la
 
 lane-floorplan: $(LANE)/2_floorplan.odb
 
-$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb $(STAGE_SCRIPTS) flow/rie_lane/floorplan.tcl flow/rie_lane/pins.tcl
+$(LANE)/2_floorplan.odb: $(LANE)/1_synth.odb $(STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_lane/plain_flops.txt flow/rie_lane/floorplan.tcl flow/rie_lane/pins.tcl
 	$(call lane_stage,floorplan)
 
 lane-pdn: $(LANE)/3_pdn.odb
@@ -100,7 +100,7 @@ $(LANE)/6_final.gds: $(LANE)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/gds.log 2>&1 || (tail -20 $(LANE)/logs/gds.log; rm -f $@; false)
 
 # Items of the floorplan check that signoff/pending lists as open
-LANE_OPEN_ITEMS := --open 'scan/chain*'
+LANE_OPEN_ITEMS :=
 
 # Hold the lane's global placement to the floorplan, constraint and rebank checks
 lane-gpl-check: $(LANE)/4_1_gpl.odb

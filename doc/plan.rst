@@ -250,8 +250,21 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, and each domain shifts on its own clock. Chains
 never mix domains and hold at most 1,000 flops. Each lane has six
-chains (about 5,000 flops), which run straight to top-level scan ports.
-The top adds five core chains (about 4,500 flops) and one ``pclk`` chain.
+chains, which run straight to top-level scan ports. The top adds five
+core chains and one ``pclk`` chain.
+
+The data stores that are written and read through multiplexers stay
+plain flops and are left out of the chains. They hold coefficients,
+pixels and stream beats only, no control state, and their load enables
+and read selects come from scanned registers, so capture still reaches
+them. In the lane these are the inverse transform's input buffer and its
+two transpose stores (2,024 flops), which leaves 5,777 scan flops, or
+six chains of 962 or 963. In the top they are the stream router's beat
+entries and the band writers' word places (4,096 flops), which leaves
+4,762 core scan flops in five chains and 98 in the ``pclk`` chain. The
+lists are ``flow/rie_lane/plain_flops.txt`` and
+``flow/rie_top/plain_flops.txt``, and the floorplan stage swaps exactly
+those flops back to plain flops after the scan swap.
 
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain, bypassed by ``test_mode``. The core's
@@ -405,5 +418,7 @@ came last in the tree.
      - 1,733 x 1,157 um die at 52%
      - set by four lanes in a row (about 7.05 mm) at 2:1
 
-With about 7,700 flops a lane needs eight chains of at most 1,000 flops,
-not six. The chain count is an open item of the plan.
+With about 7,800 flops a lane would need eight chains of at most 1,000
+flops, not six, and the top's 8,860 core flops nine core chains. Both
+levels keep their chain counts and leave their data stores out of the
+chains instead (see Clocks, resets and modes).

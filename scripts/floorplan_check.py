@@ -108,7 +108,7 @@ def check_floorplan(block):
     return die, block.getCoreArea()
 
 
-def check_placed(block, floorplan_die, floorplan_core, halo):
+def check_placed(block, floorplan_die, floorplan_core, halo, plain_patterns):
     dbu = block.getDbUnitsPerMicron()
     tech = block.getDataBase().getTech()
     die = block.getDieArea()
@@ -184,9 +184,16 @@ def check_placed(block, floorplan_die, floorplan_core, halo):
            + (f", {', '.join(misplaced[:3])}" if misplaced else ""))
 
     # Scan flops
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
+    # Only the storage arrays in the flow's list may stay plain, and each
+    # expression there must match at least one of them.
+    plain = [inst.getName().replace("\\", "") for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())]
     scan = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None]
-    report("scan/swapped", not plain and len(scan) > 0, f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
+    stray = [name for name in plain if not any(pattern.search(name) for pattern in plain_patterns)]
+    unused = [pattern.pattern for pattern in plain_patterns if not any(pattern.search(name) for name in plain)]
+    report("scan/swapped", not stray and not unused and len(scan) > 0,
+           f"{len(scan)} scan flops, {len(plain) - len(stray)} plain flops in the listed storage arrays"
+           + (f", {len(stray)} plain flops outside them, first {stray[0]}" if stray else "")
+           + (f", no plain flop matches {unused[0]}" if unused else ""))
     enable = block.findNet("scan_en")
     unenabled = [inst.getName() for inst in scan if not reaches_port(inst.findITerm("SCE").getNet(), "scan_en")]
     report("scan/enable", enable is not None and not unenabled,
@@ -258,6 +265,20 @@ def trace_chain(block, bit, seen):
             return length, f"an open output at {inst.getName()}"
 
 
+def read_plain_list(path):
+    # One regular expression a line over instance names without their escapes
+    if not path.is_file():
+        report("scan/plain_list", False, f"missing {path}")
+        return []
+    patterns = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            patterns.append(re.compile(line))
+    report("scan/plain_list", bool(patterns), f"{len(patterns)} storage arrays listed in {path}")
+    return patterns
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the lane's floorplan, placed database and flow settings to the floorplan and scan targets.")
     parser.add_argument("--floorplan", default="build/rie_lane/2_floorplan.odb", help="database after the floorplan stage")
@@ -274,7 +295,7 @@ def main():
     die, core = check_floorplan(block)
     print(f"floorplan_check: placed {arguments.placed}")
     _, block = open_block(arguments.placed)
-    check_placed(block, die, core, halo)
+    check_placed(block, die, core, halo, read_plain_list(Path(arguments.flow) / "plain_flops.txt"))
 
     # Set aside the items listed as open, each of which must still fail
     counted = list(failures)

@@ -69,3 +69,80 @@ proc stitch_scan_chains {flops bits {band_height 40.0} {longest 1000}} {
     puts "scan: chain $chain from scan_in\[$bit\] to scan_out\[$bit\], [llength $members] flops"
   }
 }
+
+# Keep storage arrays out of the chains
+# Each line of the list file that is not a comment is a regular expression
+# over instance names without their escapes. A matching scan flop goes back to
+# the plain flop of the same drive, with the same nets on every pin that the
+# plain flop has. Every expression must match at least one flop.
+proc keep_plain_flops {list_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set patterns {}
+  set file [open $list_file]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend patterns $line
+    }
+  }
+  close $file
+  if {$patterns eq {}} {
+    error "scan: $list_file names no storage array"
+  }
+
+  # Find the flops first, then swap them
+  set matches {}
+  foreach pattern $patterns {
+    dict set counts $pattern 0
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[regexp -- $pattern $name]} {
+        lappend matches $inst
+        dict incr counts $pattern
+        break
+      }
+    }
+  }
+  foreach pattern $patterns {
+    if {[dict get $counts $pattern] == 0} {
+      error "scan: no scan flop matches $pattern"
+    }
+    puts "scan: [dict get $counts $pattern] flops match $pattern"
+  }
+
+  foreach inst $matches {
+    set scan_master [[$inst getMaster] getName]
+    set plain_name [regsub {^sg13g2_sdf} $scan_master sg13g2_df]
+    set plain [$db findMaster $plain_name]
+    if {$plain eq "NULL"} {
+      error "scan: no plain flop $plain_name for [$inst getName]"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach mterm [$plain getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "scan: $scan_master has no pin $pin of $plain_name"
+      }
+      lappend nets $pin [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $plain $name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$new findITerm $pin] connect $net
+      }
+    }
+  }
+  puts "scan: [llength $matches] flops of storage arrays kept plain"
+}

@@ -55,6 +55,10 @@ puts "floorplan: $flops flops, by unit: $units"
 # Swap flops for scan flops
 # scan_replace crashes on this kit once the power grid is built, so it runs here.
 scan_replace
+
+# Keep the storage arrays out of the chains
+source flow/common/scan.tcl
+keep_plain_flops flow/rie_top/plain_flops.txt
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
@@ -65,7 +69,7 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-puts "floorplan: $scan_flops scan flops, $plain_flops flops left unswapped"
+puts "floorplan: $scan_flops scan flops, $plain_flops plain flops"
 
 # Tie the scan enables to scan_en
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -56,7 +56,7 @@ $(TOP)/1_synth.odb: $(PLATFORM_DIR)/manifest.txt $(TOP_SOURCES) designs/rie_top.
 
 top-floorplan: $(TOP)/2_floorplan.odb
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/floorplan.tcl flow/rie_top/pins.tcl
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl flow/rie_top/plain_flops.txt flow/rie_top/floorplan.tcl flow/rie_top/pins.tcl
 	$(call top_stage,floorplan)
 
 top-pdn: $(TOP)/3_pdn.odb
