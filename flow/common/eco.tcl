@@ -22,10 +22,11 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
   report_worst_slack -min
 
-  # Note each cell's place and master
+  # Note each cell's place, master and nets
+  # A pin swap changes only the nets, and leaves the wires on the old pins.
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [cell_state $inst]
   }
 
   # Keep the repairs off the kept nets
@@ -56,18 +57,24 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
     $inst setPlacementStatus PLACED
   }
 
-  # Free the wires of every net on a new, resized or moved cell
+  # Free the wires of every net on a new, resized, moved or swapped cell
+  # A swapped or rewired cell's old nets lose their wires too.
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
+    set now [cell_state $inst]
+    set names [lrange $now 3 end]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} {
+        continue
+      }
+      lappend names {*}[lrange $was 3 end]
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
+    foreach net_name $names {
+      set net [$block findNet $net_name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
+        dict set touched $net_name $net
       }
     }
   }
@@ -91,6 +98,18 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
     [$block findNet $name] setDoNotTouch 0
   }
   return $antenna_nets
+}
+
+# Place, master and net names of a cell
+proc cell_state {inst} {
+  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend state [$net getName]
+    }
+  }
+  return $state
 }
 
 # Split long clock branches

@@ -54,16 +54,9 @@ proc buffer_macro_inputs {threshold} {
 # nominal extraction read here, which costs the loop's 8 ns paths about
 # 0.42 ns. With no placement estimate the resizer's buffer moves build their
 # trees from global routes, which this routed database doesn't hold in full
-# (RSZ-0074, RSZ-0075), so this step asks only for sizing and pin swaps. A
-# swapped pin leaves its net's wire on the old pin, so every net whose
-# connections changed is routed again.
+# (RSZ-0074, RSZ-0075), so this step asks only for sizing and pin swaps.
+# eco_repair routes again every net whose connections changed.
 proc repair_loop {margin spef} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [lmap iterm [$inst getITerms] {$iterm getNet}]
-  }
-
   # Estimate the wires from placement, then read the routed parasitics again
   # A net that the repair changes then gets a placement estimate instead of
   # none (EST-0027), and the estimate also covers the cells added above.
@@ -74,26 +67,6 @@ proc repair_loop {margin spef} {
 
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 50 \
     -skip_buffering -skip_buffer_removal
-
-  # Free the wires of the nets on changed pins, the old nets included
-  set count 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-    if {[dict exists $before $name]} {
-      if {[dict get $before $name] eq $nets} {
-        continue
-      }
-      lappend nets {*}[dict get $before $name]
-    }
-    foreach net $nets {
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  puts "eco: $count nets on changed pins to route again"
 }
 
 # Repair and route the changed nets
