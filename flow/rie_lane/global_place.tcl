@@ -10,7 +10,11 @@ open_stage $::env(STAGE_DIR)/3_pdn.odb
 # and the symbol loop, which runs through its read, missed setup by 0.96 ns
 # after placement. Fenced in a box between the code tables and the
 # dequantizer, the loop missed by 0.42 ns, for 4% more wire. The box holds
-# the array's registers at 63% of its area.
+# the array's registers at 63% of its area. The loop's own 16 window
+# registers join it: on the smaller outline of the lane with plain data
+# stores they were placed 200 um east of the decoder, and the loop missed
+# by 1.31 ns after placement and 1.11 ns after global routing; inside the
+# box, by 0.77 and 0.92 ns.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set symbol_region [odb::dbRegion_create $block symbol_array]
@@ -18,7 +22,7 @@ $symbol_region setRegionType EXCLUSIVE
 odb::dbBox_create $symbol_region [expr {380 * $dbu}] [expr {300 * $dbu}] [expr {720 * $dbu}] [expr {540 * $dbu}]
 set symbol_group [odb::dbGroup_create $symbol_region symbol_array]
 foreach inst [$block getInsts] {
-  if {[string match {u_regs/g_symbol*} [$inst getName]]} {
+  if {[string match {u_regs/g_symbol*} [$inst getName]] || [string match {u_aligner/window_head*} [$inst getName]]} {
     $symbol_group addInst $inst
   }
 }
