@@ -8,10 +8,48 @@ set views $::env(VIEWS_DIR)
 file mkdir $views
 
 # Write the abstract
+# The blockages cover the core and 4.8 um around it, up to the south edge
+# with the pins, in place of the shapes' own extent, so that a lane from any
+# stage after placement gives the same abstract and the top can start before
+# the lane is routed. A stage whose shapes reach past that box stops here.
 if {$view eq "lef"} {
   read_db $::env(LANE_DB)
-  write_abstract_lef -bloat_occupied_layers $views/rie_lane.lef
-  puts "views: wrote $views/rie_lane.lef"
+  write_abstract_lef -bloat_occupied_layers $views/rie_lane.lef.shapes
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set margin 4.8
+  set box [list [expr {max([$die xMin] / $dbu, [$core xMin] / $dbu - $margin)}] [expr {[$die yMin] / $dbu}] \
+    [expr {min([$die xMax] / $dbu, [$core xMax] / $dbu + $margin)}] [expr {min([$die yMax] / $dbu, [$core yMax] / $dbu + $margin)}]]
+
+  # Replace each blockage rectangle by the box
+  set input [open $views/rie_lane.lef.shapes]
+  set output [open $views/rie_lane.lef w]
+  set in_blockage 0
+  set replaced 0
+  foreach line [split [string trimright [read $input] "\n"] "\n"] {
+    if {[string trim $line] eq "OBS"} {
+      set in_blockage 1
+    } elseif {$in_blockage && [string trim $line] eq "END"} {
+      set in_blockage 0
+    } elseif {$in_blockage && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      lassign $box bx1 by1 bx2 by2
+      if {$x1 < $bx1 || $y1 < $by1 || $x2 > $bx2 || $y2 > $by2} {
+        error "views: shapes at $x1 $y1 $x2 $y2 reach past the blockage box $box"
+      }
+      set line [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$box]
+      incr replaced
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $views/rie_lane.lef.shapes
+  if {$replaced == 0} {
+    error "views: the abstract has no blockage"
+  }
+  puts "views: wrote $views/rie_lane.lef, $replaced blockages at $box"
   exit
 }
 
