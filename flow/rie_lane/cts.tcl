@@ -35,6 +35,57 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement
 
+# Give the symbol loop's registers one clock parent
+# The 16 window registers launch and capture the loop, so any skew among
+# them is lost to it. The clusters split them over leaves of different
+# branches (up to 0.15 ns apart); those outside the branch that clocks most
+# of them get a leaf buffer of their own on that branch.
+set loop_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {u_aligner/window_head*} [$inst getName]]} {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set parent [[[$leaf getInst] findITerm A] getNet]
+    dict lappend loop_clocks [$parent getName] $inst
+  }
+}
+set branch ""
+dict for {name members} $loop_clocks {
+  if {$branch eq "" || [llength $members] > [llength [dict get $loop_clocks $branch]]} {
+    set branch $name
+  }
+}
+set moved {}
+dict for {name members} $loop_clocks {
+  if {$name ne $branch} {
+    lappend moved {*}$members
+  }
+}
+set branch_sinks [expr {[llength [[$block findNet $branch] getITerms]] - 1}]
+if {[llength $moved] > 8 || $branch_sinks >= 8} {
+  error "cts: [llength $moved] loop registers to move onto $branch with $branch_sinks sinks, past the fanout limit of 8"
+}
+if {[llength $moved] > 0} {
+  set leaf_net [odb::dbNet_create $block clock_loop_leaf]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_loop_leaf]
+  [$leaf findITerm A] connect [$block findNet $branch]
+  [$leaf findITerm X] connect $leaf_net
+  set x 0
+  set y 0
+  foreach inst $moved {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $leaf_net
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $leaf setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $leaf setPlacementStatus PLACED
+  global_connect
+  detailed_placement
+}
+puts "cts: [llength $moved] loop registers moved to a leaf on $branch"
+
 # Read the budgets again from the built tree
 # The port budgets count from the mean clock arrival, which the tree has just set.
 set ::clock_tree_built 1
