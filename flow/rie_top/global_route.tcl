@@ -70,11 +70,77 @@ set_global_routing_layer_adjustment TopMetal2 0.15
 pin_access
 global_route -critical_nets_percentage 0 -verbose -congestion_report_file $reports/5_2_congestion.rpt
 
-# Repair on global-route parasitics
+# Find the SRAMs
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rie_lane"} {
+    lappend srams $inst
+  }
+}
+
+# Repair slew, capacitance and fanout with Metal5 at its routed value
+# The platform's layer table gives Metal5 0.086 fF/um, half of Metal4's. The
+# routed top's extraction reads 0.16 fF/um on a typical Metal5 wire and 0.20
+# to 0.26 fF/um on the long parallel nets that broke the capacitance limit at
+# sign-off, mostly lane inputs 1.1 to 2.7 mm from a buf_1 or buf_2, which this
+# repair had seen at a third to a half of that load. The repair takes
+# 0.25 fF/um. The margins cover sign-off's maximum RC, which read 11 to 16%
+# more load and about 6% more slew than the stage's own extraction on the
+# same nets. Timing is repaired on the platform's table again, which the
+# other stages read too.
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.5E-04
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 15
+
+# Buffer slow SRAM inputs
+# Every SRAM input slower than 0.45 ns, three quarters of its 0.5952 ns
+# limit, gets a buffer at the pin. repair_design leaves pins such as
+# u_writer0's byte mask, driven over 25 fF by an o21ai_1 that has no larger
+# size, at 0.64 ns. The slews are read with Metal5 at the value above. Hold
+# is repaired after this, because a sharper SRAM input raises the SRAM's hold
+# time.
+global_route -start_incremental
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set sram_buffers 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] <= 0.45} {
+      continue
+    }
+    incr sram_buffers
+    set buffer [odb::dbInst_create $block $buffer_master sram_input_$sram_buffers]
+    set output [odb::dbNet_create $block sram_input_${sram_buffers}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "global_route: $sram_buffers SRAM inputs buffered"
+detailed_placement -max_displacement {1500 1200}
+global_route -end_incremental -critical_nets_percentage 0
+
+# Repair setup, then hold at both corners
+# As in the clock-tree stage, the SRAM clock pins get 0.1 ns more hold
+# uncertainty for the repair alone. With the 0.05 ns margin only, sign-off
+# found the SRAM inputs at -0.085 ns slow, -0.096 ns typical and -0.087 ns
+# fast, so the routed wires took up to 0.15 ns from these paths.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
 repair_timing -setup -max_passes 10 -repair_tns 50
+set sram_clocks [lmap sram $srams {get_pins [$sram getName]/A_CLK}]
+set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clocks
 
 # Legalize and route the changed nets
 global_route -start_incremental
@@ -83,7 +149,21 @@ global_route -end_incremental -critical_nets_percentage 0 -congestion_report_fil
 
 # Repair antennas
 # The trunk is kept from timing repair, but its long wires may need diodes.
-unset_dont_touch [get_nets {clock_trunk_* clock_tap_* clock_delay_*}]
+set trunk_nets [get_nets {clock_trunk_* clock_tap_* clock_delay_*}]
+unset_dont_touch $trunk_nets
+repair_antennas sg13g2_antennanp -iterations 5
+
+# Repair the fanout that the diodes added
+# A diode is a load, and four diodes took nets of five and six loads over the
+# cells' fanout limit of 8. The trunk is kept from this repair, and the nets
+# it changes are checked for antennas again.
+set_dont_touch $trunk_nets
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 15
+global_route -start_incremental
+detailed_placement -max_displacement {1500 1200}
+global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $reports/5_2_congestion_fanout.rpt
+unset_dont_touch $trunk_nets
 repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
 puts "global_route: [check_antennas] nets break the antenna rules"
