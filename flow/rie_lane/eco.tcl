@@ -80,6 +80,19 @@ source flow/common/eco.tcl
 # 0.33 pF broke that cell's 0.3 pF limit. sg13g2_buf_2 allows 0.6 pF.
 set_dont_use sg13g2_buf_1
 
+# Repair the SRAM input hold with 0.1 ns more to spare
+# The stage repairs hold to 0.02 ns, and on the lane of fa229ee sign-off read
+# an SRAM data input at -0.023 ns at the fast corner, since the nets routed
+# again after the repair change. The SRAM clock pins get 0.1 ns more hold
+# uncertainty for the rest of the stage, as the top's stages have it.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clocks [get_pins [$inst getName]/A_CLK]
+  }
+}
+set_clock_uncertainty -hold 0.15 $sram_clocks
+
 # Buffer the SRAM inputs above three quarters of their limit
 # Sign-off's extraction reads about 11% more slew on these wires than the
 # stage's, and the rerouted wires need room as well.
