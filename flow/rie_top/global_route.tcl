@@ -137,19 +137,10 @@ global_route -end_incremental -critical_nets_percentage 0
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 10 -repair_tns 50
-
-# Repair hold on the placement estimate
-# Detailed routes came out shorter than the global routes on the short hold
-# paths: on the route of 2563813 an SRAM address net read 0.14 pF routed
-# against 0.28 pF here, and the final stage found the SRAM inputs and the
-# stream input registers 0.077 and 0.065 ns short at the fast corner. The
-# placement estimate, a Steiner tree on the pins, is the shorter wire.
-estimate_parasitics -placement
 set sram_clocks [lmap sram $srams {get_pins [$sram getName]/A_CLK}]
 set_clock_uncertainty -hold 0.15 $sram_clocks
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clocks
-estimate_parasitics -global_routing
 
 # Legalize and route the changed nets
 global_route -start_incremental
