@@ -193,3 +193,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not out
      - 9,785,907 with macros, 39%
+   * - :doc:`lane_fifth_route`
+     - lane
+     - data stores off the scan chains (six chains of 962 or 963), smaller die, window registers fenced; routed, change stage, GDS, whole sign-off
+     - -0.525 (sign-off, slow, extracted)
+     - -6.43
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,176,756 with macros, 61%
