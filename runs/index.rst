@@ -202,3 +202,12 @@ Runs
      - 0
      - 0 router markers; DRC in the record
      - 1,176,756 with macros, 61%
+   * - :doc:`rie_top_sixth_route`
+     - top
+     - data stores off the scan chains (five core chains of 952 or 953), smaller die, global-route repair with margins; routed, final, GDS (sign-off not out)
+     - +0.84 (flow, extracted)
+     - 0
+     - -0.07 (flow, fast)
+     - 0
+     - 0 router markers; sign-off DRC not run
+     - 9,503,580 with macros, 39%
