@@ -74,6 +74,36 @@ Project checks on this build
        its length, longest 963
      - PASS
 
+Timing sign-off run
+-------------------
+
+``signoff run signoff/rie_top.toml --only
+slack,electrical,clocks,corners,parasitics,sdc,constrained,exceptions,routing,antenna,placement
+-j 6 --out build/signoff/top_timing`` on this build, 31 minutes. The tool's
+lines, cut:
+
+.. code-block:: text
+
+   OPEN  electrical   15 of 19 items passed, 1467 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_regs/_1567_/B 2.612 ns (at most 2.507), u_regs/_1566_/Y 2.61 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_regs/lane_rdata[105]$_DFF_P_/Q 306.3 fF (at most 300), u_writer2/u_beats/capture_data[61]$_DFF_P_/Q 301.4 fF (at most 300)
+   OPEN  slack        33 of 39 items passed, 1470 s
+           fail hold/func/slow_1p08V_125C: -0.10341 ns (at least 0), s_axis_tdata[89] to u_router/input_data[89]$_DFF_P_/D; 2 of 14980 endpoints miss, by 0.1831 ns in all
+           fail hold/func/typ_1p20V_25C: -0.097405 ns (at least 0), s_axis_tdata[89] to u_router/input_data[89]$_DFF_P_/D; 9 of 14980 endpoints miss, by 0.2785 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.10238 ns (at least 0), s_axis_tdata[89] to u_router/input_data[89]$_DFF_P_/D; 64 of 14980 endpoints miss, by 1.683 ns in all
+   FAIL  clocks       14 of 16 items passed, 1835 s
+           fail slew/func/typ_1p20V_25C: 169.83 ps (at most 150), u_axi/spare_data[73]$_DFF_P_/CLK; 2 of 8956 pins over
+   PASS  placement, antenna, parasitics, corners, constrained, exceptions, sdc, routing
+   figures: ... setup_slack_ns=0.27736 hold_slack_ns=-0.10341 ...
+   SIGNOFF FAIL rie_top (not signed off): 8 passed; failed: clocks; open: slack, electrical; not run: ...
+
+The shift mode gives the same misses. Setup passes (+0.277 ns). Hold
+misses on the stream input registers (``s_axis_tdata`` to
+``u_router/input_data``), which the flow read at -0.07 ns. The clock slew
+miss at the typical corner on two ``u_axi/spare_data`` register clocks is
+new on this route and has no pending row that excuses it, so the check
+fails.
+
 Not run on this build: flat timing, the clock script across both levels,
 current density of the top, and the whole sign-off run with
 DRC and LVS (the kit's well rules alone took 3.3 hours on the top of a
