@@ -92,9 +92,8 @@ gatesim, rtl, ir, goals. Hold is met (+0.029 ns at the fast corner).
 
 The symbol loop (``u_aligner/window_head`` back to itself through the
 Huffman compares and the symbol array read) misses by 0.525 ns, against
-0.402 ns on the fourth route: the smaller die after the scan change moved
-the fenced array and the loop's registers, and the change stage's sizing
-recovers less of it. The loop is the lane's only open item.
+0.402 ns on the fourth route, before the scan change and the smaller die.
+The cause of the difference was not traced. The loop is the lane's only open item.
 
 Project checks on this build
 ----------------------------
@@ -120,6 +119,9 @@ Project checks on this build
    * - ``scripts/rebank_check.py`` (``1_synth.v``, ``6_final.def``)
      - no 512x64
      - PASS
+   * - Sign-off's static drop (``ir/VDD.log``)
+     - 0.12%, 1.44 mV worst on VDD
+     - (sign-off's ir check passes)
    * - ``scripts/current_density.py`` on sign-off's supply currents
      - worst 13.3% of a Metal1 rail's limit (VDD), vias under 4%
      - PASS
