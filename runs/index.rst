@@ -211,3 +211,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not run
      - 9,503,580 with macros, 39%
+   * - :doc:`lane_loop_study`
+     - lane
+     - symbol loop: two decoder RTL changes tried at placement, neither taken; where the loop's time goes
+     - -0.773 on the loop as it is, -1.262 and -1.031 with the changes (placement)
+     - -10.56 (loop)
+     - not judged
+     - not routed
+     - not routed
+     - not measured

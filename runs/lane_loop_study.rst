@@ -1,0 +1,92 @@
+Lane: symbol loop study at placement
+=====================================
+
+The lane's only open sign-off item is setup on the symbol loop:
+``u_aligner/window_head`` back to itself through the code-length compares,
+the shortest-match tree, the symbol index decode and the symbol-array read
+(-0.525 ns, 17 endpoints, :doc:`lane_fifth_route`). These runs looked for
+the cause and tried two changes of the decoder's RTL. Neither change is in
+the design: both read worse at placement than the RTL they started from.
+
+The lane is built with ``HUFF_SYMBOLS`` at 96, so its symbol array holds
+96 entries of 8 bits (768 registers, 864 cells with their clock gates).
+
+Runs
+----
+
+Each placed figure comes from ``make lane-place NUM_CORES=4`` on a checkout
+of ``b54577f`` with the change applied, read in ``logs/place.log``, and the
+loop's own figures from the placed database timed again in OpenROAD with the
+slow Liberty, ``flow/rie_lane/func.sdc`` and placement wire estimates over
+the 16 ``window_head`` endpoints. The figures without wires come from
+OpenSTA on ``1_synth.v`` with the slow Liberty and the same constraints,
+before scan insertion. Each placed figure is one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Loop arrival, no wires (slack)
+     - Placed, whole lane WNS / TNS (ns)
+     - Placed, loop WNS / TNS (ns)
+     - Cells without buffers and ties
+   * - ``b54577f`` as it is
+     - 5.793 ns (+2.204)
+     - -0.77 / -12.75
+     - -0.773 / -10.56
+     - 44,546
+   * - Candidate indices decoded into row and column lines beside the
+       compares, selected by the shortest matching length, array read
+       column first
+     - 5.819 ns (+2.179)
+     - -1.31 / -21.12
+     - -1.262 / -17.40
+     - 45,670
+   * - The next symbol's table registered from the symbol decoded in the
+       same cycle, so that one set of sixteen compares, adders and decoders
+       serves both tables
+     - 5.396 ns (+2.602)
+     - -1.03 / -17.26
+     - -1.031 / -15.28
+     - 44,188
+
+Both changes kept the lane bench at 12 of 12 and ``block_cycles`` at 64.
+The first was shown equal to the RTL before it by a Yosys equivalence
+check; the second had no finished proof (the induction run was stopped at
+25 minutes) and rests on the benches and a new assertion. With the
+registered table the worst path starts at the new register, whose select
+reaches about 940 code-table bits.
+
+Where the loop's time goes
+--------------------------
+
+On the placed lane as it is (``b54577f``), the worst loop path
+(``window_head[15]`` to ``window_head[14]``) arrives at 8.67 ns. With the
+same cells and only pin loads it arrives at 6.22 ns: the wires cost
+2.45 ns, of which 0.18 ns is wire RC and 2.27 ns the cells' extra delay in
+driving them. The path's 17 buffers take 2.93 ns. The path runs 2,270 um
+from cell to cell, within x 154 to 774 um and y 238 to 786 um:
+
+- the 16 head registers stand at x 393 to 422 um, y 304 to 391 um, on the
+  west edge of the window registers' fence (380 to 720 by 300 to 540 um);
+- the 952 code-table registers are centred at (183, 565) um and spread
+  over x 19 to 541 um, y 225 to 849 um, and the compares sit beside them,
+  about 500 um from the head;
+- the fence keeps every other cell out, so the array's read gates sit
+  round its edges: one at (512, 544) um drives 350 um across the fence to
+  its OR tree at (765, 446) um, for 0.78 ns.
+
+Two fences over the whole loop (decoder, both tables and the head) were
+tried on the registered-table RTL and were worse: -7.06 ns with an
+exclusive fence at 62% density and -6.31 ns with an inclusive one at 55%,
+since the repair buffers could not stand among the members. Neither is in
+the flow.
+
+What follows
+------------
+
+The loop needs its compares, code tables, read gates and head registers
+placed together, which the present fence of the window registers alone
+does not do. No routing or sign-off ran on either change; the mutant and
+coverage checks were not run on them; ``HUFF_SYMBOLS`` at 176 was not
+simulated with them.
