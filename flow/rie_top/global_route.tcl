@@ -86,11 +86,15 @@ foreach inst [$block getInsts] {
 # repair had seen at a third to a half of that load. The repair takes
 # 0.25 fF/um. The margins cover sign-off's maximum RC, which read 11 to 16%
 # more load and about 6% more slew than the stage's own extraction on the
-# same nets. Timing is repaired on the platform's table again, which the
-# other stages read too.
+# same nets. With margins of 10% on slew and 15% on load, the sixth route
+# still left two pins 4% over the slew limit (u_regs, 2.612 ns against
+# 2.507 ns) and two outputs 0.5 to 2% over the 300 fF limit, which sign-off
+# read 16% and 20% above what this repair allowed; the margins are now 20%
+# and 25%. Timing is repaired on the platform's table again, which the other
+# stages read too.
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.5E-04
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 25
 
 # Buffer slow SRAM inputs
 # Every SRAM input slower than 0.45 ns, three quarters of its 0.5952 ns
@@ -159,11 +163,35 @@ repair_antennas sg13g2_antennanp -iterations 5
 # it changes are checked for antennas again.
 set_dont_touch $trunk_nets
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 25
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1200}
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $reports/5_2_congestion_fanout.rpt
 unset_dont_touch $trunk_nets
+repair_antennas sg13g2_antennanp -iterations 5
+
+# Mend the hold endpoints that the repair leaves
+# On this stage's global-route parasitics repair_timing -hold placed no
+# buffer on the sixth route: it stopped at a lane output into u_regs
+# (RSZ-0064, 134 endpoints found, -0.16 ns left), and left the stream input
+# registers at +0.02 to +0.04 ns, which sign-off then read at -0.103 ns on
+# the routed top. Each endpoint still under 0.08 ns, or under 0.25 ns where
+# a top port feeds it, gets a delay cell at its pin, in up to two rounds
+# with the changed nets routed again between them. Setup is kept: an
+# endpoint with under 1 ns of setup slack gets no cell. The cells are put in
+# by odb after the last resizer step, which stops with EST-0104 (inconsistent
+# parasitics state) once the netlist has changed outside it.
+source flow/rie_top/hold.tcl
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set placed [mend_hold $round 0.08 0.25 1.0]
+  detailed_placement -max_displacement {1500 1200}
+  global_route -end_incremental -critical_nets_percentage 0
+  if {$placed == 0} {
+    break
+  }
+}
 repair_antennas sg13g2_antennanp -iterations 5
 check_placement -verbose
 puts "global_route: [check_antennas] nets break the antenna rules"
