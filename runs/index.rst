@@ -220,3 +220,12 @@ Runs
      - not routed
      - not routed
      - not measured
+   * - :doc:`rie_top_seventh_route`
+     - top
+     - hold mending by delay cells at global route, larger slew and load margins; routed, final, GDS, timing sign-off (whole run not started)
+     - +0.377 (sign-off, slow, extracted)
+     - 0
+     - -0.074 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off DRC not run
+     - 9,510,963 with macros, 39%
