@@ -122,6 +122,12 @@ repair margin, one capacitance miss is left of two, and the clock slew miss
 is smaller (158.86 ps against 169.83 ps). The clocks check is open, not
 failed, since the pending list now holds a row for it.
 
+The clock slew miss sits on the leaf net ``clknet_5_31_0_clock_gated_2``
+behind ``u_axi``'s spare-data clock gate: its ``sg13g2_buf_16`` stands at
+(2514.72, 1727.46) um and its four registers at x 3,038 to 3,085 um, y 1,784
+to 2,158 um, so the routed net is 1,443 um long (read from the final
+database) and carries 216 fF in sign-off's typical extraction.
+
 Not run on this build: the whole sign-off run with DRC, LVS, IR drop and
 supply currents, and so the top's current-density check.
 
