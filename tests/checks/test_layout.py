@@ -59,37 +59,30 @@ class LayoutChecks(unittest.TestCase):
         self.assertNotEqual(code, 0)
         self.assertIn("missing layout", output)
 
-    def test_hold_buffers(self):
-        # Pass with one buffer, fail with two, and never count a look-alike name
-        one = [
-            "- u_core/hold17 sg13g2_dlygate4sd3_1 + PLACED ( 30000 0 ) N ;",
-            "- u_core/holder sg13g2_dlygate4sd3_1 + PLACED ( 30000 3780 ) FS ;",
-        ]
+    def judge_hold_buffers(self, one, another):
+        # Pass with the buffers in one, fail once another is added
         good = self.write("good.def", with_components(self.floorplan, one))
         code, output = run_script("hold_buffers.py", "small", good, *LEFS)
         self.assertEqual(code, 0)
         self.assertIn("1 hold buffers", output)
-        two = one + ["- hold18 sg13g2_dlygate4sd3_1 + PLACED ( 34320 0 ) N ;"]
-        bad = self.write("bad.def", with_components(self.floorplan, two))
+        bad = self.write("bad.def", with_components(self.floorplan, one + [another]))
         code, output = run_script("hold_buffers.py", "small", bad, *LEFS)
         self.assertNotEqual(code, 0)
         self.assertIn("2 hold buffers", output)
 
+    def test_hold_buffers(self):
+        # Pass with one buffer, fail with two, and never count a look-alike name
+        self.judge_hold_buffers([
+            "- u_core/hold17 sg13g2_dlygate4sd3_1 + PLACED ( 30000 0 ) N ;",
+            "- u_core/holder sg13g2_dlygate4sd3_1 + PLACED ( 30000 3780 ) FS ;",
+        ], "- hold18 sg13g2_dlygate4sd3_1 + PLACED ( 34320 0 ) N ;")
+
     def test_hold_buffers_mended(self):
         # Count the top's mending cells, and never a look-alike name
-        one = [
+        self.judge_hold_buffers([
             "- hold_mend_2_7 sg13g2_dlygate4sd3_1 + PLACED ( 30000 0 ) N ;",
             "- hold_mender_1 sg13g2_dlygate4sd3_1 + PLACED ( 30000 3780 ) FS ;",
-        ]
-        good = self.write("good.def", with_components(self.floorplan, one))
-        code, output = run_script("hold_buffers.py", "small", good, *LEFS)
-        self.assertEqual(code, 0)
-        self.assertIn("1 hold buffers", output)
-        two = one + ["- hold_mend_1_1 sg13g2_dlygate4sd3_1 + PLACED ( 34320 0 ) N ;"]
-        bad = self.write("bad.def", with_components(self.floorplan, two))
-        code, output = run_script("hold_buffers.py", "small", bad, *LEFS)
-        self.assertNotEqual(code, 0)
-        self.assertIn("2 hold buffers", output)
+        ], "- hold_mend_1_1 sg13g2_dlygate4sd3_1 + PLACED ( 34320 0 ) N ;")
 
     def test_current_density(self):
         # Pass at 0.68 mA/um on Metal1, fail at 1.14 mA/um
