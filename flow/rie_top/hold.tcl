@@ -37,7 +37,7 @@ proc mend_hold {round target port_target setup_floor} {
       continue
     }
 
-    # Size the cell by the shortfall at the fast corner
+    # Size the cell by the shortfall, the worst over the loaded corners
     set short [expr {$wanted - $slack}]
     if {$short <= 0.08} {
       set master sg13g2_dlygate4sd1_1
