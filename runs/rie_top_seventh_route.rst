@@ -18,7 +18,9 @@ What changed since the sixth route
   ``flow/rie_top/hold.tcl`` now puts a delay cell by odb at each endpoint
   still under 0.08 ns, or under 0.25 ns where a top port feeds it, in up to
   two rounds with the changed nets routed again between them: 300 cells,
-  then 20.
+  then 20. A first build put the cells in ahead of the stage's fanout repair;
+  that repair then stopped with EST-0104 (inconsistent parasitics state),
+  so the cells now go in after the last resizer step.
 - Slew and capacitance repair margins at global route: 20% and 25% in place
   of 10% and 15%.
 
