@@ -1,10 +1,11 @@
 # Core clock figures
 
 # Lane latency
-# The routed and extracted lane's registers sit 1.50 to 1.91 ns behind its clk
-# pin at the slow corner (lane run at 31d7f97, scripts/clock_tree.tcl), so the
-# taps count about their mean.
-set lane_latency 1.70
+# The routed and extracted lane's registers sit 1.365 to 1.866 ns behind its
+# clk pin at the slow corner (fifth lane route, scripts/clock_tree.tcl). A
+# lane counts as its earliest and its latest register, since the core skew is
+# taken over every register of both levels.
+set lane_latency {1.365 1.866}
 
 # Read the late rising arrival at a pin, in ns
 proc clock_arrival {pin} {
@@ -35,7 +36,8 @@ proc clock_tap {iterm} {
 }
 
 # Read each tap group's register arrivals at the slow corner
-# A lane's registers count at its clk pin plus the lane's own latency.
+# A lane's registers count at its clk pin plus each of the lane's own
+# latencies.
 proc clock_group_arrivals {lane_latency} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
@@ -48,7 +50,10 @@ proc clock_group_arrivals {lane_latency} {
       continue
     }
     if {[string match lane* $group]} {
-      set arrival [expr {$arrival + $lane_latency}]
+      foreach latency $lane_latency {
+        dict lappend arrivals $group [expr {$arrival + $latency}]
+      }
+      continue
     }
     dict lappend arrivals $group $arrival
   }
@@ -76,7 +81,7 @@ proc report_core_clock {lane_latency} {
   }
   set insertion [tcl::mathfunc::max {*}$all]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$all]}]
-  puts [format "clock: slow corner, lanes at %.2f ns inside, %d sinks: insertion %.3f ns, skew %.3f ns, pin to tap %.3f ns" \
-    $lane_latency [llength $all] $insertion $skew $tap_worst]
+  puts [format "clock: slow corner, lanes at %.3f to %.3f ns inside, %d sinks: insertion %.3f ns, skew %.3f ns, pin to tap %.3f ns" \
+    {*}$lane_latency [llength $all] $insertion $skew $tap_worst]
   return [list $insertion $skew $tap_worst]
 }

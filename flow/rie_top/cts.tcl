@@ -56,10 +56,7 @@ detailed_placement -max_displacement {1500 1200}
 # part gets a buffer at its center. Every load of such a driver gets the same
 # one buffer more, so the skew below it is kept, and the taps are balanced
 # after this.
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
+proc split_loads {loads limit {span 1e12}} {
   set points {}
   foreach load $loads {
     lassign [$load getAvgXY] found x y
@@ -67,14 +64,47 @@ proc split_loads {loads limit} {
   }
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] <= $limit && ($width + $height <= $span || [llength $loads] == 1)} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_loads [lrange $sorted $half end] $limit]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
+}
+
+# Put one buffer at the center of each part of a clock net's loads
+proc buffer_parts {block net parts master prefix} {
+  set count 0
+  foreach part $parts {
+    set name ${prefix}_[incr ::clock_part_buffers]
+    set cell [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $load disconnect
+      $load connect $output
+    }
+    set loads [llength $part]
+    $cell setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads}]
+    $cell setPlacementStatus PLACED
+    incr count
+  }
+  return $count
 }
 
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_part_buffers 0
 set split_buffers 0
 set split_drivers 0
 foreach net [$block getNets] {
@@ -94,50 +124,89 @@ foreach net [$block getNets] {
     continue
   }
   incr split_drivers
-  foreach part [split_loads $loads 8] {
-    set name clock_fanout_[incr split_buffers]
-    set cell [odb::dbInst_create $block $split_master $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $output
-    set sum_x 0
-    set sum_y 0
-    foreach load $part {
-      lassign [$load getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      $load disconnect
-      $load connect $output
-    }
-    set count [llength $part]
-    $cell setLocation [expr {$sum_x / $count - [$split_master getWidth] / 2}] [expr {$sum_y / $count}]
-    $cell setPlacementStatus PLACED
-  }
+  incr split_buffers [buffer_parts $block $net [split_loads $loads 8] $split_master clock_fanout]
 }
 puts "cts: $split_buffers buffers split the loads of $split_drivers clock drivers"
 global_connect
 detailed_placement -max_displacement {1500 1200}
 
+# Bring far leaf buffers to their registers
+# Behind sparse clock gates the tree builder left some leaf buffers 500 to
+# 1,000 um from their registers: on the seventh route a 1,443 um leaf net of
+# u_axi's spare data (216 fF) gave 158.86 ps of clock slew at the typical
+# corner, against 150 ps. Each leaf net with a register clock pin more than
+# 300 um from its driver gets a buffer at the center of each group of its
+# registers, the groups at most 150 um across, so that every register of the
+# net gets the same one buffer more.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_buffers 0
+set far_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf_|clock_fanout_)} [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      set loads {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend loads $iterm
+  }
+  if {[llength $loads] == 0 || $farthest <= 300 * $dbu} {
+    continue
+  }
+  incr far_nets
+  incr far_buffers [buffer_parts $block $net [split_loads $loads 8 [expr {150 * $dbu}]] $leaf_master clock_leaf]
+}
+puts "cts: $far_buffers buffers brought $far_nets far leaf nets to their registers"
+global_connect
+detailed_placement -max_displacement {1500 1200}
+
 # Delay the taps to the latest group
-# Delay cells go ahead of each tap, coarse ones first, until its registers'
-# mean arrival comes within half a buffer's delay of the latest group's. A
-# lane counts with its own latency behind its clk pin.
+# Delay cells go ahead of each tap, coarse ones first, until the middle of
+# its registers' arrivals comes within half a buffer's delay of the latest
+# group's. The middle is taken between the earliest and the latest register,
+# not at the mean, since the core skew is taken between the earliest and the
+# latest register of all; on the seventh route the means were balanced, and
+# a group whose registers spread 0.35 ns above its mean set the skew. A lane
+# counts with its own latencies behind its clk pin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals [clock_group_arrivals $lane_latency]
-set means {}
+
+# Count the lanes 0.25 ns earlier here
+# This stage's placement estimate, with the clock wires on Metal5, reads the
+# top's subtrees short against the routed top. On the seventh route the
+# lanes' clk pins read 1.954 ns here and 1.80 ns in the flat analysis, and
+# the top's register groups 3.654 ns here and 3.73 to 3.80 ns flat, so the
+# top's registers came 0.27 ns later against the lanes than this stage
+# balanced them.
+set lane_balance [lmap latency $lane_latency {expr {$latency - 0.25}}]
+set arrivals [clock_group_arrivals $lane_balance]
+set middles {}
 dict for {group times} $arrivals {
-  dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set middles $group [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
-foreach group [lsort [dict keys $means]] {
+set target [tcl::mathfunc::max {*}[dict values $middles]]
+foreach group [lsort [dict keys $middles]] {
   set tap [$block findInst clock_tap_$group]
-  set mean [dict get $means $group]
+  set middle [dict get $middles $group]
   set added 0
   foreach delay_cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
     set delay_master [[ord::get_db] findMaster $delay_cell]
-    while {$target - $mean > 0.0 && $added < 20} {
+    while {$target - $middle > 0.0 && $added < 20} {
       set before [clock_arrival [get_pins clock_tap_$group/A]]
       set input [[$tap findITerm A] getNet]
       set name clock_delay_${group}_[expr {$added + 1}]
@@ -156,7 +225,7 @@ foreach group [lsort [dict keys $means]] {
       # Take the cell out again if it overshoots
       # Only the finest cell may overshoot, by up to half its delay.
       set allowed [expr {$delay_cell eq "sg13g2_buf_2" ? $step / 2.0 : 0.0}]
-      if {$mean + $step - $target > $allowed} {
+      if {$middle + $step - $target > $allowed} {
         [$tap findITerm A] disconnect
         [$cell findITerm A] disconnect
         [$cell findITerm X] disconnect
@@ -165,11 +234,11 @@ foreach group [lsort [dict keys $means]] {
         [$tap findITerm A] connect $input
         break
       }
-      set mean [expr {$mean + $step}]
+      set middle [expr {$middle + $step}]
       incr added
     }
   }
-  puts [format "cts: group %s, %d delay cells, mean arrival %.3f ns against %.3f" $group $added $mean $target]
+  puts [format "cts: group %s, %d delay cells, middle arrival %.3f ns against %.3f" $group $added $middle $target]
 }
 global_connect
 detailed_placement -max_displacement {1500 1200}

@@ -89,12 +89,14 @@ foreach inst [$block getInsts] {
 # same nets. With margins of 10% on slew and 15% on load, the sixth route
 # still left two pins 4% over the slew limit (u_regs, 2.612 ns against
 # 2.507 ns) and two outputs 0.5 to 2% over the 300 fF limit, which sign-off
-# read 16% and 20% above what this repair allowed; the margins are now 20%
-# and 25%. Timing is repaired on the platform's table again, which the other
-# stages read too.
+# read 16% and 20% above what this repair allowed. Margins of 20% and 25%
+# left the same slew miss on the seventh route (u_regs/_1566_, an a22oi_1
+# driving 661 um, 2.612 ns) and one output at 307.4 fF, so the margins are
+# now 40% and 35%; few nets come near 60% of the 2.5 ns slew limit. Timing is
+# repaired on the platform's table again, which the other stages read too.
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.5E-04
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 25
+repair_design -slew_margin 40 -cap_margin 35
 
 # Buffer slow SRAM inputs
 # Every SRAM input slower than 0.45 ns, three quarters of its 0.5952 ns
@@ -163,7 +165,7 @@ repair_antennas sg13g2_antennanp -iterations 5
 # it changes are checked for antennas again.
 set_dont_touch $trunk_nets
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 25
+repair_design -slew_margin 40 -cap_margin 35
 global_route -start_incremental
 detailed_placement -max_displacement {1500 1200}
 global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $reports/5_2_congestion_fanout.rpt
@@ -176,8 +178,10 @@ repair_antennas sg13g2_antennanp -iterations 5
 # (RSZ-0064, 134 endpoints found, -0.16 ns left), and left the stream input
 # registers at +0.02 to +0.04 ns, which sign-off then read at -0.103 ns on
 # the routed top. Each endpoint still under 0.08 ns, or under 0.25 ns where
-# a top port feeds it, gets a delay cell at its pin, in up to two rounds
-# with the changed nets routed again between them. Setup is kept: an
+# a top port or a lane output feeds it, gets a delay cell at its pin, in up
+# to two rounds with the changed nets routed again between them. Lane outputs
+# into u_writer3's skid registers read 0.08 ns or more here and -0.074 ns at
+# sign-off's fast corner on the seventh route. Setup is kept: an
 # endpoint with under 1 ns of setup slack gets no cell. The cells are put in
 # by odb after the last resizer step, which stops with EST-0104 (inconsistent
 # parasitics state) once the netlist has changed outside it.

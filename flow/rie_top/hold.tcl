@@ -3,12 +3,12 @@
 # Put delay cells ahead of the hold endpoints that repair leaves
 # Every hold endpoint whose worst slack over the loaded corners lies under its
 # target gets one delay cell at its pin, sized by the shortfall. Endpoints fed
-# from a top port have a target of their own. An endpoint is left alone when
-# its setup slack is under setup_floor, so that no delay cell makes a setup
-# miss. Returns the number of cells placed.
-proc mend_hold {round target port_target setup_floor} {
+# from a top port or a lane output have a target of their own. An endpoint is
+# left alone when its setup slack is under setup_floor, so that no delay cell
+# makes a setup miss. Returns the number of cells placed.
+proc mend_hold {round target edge_target setup_floor} {
   set block [ord::get_db_block]
-  set search [expr {max($target, $port_target)}]
+  set search [expr {max($target, $edge_target)}]
   set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $search]
 
   # Read every endpoint before any edit, since an edit frees the paths but
@@ -17,9 +17,12 @@ proc mend_hold {round target port_target setup_floor} {
   foreach path $paths {
     set end [get_property $path endpoint]
     set start [get_full_name [get_property $path startpoint]]
-    set from_port [expr {[llength [get_ports -quiet $start]] > 0}]
+    set from_edge [expr {[llength [get_ports -quiet $start]] > 0}]
+    if {!$from_edge} {
+      set from_edge [expr {[get_property [get_cells -of_objects [get_pins $start]] ref_name] eq "rie_lane"}]
+    }
     lappend ends [list $end [get_full_name $end] [get_property $path slack] \
-      [expr {$from_port ? $port_target : $target}]]
+      [expr {$from_edge ? $edge_target : $target}]]
   }
 
   # Read the setup slacks after that, since a pin's slack also frees them

@@ -4,7 +4,7 @@
 
 TOP := $(BUILD)/rie_top
 VIEWS := $(BUILD)/lane_views
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rie_top.json'))['files']))")
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rie_top/config.mk WORK_HOME=$(TOP)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(VIEWS)
 TOP_RESULTS := $(TOP)/orfs/results/$(PLATFORM)/rie_top/base
