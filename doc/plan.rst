@@ -359,7 +359,9 @@ about 4.8 mm east and 1.9 mm north of the clock pin, a trunk of about
      - 5.1
 
 Skew across all core registers, lanes included, is held under 0.7 ns by
-delaying the top's taps to the lanes' measured internal latency.
+delay cells ahead of the taps. Each tap is delayed until the middle of its
+registers' arrivals meets the latest group's, and a lane counts with its
+measured earliest and latest internal latency.
 
 Sizes
 -----

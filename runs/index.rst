@@ -229,3 +229,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not run
      - 9,510,963 with macros, 39%
+   * - :doc:`rie_top_eighth_route`
+     - top
+     - lanes balanced by their earliest and latest registers, groups by the middle of their arrivals, far leaf buffers, lane outputs mended to 0.25 ns, margins 40% and 35%; routed, final, GDS, timing sign-off
+     - +0.628 (sign-off, slow, extracted)
+     - 0
+     - -0.027 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off DRC not run
+     - 9,520,477 with macros, 39%
