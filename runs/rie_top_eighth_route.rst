@@ -154,6 +154,26 @@ are removed. Against the seventh route:
      - 1,462 (2.30%)
      - 1,812 (2.77%)
 
+Whole sign-off run on the seventh route
+---------------------------------------
+
+``signoff run signoff/rie_top.toml -j 8 --record`` on the seventh route's
+build, started beside this route's build, did not finish. About an hour
+in, the kernel's out-of-memory killer ended the sign-off process:
+
+.. code-block:: text
+
+   Out of memory: Killed process 23088 (python3) total-vm:28376384kB, anon-rss:23773488kB
+
+The checks that had finished all passed: lock, design, size, bench,
+coverage, structure, equiv, rtl, gatesim, placement, mutants and antenna.
+The DRC decks it had started ran on without it. The front-end tables and
+the main tables (3,371 s) finished with no marker in their reports, the
+well rules had reached their connectivity setup after 32 minutes and went
+no further, and the last deck was stopped by hand after 2 h 55 min. LVS,
+the grid, IR drop and the record gave no verdict, so runs/signoff.csv has
+no top row. A whole top run needs the machine to itself.
+
 Next
 ----
 
