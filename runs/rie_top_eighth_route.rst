@@ -170,7 +170,7 @@ coverage, structure, equiv, rtl, gatesim, placement, mutants and antenna.
 The DRC decks it had started ran on without it. The front-end tables and
 the main tables (3,371 s) finished with no marker in their reports, the
 well rules had reached their connectivity setup after 32 minutes and went
-no further, and the last deck was stopped by hand after 2 h 55 min. LVS,
+no further, and the last deck was stopped after 2 h 55 min. LVS,
 the grid, IR drop and the record gave no verdict, so runs/signoff.csv has
 no top row. A whole top run needs the machine to itself.
 
