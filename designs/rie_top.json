@@ -61,17 +61,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic +pclk_ns=5.3",
-      "+test=offset10 +pclk_ns=5.3",
-      "+test=offset16 +pclk_ns=5.3",
-      "+test=offset28 +pclk_ns=5.3",
-      "+test=lastseg +pclk_ns=5.3",
-      "+test=errors +pclk_ns=5.3",
-      "+test=tkeep +pclk_ns=5.3",
-      "+test=axi +pclk_ns=5.3",
+      "+test=basic +pclk_from_clk",
+      "+test=offset10 +pclk_from_clk",
+      "+test=offset16 +pclk_from_clk",
+      "+test=offset28 +pclk_from_clk",
+      "+test=lastseg +pclk_from_clk",
+      "+test=errors +pclk_from_clk",
+      "+test=tkeep +pclk_from_clk",
+      "+test=axi +pclk_from_clk",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=workload +pclk_ns=5.3"
+      "+test=workload +pclk_from_clk"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,9 +11,9 @@ module rie_top_tb;
     localparam int RECOVERY_TRIES = 48;
     localparam int STALL_LIMIT = 30000;
     localparam int QUIET_CYCLES = 150;
-    localparam int IDLE_TRIES = 64;
+    localparam int IDLE_CYCLES = 4224;
     localparam real PCLK_HALF = 10.0;
-    localparam real PCLK_IDLE_HALF = 50.0;
+    localparam int PCLK_IDLE_CYCLES = 12;
     localparam real PCLK_PHASE = 7.071;
     localparam real APB_DRIVE_DELAY = 1.0;
     localparam real WATCHDOG_NS = 6.0e6;
@@ -224,44 +224,58 @@ module rie_top_tb;
         $display("[%0.1f ns] %s", $realtime, message);
     endfunction
 
+    // APB clock
+    // It runs at 20 ns, asynchronous to the core clock. Runs that do not time
+    // the crossing give +pclk_from_clk instead, and pclk then rises at every
+    // falling edge of clk, slowing to one cycle in 12 while the run only waits
+    // for traffic. An edge of its own costs about as much simulation time as a
+    // core edge, and one that falls on a core edge costs little.
+    bit pclk_from_clk;
+    bit pclk_idle;
+    int pclk_wait;
+
+    initial begin
+        pclk_from_clk = $test$plusargs("pclk_from_clk");
+        pclk_idle = 0;
+        pclk_wait = 0;
+        pclk = pclk_from_clk;
+        if (!pclk_from_clk) begin
+            #(PCLK_PHASE);
+            forever #(PCLK_HALF) pclk = ~pclk;
+        end
+    end
+
+    // Move pclk with clk
+    function automatic void follow_clk();
+        if (!pclk_idle) begin
+            pclk = ~clk;
+            pclk_wait = 0;
+        end else if (!clk) begin
+            pclk_wait++;
+            if (pclk_wait == PCLK_IDLE_CYCLES / 2) begin
+                pclk = ~pclk;
+                pclk_wait = 0;
+            end
+        end
+    endfunction
+
+    function automatic void idle_clock(bit idle);
+        pclk_idle = idle;
+    endfunction
+
     // Core clock at the period given by the runner
     initial begin
         clk_period = 8.474;
         if (!$value$plusargs("period_ns=%f", clk_period))
             clk_period = 8.474;
         clk = 1'b0;
-        forever #(clk_period / 2.0) clk = ~clk;
+        forever begin
+            #(clk_period / 2.0);
+            clk = ~clk;
+            if (pclk_from_clk)
+                follow_clk();
+        end
     end
-
-    // APB clock, asynchronous to the core clock
-    // Runs that do not time the crossing may give +pclk_ns, a faster clock for
-    // the register loads. Those runs slow pclk to 100 ns while they only wait
-    // for traffic, since a pclk edge costs about as much simulation time as a
-    // core edge. All other APB accesses run at 20 ns.
-    real pclk_half;
-    real pclk_load_half;
-    bit pclk_varies;
-
-    initial begin
-        real pclk_period;
-        pclk_half = PCLK_HALF;
-        pclk_load_half = PCLK_HALF;
-        pclk_varies = $value$plusargs("pclk_ns=%f", pclk_period);
-        if (pclk_varies)
-            pclk_load_half = pclk_period / 2.0;
-        pclk = 1'b0;
-        #(PCLK_PHASE);
-        forever #(pclk_half) pclk = ~pclk;
-    end
-
-    function automatic void load_clock(bit fast);
-        pclk_half = fast ? pclk_load_half : PCLK_HALF;
-    endfunction
-
-    function automatic void idle_clock(bit idle);
-        if (pclk_varies)
-            pclk_half = idle ? PCLK_IDLE_HALF : PCLK_HALF;
-    endfunction
 
     // Watchdog
     initial begin
@@ -666,10 +680,8 @@ module rie_top_tb;
     // Write every register of the case
     task automatic apply_case_registers();
         step($sformatf("writing the %0d registers of the case", apb_count));
-        load_clock(1);
         for (int i = 1; i <= apb_count; i++)
             apb_write(apb_table[i][47:32], apb_table[i][31:0], 0, "a case register");
-        load_clock(0);
         irq_mode = ((irq_enable_value & status_possible()) != 0) ? 2 : 0;
     endtask
 
@@ -686,7 +698,6 @@ module rie_top_tb;
         int count;
         count = 0;
         step($sformatf("reading back the case registers %s", when));
-        load_clock(1);
         foreach (written_value[address]) begin
             mask = readback_mask(address);
             if (mask != 0 && (count % stride) == 0)
@@ -694,7 +705,6 @@ module rie_top_tb;
             if (mask != 0)
                 count++;
         end
-        load_clock(0);
     endtask
 
     // Start the DMA on the case
@@ -744,12 +754,15 @@ module rie_top_tb;
     endtask
 
     // Poll each lane's STATUS until IDLE, since a lane may still decode a tile that the top drops
+    // The lanes get four tiles' time (4 x 1,056 cycles) in all.
     task automatic wait_lanes_idle();
         logic [31:0] value;
         bit error;
+        longint start;
+        start = clk_cycle;
         for (int k = 0; k < 4; k++) begin
             value = '0;
-            for (int i = 0; i < IDLE_TRIES && value[3] !== 1'b1; i++)
+            while (value[3] !== 1'b1 && clk_cycle - start < IDLE_CYCLES)
                 apb_read(lane_register(k, LANE_STATUS), value, error);
         end
     endtask
@@ -929,7 +942,6 @@ module rie_top_tb;
         logic [31:0] value;
         bit error;
         step("sweeping register fields, access rights and refused accesses");
-        load_clock(1);
         for (int k = 0; k < 4; k++) begin
             for (int r = 0; r < 8; r++)
                 apb_read_check(separation_register(k, SEP_CTRL + 16'(4 * r)), 32'h0, $sformatf("separation %0d register %0d after reset", k, r));
@@ -1013,7 +1025,6 @@ module rie_top_tb;
             apb_write(lane_register(k, 10'h040), 32'h0, 0, $sformatf("lane %0d QUANT[0]", k));
             apb_write(lane_register(k, 10'h082), 32'h0, 0, $sformatf("lane %0d DC_CODE[2]", k));
         end
-        load_clock(0);
     endtask
 
     // Figures of the sustained runs
@@ -1401,11 +1412,9 @@ module rie_top_tb;
     // Write the global and separation registers of the case, leaving the lane tables empty
     task automatic apply_separation_registers();
         step("writing the separation registers of the case without the lane tables");
-        load_clock(1);
         for (int i = 1; i <= apb_count; i++)
             if (apb_table[i][47:32] < LANE_WINDOW)
                 apb_write(apb_table[i][47:32], apb_table[i][31:0], 0, "a case register");
-        load_clock(0);
     endtask
 
     task automatic wait_chunks(int target);
