@@ -222,8 +222,8 @@ band's first tile needs its lines of both halves in the same order.
 The channel figures with ``m_axi_wready`` low are estimates for the
 testbench's workload pattern, in which ``m_axi_wready`` is low in a
 random tenth of the cycles. The workload run measures the outcome at the
-AXI port, where the band change takes 65 cycles a block (design review
-DR-21).
+AXI port, where the band change takes 65 to 66 cycles a block, as the
+random stalls fall (design review DR-21).
 
 Clocks, resets and modes
 ------------------------
