@@ -1,6 +1,6 @@
 # Top flow
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-place top-report
+.PHONY: lane-views top-synth top-floorplan top-pdn top-sources top-place top-report
 
 TOP := $(BUILD)/rie_top
 VIEWS := $(BUILD)/lane_views
@@ -63,6 +63,15 @@ top-pdn: $(TOP)/3_pdn.odb
 
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/rie_top/pdn.tcl
 	$(call top_stage,pdn)
+
+# Check the committed feed points against the grid
+# Sign-off reads its supply feed points from signoff/rie_top.sources.toml,
+# which a change of the die leaves stale.
+top-sources: $(TOP)/power_sources.toml
+
+$(TOP)/power_sources.toml: $(TOP)/3_pdn.odb scripts/power_sources.py signoff/rie_top.sources.toml
+	$(OPENROAD) -python -exit scripts/power_sources.py $< $@
+	diff -u signoff/rie_top.sources.toml $@ || { echo "signoff/rie_top.sources.toml does not match the grid: write it again with scripts/power_sources.py"; rm -f $@; false; }
 
 top-place: $(TOP)/4_place.odb
 
@@ -127,7 +136,7 @@ $(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tc
 # lane is routed.
 LANE_GDS ?= $(BUILD)/rie_lane/6_final.gds
 
-top-gds: $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds $(TOP)/power_sources.toml
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
