@@ -16,10 +16,7 @@ SRAM_MODELS = [
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
-CELL_MODELS = [
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-]
+CELL_MODELS = Path("tb/models")
 
 
 def kit_root():
@@ -32,21 +29,28 @@ def kit_root():
     return root
 
 
-def uses_kit_cell(files):
-    # Look for an instance of a standard cell such as the clock gate
-    pattern = re.compile(r"^\s*sg13g2_\w+\s+(#\s*\(.*\)\s*)?\w+\s*\(", re.MULTILINE)
+def kit_cells(files):
+    # Find the instances of standard cells such as the clock gate
+    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(#\s*\(.*\)\s*)?\w+\s*\(", re.MULTILINE)
+    cells = set()
     for name in files:
-        if pattern.search(Path(name).read_text()):
-            return True
-    return False
+        cells.update(match.group(1) for match in pattern.finditer(Path(name).read_text()))
+    return sorted(cells)
 
 
 def build(design, bench, out, root, repo):
     # Collect sources
     rtl = design["files"]
     sources = [str(root / model) for model in SRAM_MODELS]
-    if uses_kit_cell(rtl):
-        sources += [str(root / model) for model in CELL_MODELS]
+
+    # Take each standard cell from the bench's own model of it
+    # The kit's models carry timing checks, which doubled the top bench's time.
+    cells = kit_cells(rtl)
+    unmodelled = [cell for cell in cells if not (repo / CELL_MODELS / f"{cell}.v").is_file()]
+    if unmodelled:
+        print("bench: no model in " + str(CELL_MODELS) + " for " + " ".join(unmodelled))
+        return False
+    sources += [str(CELL_MODELS / f"{cell}.v") for cell in cells]
     sources += rtl + bench["files"]
     missing = [name for name in rtl + bench["files"] if not (repo / name).is_file()]
     if missing:
