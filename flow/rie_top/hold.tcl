@@ -3,10 +3,9 @@
 # Put delay cells ahead of the hold endpoints that repair leaves
 # Every hold endpoint whose worst slack over the loaded corners lies under its
 # target gets one delay cell at its pin, sized by the shortfall. Endpoints fed
-# from a top port or a lane output, and SRAM inputs, have a target of their
-# own. An endpoint is left alone when its setup slack is under setup_floor,
-# so that no delay cell makes a setup miss. Returns the number of cells
-# placed.
+# from a top port or a lane output have a target of their own. An endpoint is
+# left alone when its setup slack is under setup_floor, so that no delay cell
+# makes a setup miss. Returns the number of cells placed.
 proc mend_hold {round target edge_target setup_floor} {
   set block [ord::get_db_block]
   set search [expr {max($target, $edge_target)}]
@@ -21,9 +20,6 @@ proc mend_hold {round target edge_target setup_floor} {
     set from_edge [expr {[llength [get_ports -quiet $start]] > 0}]
     if {!$from_edge} {
       set from_edge [expr {[get_property [get_cells -of_objects [get_pins $start]] ref_name] eq "rie_lane"}]
-    }
-    if {!$from_edge} {
-      set from_edge [string match RM_IHPSG13_* [get_property [get_cells -of_objects $end] ref_name]]
     }
     lappend ends [list $end [get_full_name $end] [get_property $path slack] \
       [expr {$from_edge ? $edge_target : $target}]]
