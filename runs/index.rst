@@ -238,3 +238,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not run
      - 9,520,477 with macros, 39%
+   * - :doc:`rie_top_ninth_route`
+     - top
+     - SRAM inputs mended to 0.25 ns of hold (reverted); routed, final, GDS, timing sign-off
+     - met (sign-off, slow, extracted)
+     - 0
+     - met at every corner
+     - 0
+     - 0 router markers; 79 SRAM input slew misses at the slow corner
+     - 9,522,475 with macros, 39%
