@@ -154,6 +154,30 @@ are removed. Against the seventh route:
      - 1,462 (2.30%)
      - 1,812 (2.77%)
 
+Grid, power, drop and LVS on this route
+---------------------------------------
+
+``signoff run signoff/rie_top.toml --only grid,power,ir,lvs -j 4`` on this
+build, 87 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1098 s
+   PASS  grid         7 of 7 items passed, 1538 s
+   ERROR ir           0 of 2 items passed, 1538 s
+           error drop/VSS: power.sources: ['TopMetal2', 7094.2, 27.56] lies on no wire of VSS
+   FAIL  lvs          11 of 12 items passed, 5233 s
+           fail pending/*: nothing fails under the pending row rie_top:lvs: remove the row
+   figures: power_mw=295.4
+
+LVS compared 3,999,480 instances, 56,218 nets and 516 ports with no fault,
+the lanes and SRAMs as black boxes (the lane's inside passed in its own
+run), so its pending row is removed. The drop analysis refused its feed
+points: ``signoff/rie_top.sources.toml`` still named the strap ends of
+the wider die of earlier routes (x 7,094.2 um, on a 6,999.36 um die). It is
+written again from this route's grid, and ``make top-gds`` now compares the
+committed file with the grid (``7131d88``, seen to fail on the old file).
+
 Whole sign-off run on the seventh route
 ---------------------------------------
 
