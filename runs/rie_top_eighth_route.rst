@@ -177,6 +177,16 @@ points: ``signoff/rie_top.sources.toml`` still named the strap ends of
 the wider die of earlier routes (x 7,094.2 um, on a 6,999.36 um die). It is
 written again from this route's grid, and ``make top-gds`` now compares the
 committed file with the grid (``7131d88``, seen to fail on the old file).
+``signoff run --only ir -j 4`` with the new feed points, 37 minutes:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2240 s
+
+The worst drop is 1.17% on VDD (14.1 mV at (4374.16, 2916.36) um, in
+``u_lane2``) and 1.06% on VSS, against 1.8%. ``scripts/current_density.py``
+on that run's supply currents passes; the highest use of a limit is 40.3%,
+6.045 mA/um on a TopMetal1 VSS strap at a feed point.
 
 Whole sign-off run on the seventh route
 ---------------------------------------
