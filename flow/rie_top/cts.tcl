@@ -181,7 +181,7 @@ detailed_placement -max_displacement {1500 1200}
 # group's. The middle is taken between the earliest and the latest register,
 # not at the mean, since the core skew is taken between the earliest and the
 # latest register of all; on the seventh route the means were balanced, and
-# a group whose registers spread 0.35 ns above its mean set the skew. A lane
+# a group whose registers spread over 0.35 ns set the skew. A lane
 # counts with its own latencies behind its clk pin.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
