@@ -247,3 +247,12 @@ Runs
      - 0
      - 0 router markers; 79 SRAM input slew misses at the slow corner
      - 9,522,475 with macros, 39%
+   * - :doc:`rie_top_eighth_route` (whole sign-off run on the seventh route)
+     - top
+     - ``signoff run --record`` on the seventh route; ended about an hour in by the out-of-memory killer, 12 checks passed before it
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - front-end and main tables no marker; well rules unfinished
+     - 9,510,963 with macros, 39%

@@ -42,3 +42,6 @@ mending and do not see them. The change was reverted (``d803d02``), so
 ``make`` builds the eighth route again. A delay cell at an SRAM input needs
 a buffer between it and the pin, or the delay placed one gate further
 back; neither has been built.
+
+.. image:: rie_top_ninth_route.png
+   :alt: The ninth route of the top, four lanes along the north edge
