@@ -256,3 +256,12 @@ Runs
      - 0
      - front-end and main tables no marker; well rules unfinished
      - 9,510,963 with macros, 39%
+   * - :doc:`rie_top_eighth_route` (whole sign-off run)
+     - top
+     - ``signoff run --record`` on the eighth route, with a swap file; unfinished at its well DRC tables when recorded
+     - met (sign-off, slow, extracted)
+     - 0
+     - -0.027 ns at the fast corner, one SRAM input
+     - 0
+     - front-end and main tables no marker; well tables unfinished; LVS passes
+     - 9,520,477 with macros, 39%

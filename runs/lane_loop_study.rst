@@ -90,3 +90,73 @@ placed together, which the present fence of the window registers alone
 does not do. No routing or sign-off ran on either change; the mutant and
 coverage checks were not run on them; ``HUFF_SYMBOLS`` at 176 was not
 simulated with them.
+
+Placement and repair runs on the RTL as it is
+---------------------------------------------
+
+A second set of runs kept the RTL and changed the flow. Each started from
+the fifth route's synthesis and grid (``23b2737``) and ran the stage
+scripts of a checkout of ``e32f75e`` with the change, on 4 threads. The
+loop figures at placement come from the placed database timed in OpenROAD
+as above; the stage figures are the stages' own reports. Each is one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Stage
+     - Loop WNS / whole-lane TNS (ns)
+     - Against
+   * - The fence made inclusive
+     - placement
+     - -0.773 / -12.75
+     - -0.773 / -12.75: every cell placed as before
+   * - The array's read gates in the fence (1,736 cells), the box grown to
+       380 by 273 um
+     - placement
+     - -0.680 / -9.39
+     - -0.773 / -12.75
+   * - The same, with the region released before the placement repair
+     - placement
+     - -0.670 / -8.93
+     - -0.680 / -9.39
+   * - One exclusive fence over the whole loop (code tables, decoder, array,
+       head and the aligner's head logic; 10,991 cells in 630 by 470 um),
+       released before the placement repair
+     - global placement
+     - -6.66 / -532
+     - the placement's own buffers stood on the fence's edges, 200 um
+       from their loads
+   * - Setup repaired to a 0.4 ns margin in up to 100 passes (10 before),
+       on the fifth route's placement
+     - clock tree
+     - -0.32 (whole lane)
+     - -0.47; the repair strung rebuffer cells in rows, one of six on the
+       loop
+   * - The read gates fenced and the region released, then the 0.4 ns
+       repair with every rebuffer chain taken out after it
+     - clock tree
+     - -0.05 / -0.07 (whole lane)
+     - -0.47 / -6.50
+   * - The same
+     - global route
+     - -0.62 / -9.34 (whole lane)
+     - -0.78 / -13.41
+
+The 0.4 ns margin comes from the fifth route, where sign-off read the loop
+0.36 ns worse than the flow's last stage. The repair of 100 passes on the
+fenced placement strung 56 rebuffer cells in a row on the aligner's head
+offset, each with one load: the tree stage then read -1.60 ns, and
+``flow/common/chains.tcl`` takes out every rebuffer cell whose only load is
+another. At global route ``remove_buffers`` stopped with a segmentation
+fault in the router's net removal, inside an incremental route and
+outside it, so that stage repairs setup by sizing and pin swaps alone. The
+last three rows are the flow of ``160b430`` (branch ``lx``, not in the
+flow that ``make`` runs) up to global route.
+
+That flow went on with ``make lane-gds NUM_CORES=6`` from its global-route
+database. Detailed routing finished, and the change stage stopped in its
+slew and load repair with ``RSZ-0074`` (no tree could be built from the
+global routes for the aligner net ``u_aligner/_2738_``), so no routed figure, GDS or
+sign-off run exists for it. Whether the gain at the tree and global-route
+stages survives routing and sign-off's extraction is not known.

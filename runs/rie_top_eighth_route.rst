@@ -208,6 +208,38 @@ no further, and the last deck was stopped after 2 h 55 min. LVS,
 the grid, IR drop and the record gave no verdict, so runs/signoff.csv has
 no top row. A whole top run needs the machine to itself.
 
+Whole sign-off run on this route
+--------------------------------
+
+``signoff run signoff/rie_top.toml --record -j 4`` on this build, with the
+lane's build folder and report given by ``-D``, from a checkout of
+``e32f75e``. A first attempt, with nothing beside it but two lane
+placement runs of under 2 GB, was ended 47 minutes in by the out-of-memory
+killer at the start of DRC: the sign-off process held 23.6 GB and its three
+DRC decks 10.3, 10.3 and 4.0 GB, more than the machine's 47 GB. The run
+was started again with a 24 GB swap file added. The tool's lines 3 h 30 min
+in, cut to the verdicts that are not a plain pass:
+
+.. code-block:: text
+
+   OPEN  slack        37 of 39 items passed, 7786 s
+           fail hold/func/fast_1p32V_m40C: -0.027076 ns (at least 0), u_writer0/memory_second$_DFF_P_/Q to u_writer0/u_buffer/u_high/A_BM[7]; 1 of 14980 endpoints miss, by 0.02708 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.027085 ns (at least 0), u_writer0/memory_second$_DFF_P_/Q to u_writer0/u_buffer/u_high/A_BM[7]; 1 of 14976 endpoints miss, by 0.02709 ns in all
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+
+Every other check that gave a verdict passed: lock, design, size, equiv,
+structure, bench, rtl, coverage, gatesim, antenna, crossings, grid,
+mutants, macros, power, placement, parasitics, electrical, corners,
+routing, lvs, ir, constrained, clocks, exceptions and sdc. The DRC
+front-end tables finished in 3,345 s and the main tables in 2,341 s, with
+no marker in either report. The well tables (nwell, nbulay), which sign-off
+runs in deep mode on one thread, reached their connectivity setup at
+10:21 and were still in it 2 h 20 min later; drc, levels and the record
+had given no verdict when this was written, so runs/signoff.csv still has
+no top row. The pending rows ``rie_top:drc`` (with the reason marked as the
+tool's) and ``rie_top:record`` say so.
+
 Next
 ----
 
