@@ -258,10 +258,10 @@ Runs
      - 9,510,963 with macros, 39%
    * - :doc:`rie_top_eighth_route` (whole sign-off run)
      - top
-     - ``signoff run --record`` on the eighth route, with a swap file; unfinished at its well DRC tables when recorded
+     - ``signoff run --record`` on the eighth route, with a swap file; SIGNOFF FAIL: slack and levels open, record failed on a stale pending row, 28 checks pass
      - met (sign-off, slow, extracted)
      - 0
      - -0.027 ns at the fast corner, one SRAM input
      - 0
-     - front-end and main tables no marker; well tables unfinished; LVS passes
+     - DRC and LVS pass
      - 9,520,477 with macros, 39%

@@ -217,28 +217,36 @@ lane's build folder and report given by ``-D``, from a checkout of
 placement runs of under 2 GB, was ended 47 minutes in by the out-of-memory
 killer at the start of DRC: the sign-off process held 23.6 GB and its three
 DRC decks 10.3, 10.3 and 4.0 GB, more than the machine's 47 GB. The run
-was started again with a 24 GB swap file added. The tool's lines 3 h 30 min
-in, cut to the verdicts that are not a plain pass:
+was started again with a 24 GB swap file added, and took 4 h 11 min.
+The tool's lines, cut to the verdicts that are not a plain pass:
 
 .. code-block:: text
 
    OPEN  slack        37 of 39 items passed, 7786 s
            fail hold/func/fast_1p32V_m40C: -0.027076 ns (at least 0), u_writer0/memory_second$_DFF_P_/Q to u_writer0/u_buffer/u_high/A_BM[7]; 1 of 14980 endpoints miss, by 0.02708 ns in all
            fail hold/shift/fast_1p32V_m40C: -0.027085 ns (at least 0), u_writer0/memory_second$_DFF_P_/Q to u_writer0/u_buffer/u_high/A_BM[7]; 1 of 14976 endpoints miss, by 0.02709 ns in all
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  drc          3 of 3 items passed, 15047 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail rie_lane: build/signoff/rie_lane/report.json says OPEN
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row rie_top:record: remove the row
+           note: 14 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=295.47 period_ns=8.474 setup_slack_ns=0.62832 hold_slack_ns=-0.027085 timed_endpoints=34910 ...
+   SIGNOFF FAIL rie_top (not signed off): 28 passed; failed: record; open: slack, levels; not applicable: frozen, rebuilt, faults
 
-Every other check that gave a verdict passed: lock, design, size, equiv,
-structure, bench, rtl, coverage, gatesim, antenna, crossings, grid,
-mutants, macros, power, placement, parasitics, electrical, corners,
-routing, lvs, ir, constrained, clocks, exceptions and sdc. The DRC
-front-end tables finished in 3,345 s and the main tables in 2,341 s, with
-no marker in either report. The well tables (nwell, nbulay), which sign-off
-runs in deep mode on one thread, reached their connectivity setup at
-10:21 and were still in it 2 h 20 min later; drc, levels and the record
-had given no verdict when this was written, so runs/signoff.csv still has
-no top row. The pending rows ``rie_top:drc`` (with the reason marked as the
-tool's) and ``rie_top:record`` say so.
+Every other check passed: lock, design, size, equiv, structure, bench,
+rtl, coverage, gatesim, antenna, crossings, grid, mutants, macros, power,
+placement, parasitics, electrical, corners, routing, lvs, ir, constrained,
+clocks, exceptions, sdc and goals. DRC passes on the kit's main rules: the
+front-end tables took 3,345 s, the main tables 2,341 s and the well tables
+(nwell, nbulay, deep mode on one thread) 12,172 s, with no marker. The one
+failure is the pending row ``rie_top:record``, written while the run was
+going, which the record now makes stale; it is removed, with the row
+``rie_top:drc`` written for the unfinished well tables. The run wrote the
+top's row of ``runs/signoff.csv``. Power for the workload is 295.47 mW
+(estimate at the typical corner). Open: hold on one SRAM input
+(``rie_top:slack``) and the lane level (``rie_top:levels``).
 
 Next
 ----

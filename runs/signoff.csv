@@ -12,3 +12,17 @@ rie_lane,setup_slack_ns,-0.524537
 rie_lane,synth_cells,48333
 rie_lane,timed_endpoints,33828
 rie_lane,wire_length_um,2.91418e+06
+rie_top,bench_block_cycles,66
+rie_top,cell_area_um2,1.0233e+06
+rie_top,core_area_um2,2.43006e+07
+rie_top,die_area_um2,2.44733e+07
+rie_top,excepted_endpoints,4864
+rie_top,exceptions,20
+rie_top,hold_slack_ns,-0.027085
+rie_top,max_delays_ns,28.474
+rie_top,period_ns,8.474
+rie_top,power_mw,295.466
+rie_top,setup_slack_ns,0.628317
+rie_top,synth_cells,37804
+rie_top,timed_endpoints,34910
+rie_top,wire_length_um,5.7746e+06
