@@ -241,9 +241,10 @@ placement, parasitics, electrical, corners, routing, lvs, ir, constrained,
 clocks, exceptions, sdc and goals. DRC passes on the kit's main rules: the
 front-end tables took 3,345 s, the main tables 2,341 s and the well tables
 (nwell, nbulay, deep mode on one thread) 12,172 s, with no marker. The one
-failure is the pending row ``rie_top:record``, written while the run was
-going, which the record now makes stale; it is removed, with the row
-``rie_top:drc`` written for the unfinished well tables. The run wrote the
+failure is the pending row ``rie_top:record``, which stood for the
+seventh route's unfinished run and was reworded while this one ran; the
+record makes it stale, and it is removed, with the row ``rie_top:drc``
+written while the well tables were unfinished. The run wrote the
 top's row of ``runs/signoff.csv``. Power for the workload is 295.47 mW
 (estimate at the typical corner). Open: hold on one SRAM input
 (``rie_top:slack``) and the lane level (``rie_top:levels``).
