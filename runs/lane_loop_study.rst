@@ -158,5 +158,55 @@ That flow went on with ``make lane-gds NUM_CORES=6`` from its global-route
 database. Detailed routing finished, and the change stage stopped in its
 slew and load repair with ``RSZ-0074`` (no tree could be built from the
 global routes for the aligner net ``u_aligner/_2738_``), so no routed figure, GDS or
-sign-off run exists for it. Whether the gain at the tree and global-route
-stages survives routing and sign-off's extraction is not known.
+sign-off run exists for it.
+
+Routed run of that flow
+-----------------------
+
+The global-route stage was run again with its repairs inside the
+incremental route (``7acd705``). It read the same -0.62 ns (TNS -9.34 ns),
+and the change stage stopped again at the same net. With the changed nets
+routed globally again after the loop sizing, it stopped a third time. The
+loop sizing was then moved after the stage's other repairs (``fe66018``),
+and the lane went through to GDS on 6 threads. Each figure is one run.
+
+.. list-table:: Worst setup by stage, ns
+   :header-rows: 1
+
+   * - Stage
+     - Fifth route
+     - This flow
+   * - Clock tree
+     - -0.47
+     - -0.05
+   * - Global route
+     - -0.78
+     - -0.62
+   * - Detailed route
+     - -0.78
+     - -0.62
+   * - Change stage and final
+     - -0.16
+     - -0.22 (hold +0.06)
+   * - Sign-off, slow corner
+     - -0.525 (17 endpoints, TNS -6.43)
+     - -0.546 (18 endpoints, TNS -7.09)
+
+``signoff run signoff/rie_lane.toml -j 4`` on this build was stopped once
+the slack check had given its verdict (455 s). Every check that finished
+before it passed (design, size, structure, antenna, placement, grid,
+parasitics, electrical). The slack check's line:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 455 s
+           fail setup/func/slow_1p08V_125C: -0.54573 ns (at least 0), u_huffman/token_symbol[2]$_DFFE_PN0P_/Q to u_aligner/window_head[9]$_DFF_PN0_/D; 18 of 13921 endpoints miss, by 7.088 ns in all
+
+The gain at the tree stage did not survive routing. The worst path now
+starts at the token register that holds the last symbol's size, and its
+first stages show what the stage repairs left: a ``buf_2`` on the
+register's fanout drives 200 fF for 0.59 ns. On the fifth route's worst
+path a ``nand3_1`` read gate drives 83 fF for 0.94 ns. Both are weak
+drivers on long wires that placement's wire estimate did not show, and
+that routed-database sizing cannot mend, since IHP has no larger
+``nand3``. None of these flow changes is in the flow that ``make`` runs.
