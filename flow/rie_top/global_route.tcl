@@ -179,10 +179,11 @@ repair_antennas sg13g2_antennanp -iterations 5
 # (RSZ-0064, 134 endpoints found, -0.16 ns left), and left the stream input
 # registers at +0.02 to +0.04 ns, which sign-off then read at -0.103 ns on
 # the routed top. Each endpoint still under 0.08 ns, or under 0.25 ns where
-# a top port or a lane output feeds it, gets a delay cell at its pin, in up
-# to two rounds with the changed nets routed again between them. Lane outputs
-# into u_writer3's skid registers read 0.08 ns or more here and -0.074 ns at
-# sign-off's fast corner on the seventh route. Setup is kept: an
+# a top port or a lane output feeds it or where it is an SRAM input, gets a
+# delay cell at its pin, in up to two rounds with the changed nets routed
+# again between them. Lane outputs into u_writer3's skid registers read
+# 0.08 ns or more here and -0.074 ns at sign-off's fast corner on the seventh
+# route, and u_writer0's SRAM byte mask -0.027 ns on the eighth. Setup is kept: an
 # endpoint with under 1 ns of setup slack gets no cell. The cells are put in
 # by odb after the last resizer step, which stops with EST-0104 (inconsistent
 # parasitics state) once the netlist has changed outside it.

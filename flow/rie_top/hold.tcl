@@ -3,9 +3,10 @@
 # Put delay cells ahead of the hold endpoints that repair leaves
 # Every hold endpoint whose worst slack over the loaded corners lies under its
 # target gets one delay cell at its pin, sized by the shortfall. Endpoints fed
-# from a top port or a lane output have a target of their own. An endpoint is
-# left alone when its setup slack is under setup_floor, so that no delay cell
-# makes a setup miss. Returns the number of cells placed.
+# from a top port or a lane output, and SRAM inputs, have a target of their
+# own. An endpoint is left alone when its setup slack is under setup_floor,
+# so that no delay cell makes a setup miss. Returns the number of cells
+# placed.
 proc mend_hold {round target edge_target setup_floor} {
   set block [ord::get_db_block]
   set search [expr {max($target, $edge_target)}]
@@ -20,6 +21,9 @@ proc mend_hold {round target edge_target setup_floor} {
     set from_edge [expr {[llength [get_ports -quiet $start]] > 0}]
     if {!$from_edge} {
       set from_edge [expr {[get_property [get_cells -of_objects [get_pins $start]] ref_name] eq "rie_lane"}]
+    }
+    if {!$from_edge} {
+      set from_edge [string match RM_IHPSG13_* [get_property [get_cells -of_objects $end] ref_name]]
     }
     lappend ends [list $end [get_full_name $end] [get_property $path slack] \
       [expr {$from_edge ? $edge_target : $target}]]
@@ -49,21 +53,53 @@ proc mend_hold {round target edge_target setup_floor} {
     } else {
       set master sg13g2_dlygate4sd3_1
     }
+    # An SRAM input keeps a buffer at its pin, and the delay cell goes ahead
+    # of that buffer: a delay cell's weak output on the wire to the pin broke
+    # the SRAM's 0.5952 ns input slew limit on 79 pins of the ninth route.
     set name hold_mend_${round}_[incr placed]
     set iterm [sta::sta_to_db_pin $end]
-    set input [$iterm getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect $output
-    $iterm connect $output
-    lassign [[$iterm getInst] getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    if {[[$iterm getInst] getMaster] isBlock} {
+      set iterm [pin_buffer_input $iterm ${name}_buffer]
+    }
+    put_cell_ahead $iterm $master $name
     puts [format "hold: %s at %.3f ns (target %.2f), %s" $end_name $slack $wanted $master]
   }
   global_connect
   puts "hold: round $round, $placed delay cells, $skipped endpoints left for setup"
   return $placed
+}
+
+# Put a new cell of a master ahead of a pin, at the pin's place
+proc put_cell_ahead {iterm master name} {
+  set block [ord::get_db_block]
+  set input [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  $iterm connect $output
+  lassign [$iterm getAvgXY] found x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Return the input of the buffer that drives an SRAM pin alone, putting one in if there is none
+proc pin_buffer_input {iterm name} {
+  set net [$iterm getNet]
+  set driver NULL
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "NULL" && $loads == 1 && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  set buffer [put_cell_ahead $iterm sg13g2_buf_4 $name]
+  return [$buffer findITerm A]
 }
