@@ -58,7 +58,7 @@ proc mend_hold {round target edge_target setup_floor} {
     # the SRAM's 0.5952 ns input slew limit on 79 pins of the ninth route.
     set name hold_mend_${round}_[incr placed]
     set iterm [sta::sta_to_db_pin $end]
-    if {[[$iterm getInst] getMaster] isBlock} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
       set iterm [pin_buffer_input $iterm ${name}_buffer]
     }
     put_cell_ahead $iterm $master $name
