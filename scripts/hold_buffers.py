@@ -12,8 +12,9 @@ from utilization import fail, instance_area, is_fill, leave, open_block
 # repair_timing -hold names each buffer hold<number>, behind the path of the
 # module that it lands in (u_backend/u_coef_buffer/u_sram/hold30760). The
 # top's global-route stage names the delay cells that it adds after repair
-# hold_mend_<round>_<number>.
-HOLD_NAME = re.compile(r"(^|/)(hold\d+|hold_mend_\d+_\d+)$")
+# hold_mend_<round>_<number>, and the buffer that it puts at an SRAM pin
+# behind such a cell hold_mend_<round>_<number>_buffer.
+HOLD_NAME = re.compile(r"(^|/)(hold\d+|hold_mend_\d+_\d+(_buffer)?)$")
 
 
 def main():

@@ -84,6 +84,13 @@ class LayoutChecks(unittest.TestCase):
             "- hold_mender_1 sg13g2_dlygate4sd3_1 + PLACED ( 30000 3780 ) FS ;",
         ], "- hold_mend_1_1 sg13g2_dlygate4sd3_1 + PLACED ( 34320 0 ) N ;")
 
+    def test_hold_buffers_pin_buffer(self):
+        # Count the buffer that mending puts at an SRAM pin, and never a look-alike name
+        self.judge_hold_buffers([
+            "- hold_mend_1_3_buffer sg13g2_buf_4 + PLACED ( 30000 0 ) N ;",
+            "- hold_mend_1_3_buffers sg13g2_buf_4 + PLACED ( 30000 3780 ) FS ;",
+        ], "- u_writer0/hold_mend_2_1_buffer sg13g2_buf_4 + PLACED ( 34320 0 ) N ;")
+
     def test_current_density(self):
         # Pass at 0.68 mA/um on Metal1, fail at 1.14 mA/um
         grid = HERE / "grid.def"
