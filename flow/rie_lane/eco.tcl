@@ -69,6 +69,56 @@ proc repair_loop {margin spef} {
     -skip_buffering -skip_buffer_removal
 }
 
+# Buffer weak drivers of long wires on setup paths
+# On the fifth route, sign-off's worst loop path had a nand3_1 read gate
+# driving 83 fF for 0.94 ns, which sizing cannot mend (IHP has no larger
+# nand3), and the resizer's buffer moves cannot build trees on this routed
+# database. Every cell output with less setup slack than the margin and more
+# output slew than the limit gets a buffer at its pin, which then drives the
+# wire.
+proc buffer_weak_drivers {margin slew_limit} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack >= $margin || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      lappend drivers [list $iterm [get_full_name $pin] $slack [get_property $pin slew_max]]
+    }
+  }
+
+  # Put the buffer between the driver and its wire
+  set count 0
+  foreach item $drivers {
+    lassign $item iterm name slack slew
+    incr count
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] weak_driver_$count]
+    set input [odb::dbNet_create $block weak_driver_${count}_net]
+    $iterm disconnect
+    $iterm connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s buffered at %.3f ns slack, %.3f ns slew" $name $slack $slew]
+  }
+  global_connect
+  puts "eco: $count weak drivers buffered"
+}
+
 # Repair and route the changed nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
@@ -99,6 +149,7 @@ set_clock_uncertainty -hold 0.15 $sram_clocks
 set edits {
   split_clock_branches 500
   buffer_macro_inputs 0.45
+  buffer_weak_drivers 0.5 0.4
   repair_loop 0.5 $::env(STAGE_DIR)/5_3_drt.spef
 }
 puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
