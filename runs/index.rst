@@ -265,3 +265,30 @@ Runs
      - 0
      - DRC and LVS pass
      - 9,520,477 with macros, 39%
+   * - :doc:`lane_loop_study` (routed run of the study's flow)
+     - lane
+     - read gates fenced, tree and global-route repair to a 0.4 ns margin, loop sizing after the change stage's other repairs; routed, GDS, sign-off stopped after slack
+     - -0.546 (sign-off, slow, extracted)
+     - -7.09
+     - +0.06 (flow, fast)
+     - 0
+     - 0 router markers; DRC not run
+     - 1,169,819 with macros, 61%
+   * - :doc:`lane_sixth_route`
+     - lane
+     - change stage buffers 81 weak drivers on setup paths ahead of the loop sizing; routed, GDS, whole sign-off
+     - -0.390 (sign-off, slow, extracted)
+     - -3.93
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC in the record
+     - 1,177,168 with macros, 61%
+   * - :doc:`rie_top_tenth_route`
+     - top
+     - SRAM inputs mended to 0.25 ns of hold with the delay cell ahead of a pin buffer; routed, final, GDS, whole sign-off (fifth lane)
+     - +0.594 (sign-off, slow, extracted)
+     - 0
+     - +0.017 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off DRC not finished when recorded
+     - 9,524,819 with macros, 39%
