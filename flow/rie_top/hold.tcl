@@ -53,9 +53,10 @@ proc mend_hold {round target edge_target setup_floor} {
     } else {
       set master sg13g2_dlygate4sd3_1
     }
-    # An SRAM input keeps a buffer at its pin, and the delay cell goes ahead
-    # of that buffer: a delay cell's weak output on the wire to the pin broke
-    # the SRAM's 0.5952 ns input slew limit on 79 pins of the ninth route.
+    # A hardened block's input keeps a buffer at its pin, and the delay cell
+    # goes ahead of that buffer: a delay cell's weak output on the wire to an
+    # SRAM pin broke its 0.5952 ns input slew limit on 79 pins of the ninth
+    # route. On the tenth route only SRAM inputs were mended.
     set name hold_mend_${round}_[incr placed]
     set iterm [sta::sta_to_db_pin $end]
     if {[[[$iterm getInst] getMaster] isBlock]} {
