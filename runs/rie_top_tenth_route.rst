@@ -5,7 +5,9 @@ This run built the top again from the eighth route's clock-tree database
 (``make top-gds TOP_THREADS=8`` with the global-route stage of
 ``e711bbc``), through global and detailed routing, the final stage and
 GDS, in 1 h 20 min. The lane is the fifth route's, with its views, as on
-the eighth route.
+the eighth route. A first attempt with ``2a720ec`` stopped at global route
+after 20 minutes on a Tcl expression in the new mending code (the test of
+the master's block flag lacked its brackets), which ``e711bbc`` mends.
 
 What changed since the eighth route
 -----------------------------------
