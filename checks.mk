@@ -43,20 +43,25 @@ flat-timing:
 	done; \
 	exit $$status
 
-# Insertion delay and skew across both levels, then the lane alone
+# Insertion delay and skew across both levels at each corner, then the lane alone
 clock-tree:
 	mkdir -p $(CHECKS)
-	TOP=rie_top LANES="$(LANES)" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.7 \
-	  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
-	  TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(SPEF_NAME_slow).spef LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$(SPEF_NAME_slow).spef \
-	  SDC=flow/rie_top/func.sdc \
-	  timeout 3600 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top.log 2>&1; \
-	  status=$$?; grep '^clock_tree:' $(CHECKS)/clock_tree_top.log; exit $$status
-	TOP=rie_lane INSERTION_LIMIT=1.5 \
-	  TOP_NETLIST=$(LANE_SIGNOFF)/layout/final.v TOP_SPEF=$(LANE_SIGNOFF)/parasitics/$(SPEF_NAME_slow).spef \
-	  SDC=flow/rie_lane/func.sdc \
-	  timeout 1800 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane.log 2>&1; \
-	  status=$$?; grep '^clock_tree:' $(CHECKS)/clock_tree_lane.log; exit $$status
+	status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=$(SPEF_NAME_slow);; fast) spef=$(SPEF_NAME_fast);; esac; \
+	  CORNER=$$corner TOP=rie_top LANES="$(LANES)" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.7 LANE_PIN_LIMIT=3.1 \
+	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
+	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$$spef.spef \
+	    SDC=flow/rie_top/func.sdc \
+	    timeout 3600 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_tree:' $(CHECKS)/clock_tree_top_$$corner.log || status=1; \
+	  CORNER=$$corner TOP=rie_lane INSERTION_LIMIT=2.0 SKEW_LIMIT=0.4 \
+	    TOP_NETLIST=$(LANE_SIGNOFF)/layout/final.v TOP_SPEF=$(LANE_SIGNOFF)/parasitics/$$spef.spef \
+	    SDC=flow/rie_lane/func.sdc \
+	    timeout 1800 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane_$$corner.log 2>&1 || status=1; \
+	  grep '^clock_tree:' $(CHECKS)/clock_tree_lane_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # Utilization at the floorplan and in the final layout
 utilization:

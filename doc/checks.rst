@@ -35,11 +35,13 @@ sign-off on both levels before ``flat-timing``, ``clock-tree`` and
      - No negative slack
    * - ``clock-tree``
      - ``scripts/clock_tree.tcl``
-     - Latest ``clk`` arrival at every register and SRAM clock pin, and
-       the spread of those arrivals, at the slow corner, across both
-       levels and for the lane alone
-     - Insertion delay 5.1 ns and skew 0.7 ns across both levels.
-       Insertion delay 1.5 ns in the lane
+     - Latest ``clk`` arrival at every register and SRAM clock pin, the
+       spread of those arrivals, and the arrival at each lane's ``clk``
+       pin, at the slow and the fast corner, across both levels and for
+       the lane alone
+     - Insertion delay 5.1 ns and skew 0.7 ns across both levels, 3.1 ns
+       to a lane's ``clk`` pin. Insertion delay 2.0 ns and skew 0.4 ns in
+       the lane
    * - ``utilization``
      - ``scripts/utilization.py``
      - Cells and macros over the core area at the floorplan and in the

@@ -349,19 +349,30 @@ about 4.8 mm east and 1.9 mm north of the clock pin, a trunk of about
 
    * - Item
      - ns
-   * - Pin to any tap
-     - 3.3
+   * - Pin to a lane's ``clk`` pin
+     - 3.1
    * - Inside a lane
-     - 1.5
-   * - Margin
-     - 0.3
-   * - Limit
+     - 2.0
+   * - Limit across both levels
      - 5.1
 
-Skew across all core registers, lanes included, is held under 0.7 ns by
-delay cells ahead of the taps. Each tap is delayed until the middle of its
-registers' arrivals meets the latest group's, and a lane counts with its
-measured earliest and latest internal latency.
+The first split gave 3.3 ns to the trunk and 1.5 ns to the lane, with
+0.3 ns of margin. The routed builds at RTL freeze measured up to 1.84 ns
+inside the lane, where the symbol array's gated registers come last, and
+3.84 ns from the pin to the last register across both levels. The split
+is set from those figures. The lane keeps 0.16 ns above its measured
+1.84 ns, and the trunk to the farthest lane keeps the remaining 3.1 ns
+of the 5.1 ns limit. The top's own registers are balanced to the lanes'
+registers, not to their pins, so they stay within the 5.1 ns limit
+without a budget of their own.
+
+Skew across all core registers, lanes included, must stay under 0.7 ns.
+The lane's own skew is held under 0.4 ns, which leaves 0.3 ns for the
+trunk's taps to match the lanes against each other and against the top's
+registers at the slow and the fast corner. Each tap is delayed by delay
+cells until the middle of its registers' arrivals meets the latest
+group's, and a lane counts with its measured earliest and latest
+internal latency.
 
 Sizes
 -----

@@ -25,6 +25,19 @@ if {[catch {
   set lanes [argument LANES none]
   set insertion_limit [argument INSERTION_LIMIT]
   set skew_limit [argument SKEW_LIMIT none]
+  set lane_pin_limit [argument LANE_PIN_LIMIT none]
+  set corner [argument CORNER]
+  switch $corner {
+    slow {
+      set cell_corner slow_1p08V_125C
+      set sram_corner slow_1p08V_125C
+    }
+    fast {
+      set cell_corner fast_1p32V_m40C
+      set sram_corner fast_1p32V_m55C
+    }
+    default {error "CORNER $corner is neither slow nor fast"}
+  }
   set top_netlist [input_file TOP_NETLIST]
   set top_spef [input_file TOP_SPEF]
   set sdc [input_file SDC]
@@ -32,12 +45,12 @@ if {[catch {
     set lane_netlist [input_file LANE_NETLIST]
     set lane_spef [input_file LANE_SPEF]
   }
-  puts "clock_tree: $top, clock $clock, slow corner"
+  puts "clock_tree: $top, clock $clock, $corner corner"
 
-  # Kit Liberty at the slow corner
+  # Kit Liberty at the corner
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_${sram_corner}.lib
 
   # Link, the lanes as modules from their own netlist
   if {$lanes ne "none"} {
@@ -106,8 +119,45 @@ if {[catch {
     puts [format "clock_tree:   %.3f ns %s" {*}$entry]
   }
 
+  # Read each lane's clk pin arrival
+  # The arrival is taken at the cells behind the pin, since a hierarchical
+  # pin has no arrival of its own.
+  set lane_arrivals {}
+  if {$lanes ne "none"} {
+    foreach lane $lanes {
+      set latest_load ""
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $lane/$clock]] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival > 1e6} {
+          error "[get_full_name $pin] has no clock arrival"
+        }
+        if {$latest_load eq "" || $arrival > $latest_load} {
+          set latest_load $arrival
+        }
+      }
+      if {$latest_load eq ""} {
+        error "$lane has no cell behind its $clock pin"
+      }
+      lappend lane_arrivals [list $latest_load $lane]
+      puts [format "clock_tree: %s %s pin arrival %.3f ns" $lane $clock $latest_load]
+    }
+  }
+
   # Judge against the limits
   set failures {}
+  if {$lane_pin_limit ne "none"} {
+    if {[llength $lane_arrivals] == 0} {
+      error "LANE_PIN_LIMIT is set but no lane is named"
+    }
+    set latest_lane [lindex [lsort -real -index 0 $lane_arrivals] end]
+    puts [format "clock_tree: %s lane %s pin arrival %.3f ns at %s against %.3g ns" $top $clock {*}$latest_lane $lane_pin_limit]
+    if {[lindex $latest_lane 0] > $lane_pin_limit} {
+      lappend failures "lane pin arrival"
+    }
+  }
   puts [format "clock_tree: %s insertion delay %.3f ns against %.3g ns" $top $insertion $insertion_limit]
   if {$insertion > $insertion_limit} {
     lappend failures "insertion delay"

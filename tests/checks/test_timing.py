@@ -66,17 +66,35 @@ class TimingChecks(unittest.TestCase):
         self.assertIn("missing LANE_SPEF", output)
 
     def test_clock_tree(self):
-        # Pass, then fail skew with the second lane's clock late
-        code, output = run_script("clock_tree.tcl", "clock_tree", INSERTION_LIMIT=5.1, SKEW_LIMIT=0.7)
-        self.assertEqual(code, 0)
+        # Pass at both corners, then fail skew with the second lane's clock late
+        for corner in ("slow", "fast"):
+            code, output = run_script("clock_tree.tcl", "clock_tree", CORNER=corner, INSERTION_LIMIT=5.1, SKEW_LIMIT=0.7, LANE_PIN_LIMIT=3.1)
+            self.assertEqual(code, 0)
+            self.assertIn(f"PASS small_top", output)
+        self.assertIn("skew 0.060 ns", output)
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="slow", INSERTION_LIMIT=5.1, SKEW_LIMIT=0.7)
         self.assertIn("skew 0.141 ns", output)
-        code, output = run_script("clock_tree.tcl", "clock_tree", INSERTION_LIMIT=5.1, SKEW_LIMIT=0.7, TOP_NETLIST=self.late_top)
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="slow", INSERTION_LIMIT=5.1, SKEW_LIMIT=0.7, TOP_NETLIST=self.late_top)
         self.assertNotEqual(code, 0)
         self.assertIn("skew over the limit", output)
 
+    def test_clock_tree_lane_pin(self):
+        # Fail the lane pin arrival with the second lane's clock late
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="slow", INSERTION_LIMIT=5.1, LANE_PIN_LIMIT=0.5, TOP_NETLIST=self.late_top)
+        self.assertNotEqual(code, 0)
+        self.assertIn("lane clk pin arrival", output)
+        self.assertIn("at u_lane1", output)
+        self.assertIn("lane pin arrival over the limit", output)
+
+    def test_clock_tree_corner(self):
+        # Fail a corner that the script doesn't know
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="typical", INSERTION_LIMIT=5.1)
+        self.assertNotEqual(code, 0)
+        self.assertIn("neither slow nor fast", output)
+
     def test_clock_tree_lane_alone(self):
-        # Pass the lane alone, then fail its insertion delay behind the delay cells
-        lane = dict(TOP="small_lane", TOP_NETLIST=HERE / "lane.v", TOP_SPEF=HERE / "lane.spef", LANES="", INSERTION_LIMIT=1.5)
+        # Pass the lane alone, then fail its insertion delay and skew behind the delay cells
+        lane = dict(TOP="small_lane", TOP_NETLIST=HERE / "lane.v", TOP_SPEF=HERE / "lane.spef", LANES="", CORNER="slow", INSERTION_LIMIT=2.0, SKEW_LIMIT=0.4)
         code, output = run_script("clock_tree.tcl", "clock_tree", **lane)
         self.assertEqual(code, 0)
         late_lane = Path(self.folder.name) / "late_lane.v"
@@ -88,7 +106,7 @@ class TimingChecks(unittest.TestCase):
         lane["TOP_NETLIST"] = late_lane
         code, output = run_script("clock_tree.tcl", "clock_tree", **lane)
         self.assertNotEqual(code, 0)
-        self.assertIn("insertion delay over the limit", output)
+        self.assertIn("insertion delay and skew over the limit", output)
 
 
 if __name__ == "__main__":
