@@ -3,19 +3,26 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, its severity, the
-fix or the reason for none, and the test or run that covers it. Bench
-runs are named as ``bench:run`` (``lane`` for the lane bench, ``top``
-for the top bench).
+fix or the reason for none, the test or run that covers it, and its
+latest outcome. Bench runs are named as ``bench:run`` (``lane`` for the
+lane bench, ``top`` for the top bench).
+
+The outcome is the latest one that a committed run record shows, with
+its run, and the release run will replace it with its own. A bench run
+passes in a sign-off run when that run's bench check and gate-level check
+pass, which run every bench run on the RTL, with its assertions, and on
+the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 25 22
+   :widths: 5 27 8 20 20 20
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Latest outcome
    * - DR-1
      - A block coded as DC then (run 8, size 2) writes zigzag index 9,
        word (row 3, columns 0 to 3), in cycle 2, and that word is drained
@@ -27,6 +34,8 @@ for the top bench).
      - ``lane:zeroruns`` (runs 8 to 15 right after the DC in every block
        position) and the block register's RTL assertion that no valid
        entry is written before its word is drained.
+     - Pass, sixth lane route (``runs/lane_sixth_route.rst``). The
+       assertion held.
    * - DR-2
      - With drain priority, a tile of 16 DC-only blocks drains 256 words
        in 272 cycles, and the reader gets 16 of the 68 reads it needs, so
@@ -34,6 +43,7 @@ for the top bench).
      - serious
      - The reader has priority and the drain takes the free cycles.
      - ``lane:alternate``, with ``block_cycles`` at most 66.
+     - Pass, sixth lane route (``runs/lane_sixth_route.rst``).
    * - DR-3
      - EOB and ZRL both have size 0, and a block ending at index 63 has no
        EOB, so a loop that switches tables late decodes the next DC with
@@ -44,6 +54,8 @@ for the top bench).
        pointer adder and registers the next table.
      - ``lane:dense`` (blocks ending at 63, EOB after ZRL) and
        ``lane:workload`` at 66 cycles a block.
+     - Pass, sixth lane route (``runs/lane_sixth_route.rst``).
+       ``lane:workload`` gives 64 cycles a block (``runs/signoff.csv``).
    * - DR-4
      - A level DMA request cannot cover chunks in flight. A DMA that
        follows a two-cycle-old request sends a chunk to a full buffer, and
@@ -59,6 +71,10 @@ for the top bench).
        came from credit returns on the stream side, which runs up to a
        tile ahead of the pixels. The band changes take 65 since the fix
        of DR-21.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``). The last
+       recorded ``block_cycles`` is 66, at the limit, band changes
+       included, from the eighth top route's whole run
+       (``runs/rie_top_eighth_route.rst``, ``runs/signoff.csv``).
    * - DR-5
      - Reading and refilling each word halves the segment drain, so four
        separations need 97 to 129% of the W channel.
@@ -68,6 +84,7 @@ for the top bench).
      - ``top:offset10`` with ``m_axi_wready`` low a tenth of the time,
        and low nine cycles in ten for 3,000 cycles after the 100th burst,
        until the pixel links back up.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-6
      - A bad header or a length one word short stops a lane until a core
        reset, which clears every lane's tables, and the open segment never
@@ -77,6 +94,9 @@ for the top bench).
        sends an abandon beat in order. The top abandons that band and
        reports it. The other separations run on.
      - ``lane:errors`` and ``top:errors``.
+     - Pass, ``lane:errors`` on the sixth lane route
+       (``runs/lane_sixth_route.rst``) and ``top:errors`` on the tenth
+       top route (``runs/rie_top_tenth_route.rst``).
    * - DR-7
      - Under a core reset alone the read data can change after the
        acknowledge is seen, and a reset pulse shorter than a ``pclk``
@@ -87,12 +107,14 @@ for the top bench).
        its reset.
      - ``top:core_reset`` (mid-traffic and mid-transfer, a 5 ns pulse,
        an access in the first cycle after the reset ends).
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-8
      - A fill at reset used the background value from reset, before
        software set it, so band 0 differed from later bands.
      - moderate
      - No fill pass. The background is latched at each band's first tile.
      - ``top:offset16`` with a non-zero background.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-9
      - Lane area was understated. About 4,900 storage flops at 63.5 um2
        put the cells near 0.44 mm2, so the planned outline ran at 68%, and
@@ -101,8 +123,14 @@ for the top bench).
      - Lane core near 1,320 by 880 um, top about 5.5 by 2.75 mm, six
        chains of at most 1,000 flops. The synthesized area sets the
        outline.
-     - First synthesis of each level, with its cell area and flop count,
-       in the run records.
+     - First synthesis of each level, with its cell area and flop count
+       (``runs/lane_first_place.rst``, ``runs/rie_top_synth.rst``), and
+       the outline of each route.
+     - Lane die 1,715.52 x 1,145.34 um at 51.93% with six chains of 962
+       or 963 flops (``runs/lane_fifth_route.rst``,
+       ``runs/lane_sixth_route.rst``). Top die 6,999.36 x 3,496.50 um,
+       not the planned 5.5 by 2.75 mm (see DR-20), with five core chains
+       of 952 or 953 (``runs/rie_top_eighth_route.rst``).
    * - DR-10
      - The symbol loop had negative slack on the plan's own figures: the
        scan flop's setup is 0.35 to 0.41 ns at the slow corner, the clock
@@ -113,15 +141,26 @@ for the top bench).
        the compares, and only the magnitude shift follows the read. The
        budget uses Liberty setup and clock derates.
      - The Huffman unit synthesized and placed alone at the slow corner
-       with scan flops, 0.25 ns uncertainty and 5% derates, then in the
-       placed lane (run records).
+       with scan flops, 0.25 ns uncertainty and 5% derates
+       (``runs/huffman_unit.rst``), then in the placed lane and in each
+       lane route's sign-off.
+     - Open. The unit alone misses by 0.41 ns after repair at placement.
+       The lane's sign-off misses by 0.390 ns on the loop over 16
+       endpoints (``runs/lane_sixth_route.rst``), and flat timing by
+       0.721 ns with the fifth lane (``runs/rie_top_tenth_route.rst``).
+       Listed in ``signoff/pending``.
    * - DR-11
      - East-west TopMetal2 straps cannot via down to east-west Metal5 and
        Metal1, so the top's grid could not reach its own rows or SRAMs.
      - moderate
      - North-south TopMetal1 straps over the top's own area join them.
-     - Top floorplan and grid run with a clean ``check_power_grid`` and
-       the sign-off grid check.
+     - Top floorplan and grid run with a clean ``check_power_grid``
+       (``runs/rie_top_grid.rst``) and the sign-off grid check.
+     - Pass. ``check_power_grid`` passes on both nets after placement
+       (``runs/rie_top_grid.rst``), and sign-off's grid check passes on
+       the eighth route and in the tenth route's whole run
+       (``runs/rie_top_eighth_route.rst``,
+       ``runs/rie_top_tenth_route.rst``).
    * - DR-12
      - At the tree's clock slews the SRAM address hold is 1.0 to 1.07 ns
        at the slow corner and 0.35 to 0.39 ns at the fast corner, and a
@@ -129,7 +168,13 @@ for the top bench).
      - moderate
      - Two delay cells per SRAM input, about 37,500 um2 over 16 macros.
      - Hold at both corners after the tree, and hold-buffer area per
-       level, in the run records.
+       level (``scripts/hold_buffers.py``), in each route's record.
+     - Met at every corner in each level's own sign-off. Top +0.017 ns at
+       the fast corner on ``u_writer3``'s SRAM byte mask, hold cells
+       3.16% of cell area (``runs/rie_top_tenth_route.rst``). Lane +0.035
+       ns, 0.34% (``runs/lane_sixth_route.rst``). Flat timing misses hold
+       by 0.027 ns at the fast corner on that byte mask and on stream
+       input registers (open, ``runs/rie_top_tenth_route.rst``).
    * - DR-13
      - With an offset of 28, tile 1 finishes segment 0 and tile 3 spills
        into segment 2, which reuses segment 0's half. Draining whole
@@ -137,8 +182,11 @@ for the top bench).
        needed by four separations, 69 cycles a block.
      - serious
      - Lines are finished, drained and released one at a time.
-     - ``top:offset28``, and ``top:workload`` with ``block_cycles``
-       (open, as under DR-4).
+     - ``top:offset28``, and ``top:workload``, which fails a separation
+       over 66 cycles a block.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
+       ``top:workload`` last gave 66 (``runs/rie_top_eighth_route.rst``,
+       ``runs/signoff.csv``).
    * - DR-14
      - With 540 tiles at an offset of 40, tile 538 writes the first 8
        columns of the last segment but carries no last-tile flag, and the
@@ -148,6 +196,7 @@ for the top bench).
      - No fill pass. Bytes outside the band's first and last pixel are
        replaced with the latched background while draining.
      - ``top:lastseg``.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-15
      - At a band end with an offset of 28 the last two segments finish
        together, and the next band's first tile needs half 0. Draining
@@ -157,6 +206,7 @@ for the top bench).
      - Lines drain as they finish, and at a band end the half that the
        next band needs first goes first.
      - ``top:offset28`` across a band change.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-16
      - Records are whole 64-bit words but beats are 128 bits. A page
        ending on an odd word count needs a filler word, which the lane
@@ -165,6 +215,7 @@ for the top bench).
      - ``s_axis_tkeep`` qualifies each word, and the serializer sends only
        valid words. Records may start in either half of a beat.
      - ``top:tkeep``.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
    * - DR-17
      - A bad header of band N+1 arrives while band N's last tile is still
        being written. Told at once, the top abandons good band N, and with
@@ -174,6 +225,9 @@ for the top bench).
        the header's band number places each band.
      - ``lane:errors`` (abandon beat in order) and ``top:errors`` (next
        band exact).
+     - Pass, ``lane:errors`` on the sixth lane route
+       (``runs/lane_sixth_route.rst``) and ``top:errors`` on the tenth
+       top route (``runs/rie_top_tenth_route.rst``).
    * - DR-18
      - An APB reset during a write that the core has not yet taken clears
        the address and data that the core then captures, so the core
@@ -182,19 +236,21 @@ for the top bench).
      - The access is held in APB-side registers without reset, loaded only
        when a new request is raised and kept until the core is done.
      - ``top:apb_reset``.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
 
 Findings from the first synthesis and placement runs
 ----------------------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 25 22
+   :widths: 5 27 8 20 20 20
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Latest outcome
    * - DR-19
      - The rotated reader fetches each source block in two bursts of 8
        reads, not one read in four. A dense block whose words drain only at
@@ -205,6 +261,8 @@ Findings from the first synthesis and placement runs
        its last zigzag index, in the planned word order. The drain assertion
        and the DR-1 wait are unchanged.
      - ``lane:dense`` and ``lane:workload`` (65 and 64 cycles a block).
+     - Pass, sixth lane route (``runs/lane_sixth_route.rst``).
+       ``lane:workload`` gives 64 cycles a block (``runs/signoff.csv``).
    * - DR-20
      - The first synthesis gave 44,000 cells and 7,700 flops per lane
        without buffers, against 18,000 and 5,000 planned, and 43,700 cells
@@ -214,27 +272,37 @@ Findings from the first synthesis and placement runs
        5.4. The top's own logic is over the 42,000 cells that its locked
        planned size allows.
      - serious
-     - Open for the lane. The storage that drives it is the transform's
-       buffers, the tables in flops and the block register. The outlines
-       follow the synthesized area as the plan states, the top's width
-       follows the lanes, and the chain count is listed as open. The top's
-       wide registers that load on one enable now load through clock
-       gates, which brings its own logic to 34,729 cells, under the
-       42,000 (``make top-synth-rtl``).
-     - Run records of the first synthesis and placement of each level.
+     - ``HUFF_SYMBOLS`` is set at 96, the lowest accepted value. The
+       storage that drives the size is the transform's buffers, the
+       tables in flops and the block register. The outlines follow the
+       synthesized area as the plan states, and the top's width follows
+       the lanes. The data stores that are written and read through
+       multiplexers are left out of the scan chains, which brings every
+       chain within 1,000 flops. The top's wide registers that load on
+       one enable now load through clock gates, which brings its own
+       logic to 34,729 cells, under the 42,000 (``make top-synth-rtl``).
+     - Run records of the first synthesis and placement of each level
+       (``runs/lane_first_place.rst``, ``runs/rie_top_synth.rst``), and
+       sign-off's size check.
+     - Sign-off's size check passes at both levels, with 48,333
+       synthesized lane cells and 37,804 for the top's own logic
+       (``runs/signoff.csv``). The chains hold at most 963 flops, and
+       ``scripts/scan_shift.py`` passes on all 30
+       (``runs/rie_top_tenth_route.rst``).
 
 Findings from the top testbench
 -------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 25 22
+   :widths: 5 27 8 20 20 20
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Latest outcome
    * - DR-21
      - At a band change with a non-zero offset, the first tile of the next
        band waits for the segment drain. The band's last tile finishes two
@@ -267,8 +335,11 @@ Findings from the top testbench
        ``top:offset28`` give 64 and 65 at their band changes (129 and 142
        before). ``top:offset10`` holds the write data back on purpose and
        is not a throughput figure.
+     - Pass, tenth top route (``runs/rie_top_tenth_route.rst``). The last
+       recorded ``block_cycles`` is 66, band changes included
+       (``runs/rie_top_eighth_route.rst``, ``runs/signoff.csv``).
 
-Two smaller points were folded into the plan without a separate test:
-the transposed read needs a 32-coefficient input buffer in the
-transform, and each segment's drain address uses the band address
-latched for that segment.
+Two smaller points were folded into the plan, and neither has a test or
+run of its own: the transposed read needs a 32-coefficient input buffer
+in the transform, and each segment's drain address uses the band
+address latched for that segment.
