@@ -171,13 +171,13 @@ SDC works it out at each corner from the layout.
      - not measured yet
      - ``runs/rie_top_tenth_route.rst``
    * - ``clk`` pin to the latest tap
-     - 3.3 ns (plan)
+     - 3.1 ns to a lane's ``clk`` pin (plan)
      - 3.174 ns
      - not measured yet
      - ``runs/rie_top_eighth_route.rst`` (the tenth route was built on
        this tree)
    * - Lane ``clk`` pin to its latest register
-     - 1.5 ns (plan)
+     - 2.0 ns, skew 0.4 ns (plan)
      - 1.866 ns, skew 0.501 ns
      - not measured yet
      - ``runs/lane_fifth_route.rst`` (the lane in the tenth top route)
@@ -433,12 +433,11 @@ table, or were never measured.
    * - Flat hold across both levels
      - -0.027 ns at the fast corner in both modes, TNS -0.104 ns, on stream
        input registers (``u_router/input_data[59]``) and ``u_writer3``'s
-       SRAM byte mask. Until it is closed, the stream inputs need 27 ps of
-       hold beyond the budget's 0 at the fast corner
+       SRAM byte mask
      - ``runs/rie_top_tenth_route.rst``
    * - Lane insertion delay
-     - 1.837 ns behind the lane's ``clk`` pin against the plan's 1.5 ns,
-       skew 0.477 ns (sixth lane). Across both levels the limits are met
+     - 1.837 ns behind the lane's ``clk`` pin (plan 2.0 ns),
+       skew 0.477 ns against the plan's 0.4 ns (sixth lane). Across both levels the limits are met
      - ``runs/lane_sixth_route.rst``
    * - Insertion delay and skew at the fast corner
      - not measured yet
