@@ -35,6 +35,60 @@ clock_tree_synthesis \
   -repair_clock_nets
 detailed_placement
 
+# Drive each clock gate's registers from one buffer
+# The tree builder clusters a gate's output like the main tree, in two
+# levels, so a gate's eight registers get a buffer and two leaf buffers
+# below it. That level came last on the sixth route (the symbol array's
+# registers 1.758 ns behind the pin against 1.417 ns for the mean of the
+# free registers). The leaf buffers are taken out and their registers join
+# the first buffer's net, where a gate has eight registers at most.
+proc input_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set collapsed 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set first [input_sinks [[$gate findITerm GCLK] getNet]]
+  if {[llength $first] != 1 || ![string match sg13g2_buf_* [[[[lindex $first 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set branch_net [[[[lindex $first 0] getInst] findITerm X] getNet]
+  set leaves {}
+  set registers {}
+  foreach iterm [input_sinks $branch_net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend leaves $inst
+      lappend registers {*}[input_sinks [[$inst findITerm X] getNet]]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $leaves] == 0 || [llength $registers] > 8} {
+    continue
+  }
+  foreach leaf $leaves {
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach sink [input_sinks $leaf_net] {
+      $sink disconnect
+      $sink connect $branch_net
+    }
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  incr collapsed
+}
+puts "cts: $collapsed gated branches driven from one buffer"
+detailed_placement
+
 # Give the symbol loop's registers one clock parent
 # The 16 window registers launch and capture the loop, so any skew among
 # them is lost to it. The clusters split them over leaves of different
