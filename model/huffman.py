@@ -46,13 +46,19 @@ class CanonicalTable:
     codes: dict
     entries: list
     order: list
+    placed: dict = field(default_factory=dict)
 
     def kraft(self):
         return sum(2.0 ** -length for length in self.lengths.values())
 
 
-def canonical(lengths, first_index):
-    """Assign canonical codes by length then symbol value, starting at array index first_index."""
+def canonical(lengths, first_index, placed=None):
+    """Assign canonical codes by length then symbol value, starting at array index first_index.
+
+    A symbol in placed keeps the array index given there, outside the run of the
+    others, and must be alone at its length.
+    """
+    placed = dict(placed or {})
     order = sorted(lengths, key=lambda symbol: (lengths[symbol], symbol))
     codes = {}
     entries = []
@@ -60,13 +66,21 @@ def canonical(lengths, first_index):
     index = first_index
     for length in range(1, MAX_LENGTH + 1):
         members = [symbol for symbol in order if lengths[symbol] == length]
+        if any(symbol in placed for symbol in members):
+            if len(members) != 1:
+                raise ValueError("a placed symbol must be alone at its length")
+            entries.append((code & ((1 << length) - 1), placed[members[0]], 1))
+            codes[members[0]] = (code, length)
+            code = (code + 1) << 1
+            continue
         entries.append((code & ((1 << length) - 1), index, len(members)))
         for symbol in members:
             codes[symbol] = (code, length)
             code += 1
             index += 1
         code <<= 1
-    return CanonicalTable(dict(lengths), codes, entries, order)
+    order = [symbol for symbol in order if symbol not in placed]
+    return CanonicalTable(dict(lengths), codes, entries, order, placed)
 
 
 @dataclass
@@ -78,7 +92,6 @@ class TableSet:
     symbols: list
     dc_entries: list
     ac_entries: list
-    free_start: dict = field(default_factory=dict)
 
     def register_writes(self):
         """Return the lane register writes (word address, data) that load the tables."""
@@ -101,30 +114,36 @@ class TableSet:
         return registers
 
     def free_code(self, which, index, symbol=None):
-        """Add a one-code length in the free top of the code space; return (code, length).
+        """Add a code that no symbol uses at the longest empty length; return (code, length).
 
-        The code lands at a length that has no codes, above every code of the table
-        and below the all-ones 16-bit string, so the rest of the table is unchanged.
+        The code takes its canonical place, so the longer codes move up by one step
+        of its length and the table stays canonical. Its length's entry points at
+        array index `index`. The all-ones 16-bit string stays free.
         """
-        entries = self.dc_entries if which == "dc" else self.ac_entries
-        if which not in self.free_start:
-            self.free_start[which] = sum(count * 2 ** (MAX_LENGTH - length)
-                                         for length, (_, _, count) in enumerate(entries, 1))
-        for length in range(MAX_LENGTH, 0, -1):
-            if entries[length - 1][2]:
-                continue
-            step = 2 ** (MAX_LENGTH - length)
-            code = -(-self.free_start[which] // step)
-            if (code + 1) * step > 2 ** MAX_LENGTH - 1:
-                continue
-            entries[length - 1] = (code, index, 1)
-            self.free_start[which] = (code + 1) * step
-            if symbol is not None:
-                while len(self.symbols) <= index:
-                    self.symbols.append(0)
-                self.symbols[index] = symbol
-            return code, length
-        raise ValueError("no free code length")
+        table = self.dc if which == "dc" else self.ac
+        used = set(table.lengths.values())
+        empty = [length for length in range(1, MAX_LENGTH + 1) if length not in used]
+        if not empty:
+            raise ValueError("no free code length")
+        free = (RESERVED, which, index)
+        lengths = dict(table.lengths)
+        lengths[free] = max(empty)
+        placed = dict(table.placed)
+        placed[free] = index
+        rebuilt = canonical(lengths, table.entries[0][1], placed)
+        if sum(2 ** (MAX_LENGTH - length) for length in lengths.values()) > 2 ** MAX_LENGTH - 1:
+            raise ValueError("no free code space")
+        if which == "dc":
+            self.dc = rebuilt
+            self.dc_entries = list(rebuilt.entries)
+        else:
+            self.ac = rebuilt
+            self.ac_entries = list(rebuilt.entries)
+        if symbol is not None:
+            while len(self.symbols) <= index:
+                self.symbols.append(0)
+            self.symbols[index] = symbol
+        return rebuilt.codes[free]
 
 
 def build_table_set(quant, dc_lengths, ac_lengths):
