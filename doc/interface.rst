@@ -600,9 +600,24 @@ A table entry holds ``FIRST_CODE`` in bits 15:0, ``FIRST_INDEX`` in bits
 symbol of that length, its index in the symbol array, and the number of
 codes of that length. Only the low ``L`` bits of ``FIRST_CODE`` are
 stored, and the bits above them read as 0. The ``L`` bits at the pointer,
-read as a number ``w``, match when ``w - FIRST_CODE`` lies from 0 to
-``COUNT - 1``. The shortest matching length wins, and the symbol is
+read as a number ``w``, match when ``w`` is below the length's limit
+``FIRST_CODE + COUNT``, a sum of 17 bits formed from the stored
+``FIRST_CODE``. The shortest matching length wins, and the symbol is
 ``SYMBOL[FIRST_INDEX + w - FIRST_CODE]``, with the index taken to 9 bits.
+
+In a canonical table, as in JPEG, the first code of length 1 is 0 and each
+longer length's first code is twice the ``FIRST_CODE + COUNT`` of the
+length below it. A length is then only reached by codes at or above its
+own ``FIRST_CODE``, so the rule gives the same result as matching when
+``w - FIRST_CODE`` lies from 0 to ``COUNT - 1``.
+
+A table that is not canonical can also match a code below ``FIRST_CODE``.
+Such a code is taken at the shortest length whose limit lies above it,
+even one with a ``COUNT`` of 0. Its index counts back from
+``FIRST_INDEX`` by ``FIRST_CODE - w``, modulo 512, so it reads another
+entry of the array, or gives a decode error when the index is
+``HUFF_SYMBOLS`` or more, as every index that wrapped past 0 is. A
+length whose entry is 0 never matches.
 
 Every register bit not listed reads as 0, and so does a ``SYMBOL`` at or
 above ``HUFF_SYMBOLS``. A read of ``SYMBOL`` or ``QUANT`` shares the

@@ -114,7 +114,11 @@ class BitReader:
 
 
 def decode_symbol(reader, entries, symbols, huff_symbols):
-    """Return the symbol at the pointer by the shortest matching code length."""
+    """Return the symbol at the pointer by the shortest length whose limit lies above its code.
+
+    A code below its length's first code matches too, which only a table that is
+    not canonical reaches, and its index counts back from the first index.
+    """
     for length in range(1, 17):
         if length > reader.remaining():
             raise DecodeError("code past the end of the payload")
@@ -124,7 +128,7 @@ def decode_symbol(reader, entries, symbols, huff_symbols):
         first_index = (entry >> 16) & 0xFF
         count = entry >> 24
         offset = window - first_code
-        if 0 <= offset < count:
+        if offset < count:
             index = (first_index + offset) & 0x1FF
             if index >= huff_symbols:
                 raise DecodeError("symbol index %d beyond the array" % index)

@@ -96,6 +96,51 @@ def check_known_block():
         assert list(beats[row][3].to_bytes(8, "little")) == flat
 
 
+def range_rule(entries, window):
+    """Return (length, index) of the shortest length whose codes hold the window's top bits, or None."""
+    for length in range(1, 17):
+        code = window >> (16 - length)
+        first_code = entries[length - 1] & 0xFFFF
+        first_index = (entries[length - 1] >> 16) & 0xFF
+        if 0 <= code - first_code < entries[length - 1] >> 24:
+            return length, (first_index + code - first_code) & 0x1FF
+    return None
+
+
+def model_rule(entries, window):
+    """Return (length, index) by the lane model for a 16-bit window, or None when it raises."""
+    reader = lane.BitReader([window << 48])
+    try:
+        index = lane.decode_symbol(reader, entries, list(range(256)), 256)
+    except lane.DecodeError:
+        return None
+    return reader.pointer, index
+
+
+def check_match_rule():
+    # Canonical tables: the limit alone gives the range rule's outcome for every window
+    table_set = standard_tables()
+    registers = table_set.registers()
+    for entries in (registers.dc_code, registers.ac_code):
+        for window in range(1 << 16):
+            assert model_rule(entries, window) == range_rule(entries, window), hex(window)
+
+    # Not canonical: a code below FIRST_CODE matches, and its index counts back and wraps to 9 bits
+    entries = [0] * 16
+    entries[0] = lane.table_entry(1, 2, 0)
+    entries[2] = lane.table_entry(6, 0, 1)
+    assert model_rule(entries, 0x0000) == (1, 1)
+    assert range_rule(entries, 0x0000) is None
+    assert model_rule(entries, 0xA000) is None
+    assert model_rule(entries, 0xC000) == (3, 0)
+    assert model_rule(entries, 0xE000) is None
+    entries = [0] * 16
+    entries[15] = lane.table_entry(0x1000, 0, 0)
+    assert model_rule(entries, 0x0E01) == (16, 1)
+    assert model_rule(entries, 0x0F00) is None
+    assert model_rule(entries, 0x1000) is None
+
+
 def check_round_trip():
     table_set = standard_tables()
     tiles = encoded_tiles(table_set, 41, CHECK_TILES)
@@ -211,6 +256,7 @@ def check_errors():
 CHECKS = (
     ("transform constants and zigzag", check_constants),
     ("known-answer block at 0 and 90 degrees", check_known_block),
+    ("code match by the limit alone", check_match_rule),
     ("encoder to lane model round trip", check_round_trip),
     ("rotations against the rotated float image", check_rotations),
     ("round trip with a corrupted table fails", check_corrupted_table_fails),

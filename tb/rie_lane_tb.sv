@@ -1292,7 +1292,7 @@ module rie_lane_tb;
         end
         1: put_bits(32'h7FFF, 16);
         2: put_bits(32'b00, 2);
-        default: put_bits(32'b110, 3);
+        default: put_bits(32'b010, 3);
       endcase
 
       // Put the AC symbols
@@ -1322,25 +1322,27 @@ module rie_lane_tb;
 
   // Decode bench-made codes with a zero quantizer, so every tile is blank
   task automatic check_crafted_tables(int symbols);
-    $display("checking bench-made tables: 16-bit codes, blocks ending at index 63, index limits");
+    $display("checking bench-made tables: 16-bit codes, blocks ending at index 63, index limits, codes below a first code");
     cfg_enable = 1'b0;
     repeat (IDLE_LIMIT + 2) tick();
     clear_tables(symbols);
 
     // Write the DC table
-    // DC codes: 00 is size 0, 110 the last symbol, 1110 index HUFF_SYMBOLS, 11111 index 256, and the
-    // 16-bit codes 7FFF and 8000 sizes 0 and 3. AC codes: 0 EOB, 10 ZRL, 110 run 14 and 1110 run 15, size 1.
+    // DC codes: 00 is size 0, 010 the last symbol, 0110 index HUFF_SYMBOLS, and the 16-bit codes 7FFF and
+    // 8000 sizes 0 and 3. Every 16-bit code from 7000 lies below the 16-bit limit, so 7FFE reads index 0
+    // and 7FFD wraps to index 511.
     write_ok(DC_CODE + 10'd1, {8'd1, 8'd0, 16'h0000});
-    write_ok(DC_CODE + 10'd2, {8'd1, 8'(symbols - 1), 16'h0006});
-    write_ok(DC_CODE + 10'd3, {8'd1, 8'(symbols), 16'h000E});
-    write_ok(DC_CODE + 10'd4, {8'd2, 8'hFF, 16'h001E});
+    write_ok(DC_CODE + 10'd2, {8'd1, 8'(symbols - 1), 16'h0002});
+    write_ok(DC_CODE + 10'd3, {8'd1, 8'(symbols), 16'h0006});
     write_ok(DC_CODE + 10'd15, {8'd2, 8'd1, 16'h7FFF});
 
     // Write the AC table
+    // AC codes: 0 EOB, 10 ZRL, 110 run 14 and 1110 run 15, size 1, and 11111 index 256.
     write_ok(AC_CODE + 10'd0, {8'd1, 8'd3, 16'h0000});
     write_ok(AC_CODE + 10'd1, {8'd1, 8'd4, 16'h0002});
     write_ok(AC_CODE + 10'd2, {8'd1, 8'd5, 16'h0006});
     write_ok(AC_CODE + 10'd3, {8'd1, 8'd6, 16'h000E});
+    write_ok(AC_CODE + 10'd4, {8'd2, 8'hFF, 16'h001E});
 
     // Write the symbols
     write_ok(SYMBOL + 10'd2, 32'h03);
@@ -1356,11 +1358,10 @@ module rie_lane_tb;
     put_tile(0);
     add_payload_record(0, 0, 1'b0);
     start_payload();
-    put_bits(32'b1110, 4);
+    put_bits(32'b0110, 4);
     add_payload_record(1, 0, 1'b1);
     start_payload();
     put_bits(32'b00, 2);
-    put_bits(32'b0, 1);
     put_bits(32'b11111, 5);
     add_payload_record(2, 0, 1'b1);
     start_payload();
@@ -1376,24 +1377,24 @@ module rie_lane_tb;
 
     // Fill the payload exactly, leave one word unread, and end a code and two magnitudes early
     start_payload();
-    repeat (16) put_bits(32'b1100, 4);
+    repeat (16) put_bits(32'b0100, 4);
     add_payload_record(6, 0, 1'b0);
     start_payload();
-    repeat (16) put_bits(32'b1100, 4);
+    repeat (16) put_bits(32'b0100, 4);
     add_payload_record(7, 1, 1'b1);
     start_payload();
-    repeat (15) put_bits(32'b1100, 4);
+    repeat (15) put_bits(32'b0100, 4);
     put_bits(32'h8000, 16);
     put_bits(32'b1010, 4);
     add_payload_record(8, -1, 1'b1);
     start_payload();
-    repeat (12) put_bits(32'b1100, 4);
+    repeat (12) put_bits(32'b0100, 4);
     put_bits(32'h8000, 16);
     put_bits(32'b1010, 4);
     add_payload_record(9, -1, 1'b1);
     start_payload();
-    repeat (14) put_bits(32'b1100, 4);
-    put_bits(32'b110, 3);
+    repeat (14) put_bits(32'b0100, 4);
+    put_bits(32'b010, 3);
     put_bits(32'b10, 2);
     put_bits(32'b110, 3);
     put_bits(32'b1, 1);
@@ -1401,11 +1402,22 @@ module rie_lane_tb;
 
     // Skip twelve words after an early error, more than the link and the aligner hold
     start_payload();
-    put_bits(32'b1110, 4);
+    put_bits(32'b0110, 4);
     add_payload_record(11, 12, 1'b1);
     start_payload();
     put_tile(3);
     add_payload_record(12, 0, 1'b0);
+
+    // Decode a code below the 16-bit first code, then one whose index wraps past the array
+    start_payload();
+    repeat (16) begin
+      put_bits(32'h7FFE, 16);
+      put_bits(32'b0, 1);
+    end
+    add_payload_record(13, 0, 1'b0);
+    start_payload();
+    put_bits(32'h7FFD, 16);
+    add_payload_record(14, 0, 1'b1);
 
     // Run them with gaps between the words, so that skipped words also wait
     cfg_enable = 1'b1;
@@ -1527,7 +1539,7 @@ module rie_lane_tb;
       pass();
   endtask
 
-  // Find the shortest length whose entry matches the top bits of a code
+  // Find the shortest length whose limit lies above the top bits of a code
   function automatic int match_length(bit ac, logic [15:0] code, int length, output int index);
     logic [31:0] entry;
     logic [15:0] prefix;
@@ -1536,8 +1548,8 @@ module rie_lane_tb;
       entry = code_entries[(ac ? 16 : 0) + size - 1];
       prefix = code >> (length - size);
       first_code = entry[15:0] & 16'((32'h1 << size) - 1);
-      if (prefix >= first_code && 32'(prefix - first_code) < 32'(entry[31:24])) begin
-        index = (int'(entry[23:16]) + int'(prefix - first_code)) % 512;
+      if (int'(prefix) < int'(first_code) + int'(entry[31:24])) begin
+        index = (int'(entry[23:16]) + int'(prefix) - int'(first_code)) & 511;
         return size;
       end
     end
@@ -1569,7 +1581,11 @@ module rie_lane_tb;
     int length;
     for (int size = 1; size <= 16; size++) begin
       entry = code_entries[(ac ? 16 : 0) + size - 1];
-      for (int offset = 0; offset < int'(entry[31:24]); offset++) begin
+
+      // Take the codes of this length, and the few below its first code that its limit also takes
+      for (int offset = -3; offset < int'(entry[31:24]); offset++) begin
+        if (int'(entry[15:0] & 16'((32'h1 << size) - 1)) + offset < 0)
+          continue;
         code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(offset);
         if (code < 16'(32'h1 << size) && match_length(ac, code, size, index) == size) begin
           if (legal ? index < symbols && symbol_legal(k, symbol_entries[index])

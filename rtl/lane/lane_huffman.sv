@@ -18,10 +18,8 @@ module lane_huffman #(
     output logic                      running,
     output logic                      finish,
     output logic                      finish_error,
-    input  logic [255:0]              dc_first_code,
     input  logic [271:0]              dc_limit,
     input  logic [143:0]              dc_base,
-    input  logic [255:0]              ac_first_code,
     input  logic [271:0]              ac_limit,
     input  logic [143:0]              ac_base,
     input  logic [HUFF_SYMBOLS*8-1:0] symbols,
@@ -108,9 +106,12 @@ module lane_huffman #(
         return propagate_bits ^ {carry_generate[7:0], 1'b0};
     endfunction
 
-    // Check that a code lies from the first code up to the limit
-    function automatic logic in_range(input logic [15:0] code, input logic [15:0] first_code, input logic [16:0] limit);
-        return !less_than(code, first_code) && (limit[16] || less_than(code, limit[15:0]));
+    // Check that a code lies below its length's limit
+    // The first code is not compared. In a canonical table a length is only
+    // reached by codes at or above its first code, since each shorter prefix
+    // lay at or above its own limit.
+    function automatic logic below_limit(input logic [15:0] code, input logic [16:0] limit);
+        return limit[16] || less_than(code, limit[15:0]);
     endfunction
 
     // Compare two codes in a tree of bit pairs
@@ -139,8 +140,8 @@ module lane_huffman #(
         logic [8:0]  ac_candidate;
 
         assign code = 16'(window_head[15 -: length]);
-        assign dc_match = in_range(code, dc_first_code[16 * (length - 1) +: 16], dc_limit[17 * (length - 1) +: 17]);
-        assign ac_match = in_range(code, ac_first_code[16 * (length - 1) +: 16], ac_limit[17 * (length - 1) +: 17]);
+        assign dc_match = below_limit(code, dc_limit[17 * (length - 1) +: 17]);
+        assign ac_match = below_limit(code, ac_limit[17 * (length - 1) +: 17]);
         assign dc_candidate = index_sum(dc_base[9 * (length - 1) +: 9], code[8:0]);
         assign ac_candidate = index_sum(ac_base[9 * (length - 1) +: 9], code[8:0]);
 

@@ -23,10 +23,8 @@ module lane_regs #(
     output logic                      status_idle,
     output logic                      lane_enable,
     output logic [511:0]              quant,
-    output logic [255:0]              dc_first_code,
     output logic [271:0]              dc_limit,
     output logic [143:0]              dc_base,
-    output logic [255:0]              ac_first_code,
     output logic [271:0]              ac_limit,
     output logic [143:0]              ac_base,
     output logic [HUFF_SYMBOLS*8-1:0] symbols,
@@ -59,6 +57,9 @@ module lane_regs #(
     logic [7:0]               offset_select;
     logic [SYMBOL_GROUPS-1:0] symbol_group_select;
     logic [15:0]              symbol_offset_select;
+
+    logic [255:0] dc_first_code;
+    logic [255:0] ac_first_code;
 
     logic [3:0]  entry_length;
     logic [15:0] written_first_code;
@@ -158,8 +159,9 @@ module lane_regs #(
     end
 
     // Derive the stored code entry
-    // A code length keeps its first code and two sums: the limit of its
-    // codes for the range compare, and the array index less the first code.
+    // A code length keeps two sums for the decoder: the limit of its codes,
+    // and the array index less the first code. The first code itself is kept
+    // only for the read-back.
     always_comb begin
         entry_length = request_address[3:0];
         written_first_code = request_data[15:0] & ((16'd2 << entry_length) - 16'd1);

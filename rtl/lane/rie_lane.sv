@@ -50,10 +50,8 @@ module rie_lane #(
     // Registers and tables
     logic                      lane_enable;
     logic [511:0]              quant;
-    logic [255:0]              dc_first_code;
     logic [271:0]              dc_limit;
     logic [143:0]              dc_base;
-    logic [255:0]              ac_first_code;
     logic [271:0]              ac_limit;
     logic [143:0]              ac_base;
     logic [HUFF_SYMBOLS*8-1:0] symbols;
@@ -141,10 +139,8 @@ module rie_lane #(
         .status_idle         (status_idle),
         .lane_enable         (lane_enable),
         .quant               (quant),
-        .dc_first_code       (dc_first_code),
         .dc_limit            (dc_limit),
         .dc_base             (dc_base),
-        .ac_first_code       (ac_first_code),
         .ac_limit            (ac_limit),
         .ac_base             (ac_base),
         .symbols             (symbols),
@@ -236,10 +232,8 @@ module rie_lane #(
         .running           (running),
         .finish            (finish),
         .finish_error      (finish_error),
-        .dc_first_code     (dc_first_code),
         .dc_limit          (dc_limit),
         .dc_base           (dc_base),
-        .ac_first_code     (ac_first_code),
         .ac_limit          (ac_limit),
         .ac_base           (ac_base),
         .symbols           (symbols),

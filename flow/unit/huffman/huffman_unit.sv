@@ -39,10 +39,8 @@ module huffman_unit #(
 );
 
     logic                      lane_enable;
-    logic [255:0]              dc_first_code;
     logic [271:0]              dc_limit;
     logic [143:0]              dc_base;
-    logic [255:0]              ac_first_code;
     logic [271:0]              ac_limit;
     logic [143:0]              ac_base;
     logic [HUFF_SYMBOLS*8-1:0] symbols;
@@ -112,10 +110,8 @@ module huffman_unit #(
         .status_idle         (status_idle),
         .lane_enable         (lane_enable),
         .quant               (),
-        .dc_first_code       (dc_first_code),
         .dc_limit            (dc_limit),
         .dc_base             (dc_base),
-        .ac_first_code       (ac_first_code),
         .ac_limit            (ac_limit),
         .ac_base             (ac_base),
         .symbols             (symbols),
@@ -207,10 +203,8 @@ module huffman_unit #(
         .running           (running),
         .finish            (finish),
         .finish_error      (finish_error),
-        .dc_first_code     (dc_first_code),
         .dc_limit          (dc_limit),
         .dc_base           (dc_base),
-        .ac_first_code     (ac_first_code),
         .ac_limit          (ac_limit),
         .ac_base           (ac_base),
         .symbols           (symbols),
