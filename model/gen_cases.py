@@ -228,6 +228,73 @@ def lane_error_case():
     write_lane_case("lane_errors", errors, records, 7, 2)
 
 
+def limit_only_codes(table_set, tokens):
+    """Count the tokens whose code lies below its length's first code, which only the limit matches."""
+    count = 0
+    for token in tokens:
+        if token[0] == "bits":
+            continue
+        if token[0] == "dc":
+            code, length = table_set.dc.codes[encoder.size_of(token[1])]
+            entries = table_set.dc_entries
+        else:
+            code, length = table_set.ac.codes[encoder._ac_symbol(token)]
+            entries = table_set.ac_entries
+        count += int(code < entries[length - 1][0])
+    return count
+
+
+def lane_noncanonical_case():
+    # Tables that are not canonical
+    # The first code of DC length 3 and of AC lengths 3 and 10 is raised with its
+    # first index and count, so that the raised-over codes still decode to their
+    # own symbols, by the limit alone. The AC 16-bit limit reaches 2**16. Both
+    # empty 15-bit lengths get a limit one above their first code, which takes
+    # the prefix of the 16-bit codes: the AC one reads the symbol before the
+    # 16-bit one, and the DC one wraps to index 511.
+    name = "lane_noncanonical"
+    base = tables(1.0)
+    table_set = huffman.build_table_set(base.quant, base.dc.lengths, base.ac.lengths)
+    dc = table_set.dc_entries
+    ac = table_set.ac_entries
+    for entries, length, step in ((dc, 3, 3), (ac, 3, 2), (ac, 10, 6)):
+        first_code, first_index, count = entries[length - 1]
+        entries[length - 1] = (first_code + step, first_index + step, count - step)
+    first_code, first_index, _ = ac[15]
+    ac[15] = (first_code, first_index, (1 << 16) - first_code)
+    ac[14] = (ac[14][0] + 1, first_index, 0)
+    dc[14] = (dc[14][0] + 1, 0, 0)
+
+    generator = case_generator(name)
+    records = Records(table_set, generator)
+
+    def header(column, band_first=False, band_last=False):
+        return lane.Header(column % 4, band_first, band_last, column, 8, 0)
+
+    def image_with(kind, block, token, position=1):
+        """Return an image tile's tokens with a token put into one block."""
+        tokens = encoder.image_tokens(images.tile(kind, generator), table_set)[1]
+        starts = [index for index, item in enumerate(tokens) if item[0] == "dc"]
+        tokens.insert(starts[block] + position, token)
+        return tokens
+
+    # Clean tiles, decoded through the raised first codes
+    limit_only = 0
+    for column, kind in enumerate(("gradient", "text", "noise")):
+        tokens = encoder.image_tokens(images.tile(kind, generator), table_set)[1]
+        limit_only += limit_only_codes(table_set, tokens)
+        records.add(tokens, header(column, band_first=column == 0))
+    assert limit_only > 0, name
+
+    # The all-ones string, a DC size 11 and the 16-bit AC symbol
+    records.add(image_with("edge", 5, ("bits", "1" * 16)), header(3))
+    records.add(image_with("gradient", 2, ("dc", 1500), position=0), header(4))
+    records.add(image_with("text", 7, ("ac", 0, 1500)), header(5))
+    records.image("edge", header(6, band_last=True))
+    print("%-16s %d codes below their first code in the clean tiles" % (name, limit_only))
+    write_lane_case(name, table_set, records, 3, 0)
+
+
 # Top cases
 def pitch_for(offset, last_column):
     return 64 * ((32 * last_column + 31 + offset) // 64 + 2)
@@ -490,6 +557,7 @@ def main():
     lane_zero_run_case()
     lane_alternate_case()
     lane_error_case()
+    lane_noncanonical_case()
     lane_workload_case()
 
     # Top cases

@@ -1915,6 +1915,10 @@ module rie_lane_tb;
       run_tables();
     else if (case_name != "")
       run_case(case_name, stalls, timing);
+
+    // Follow the errors with tables that are not canonical
+    if (test == "errors")
+      run_case("lane_noncanonical", 1'b0, 1'b0);
     finish_bench();
   end
 
