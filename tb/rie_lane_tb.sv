@@ -1539,6 +1539,116 @@ module rie_lane_tb;
       pass();
   endtask
 
+  // Sweep the limit compares of every length
+  // Each tile tests one bit position p at many lengths of both tables at once. In a hit tile length L
+  // has the limit 2**L - 2**p, and its code is the limit less 1, which first differs from it at bit p.
+  // In a miss tile the limit holds 0 at bit p and 1 at bit q below it, and the code is the other way
+  // round with the bits between them equal, so it misses at L. Each miss pair (p, q) ends q at the
+  // bottom of a compare span whose upper part holds p. The length above takes the missed code and
+  // a 0 after it, since its limit's high part is two above twice that of L. Every right decode reads
+  // symbol 0, and every other entry is an error.
+  task automatic check_limit_sweep(int symbols);
+    int tiles [$];
+    int p;
+    int q;
+    int distance;
+    int count;
+    int index;
+    int vectors [$];
+    longint high;
+    longint limit;
+    longint codes [17];
+    longint first;
+    int column;
+    int missed;
+
+    $display("checking the limit compares of every length, one below each limit and above it by two bits");
+    cfg_enable = 1'b0;
+    repeat (IDLE_LIMIT + 2) tick();
+    clear_tables(symbols);
+    for (int i = 1; i < symbols; i++)
+      write_ok(SYMBOL + 10'(i), 32'hFF);
+    drain();
+
+    // List the tiles as p and q, with q of -1 for a hit tile
+    for (int bit_p = 0; bit_p < 16; bit_p++)
+      tiles.push_back(16 * bit_p + 15);
+    for (int bit_p = 1; bit_p < 14; bit_p++)
+      for (int j = 0; j < 4; j++)
+        if (bit_p[j])
+          tiles.push_back(16 * bit_p + ((bit_p & ~((1 << j) - 1)) - 1));
+
+    clear_stream();
+    column = 0;
+    missed = 0;
+    foreach (tiles[t]) begin
+      p = tiles[t] / 16;
+      q = tiles[t] % 16 == 15 ? -1 : tiles[t] % 16;
+
+      // Find how far the code that L missed, with a 0 after it, lies below the limit of L + 1
+      distance = ((1 << p) + (1 << (q + 1)) + 1) % 512;
+
+      // Write both tables
+      cfg_enable = 1'b0;
+      repeat (IDLE_LIMIT + 2) tick();
+      vectors.delete();
+      for (int length = 1; length <= 16; length++) begin
+        logic [31:0] entry;
+        entry = 32'h0;
+        if (q < 0 && length > p) begin
+          limit = (longint'(1) << length) - (longint'(1) << p);
+          codes[length] = limit - 1;
+          entry = {8'd1, 8'd0, 16'(limit - 1)};
+          vectors.push_back(length);
+        end else if (q >= 0 && length >= p + 2) begin
+          high = (longint'(1) << (length - p - 1)) - 2;
+          limit = (high << (p + 1)) | ((longint'(1) << p) - 1);
+          codes[length] = (high << (p + 1)) | ((longint'(1) << (p + 1)) - 1 - (longint'(1) << q));
+          count = distance > 255 ? 255 : distance;
+          index = distance - count;
+          if (length == p + 2) begin
+            count = limit > 255 ? 255 : int'(limit);
+            index = ((codes[length] - limit + count) % 512) == 0 ? 1 : 0;
+          end
+          first = limit - count;
+          entry = {8'(count), 8'(index), 16'(first)};
+          if (length < 16)
+            vectors.push_back(length);
+        end
+        write_ok(DC_CODE + 10'(length - 1), entry);
+        write_ok(AC_CODE + 10'(length - 1), entry);
+      end
+      drain();
+      if (vectors.size() == 0)
+        continue;
+
+      // Put a DC and an AC code in every block
+      start_payload();
+      for (int block = 0; block < 16; block++) begin
+        for (int code_table = 0; code_table < 2; code_table++) begin
+          int length;
+          length = vectors[(block + code_table) % vectors.size()];
+          put_bits(32'(codes[length]), length);
+          if (q >= 0)
+            put_bits(32'h0, 1);
+        end
+      end
+      missed += int'(q >= 0);
+      add_payload_record(column, 0, 1'b0);
+      cfg_enable = 1'b1;
+      sending = 1'b1;
+      wait_stream($sformatf("limit sweep p %0d q %0d", p, q), 1'b0);
+      if (decode_pulses != 0 || header_pulses != 0)
+        fail($sformatf("limit sweep p %0d q %0d: %0d decode and %0d header error pulses, expected none", p, q,
+                       decode_pulses, header_pulses));
+      else
+        pass();
+      clear_stream();
+      column++;
+    end
+    $display("  %0d hit tiles and %0d miss tiles decoded", column - missed, missed);
+  endtask
+
   // Find the shortest length whose limit lies above the top bits of a code
   function automatic int match_length(bit ac, logic [15:0] code, int length, output int index);
     logic [31:0] entry;
@@ -1601,7 +1711,7 @@ module rie_lane_tb;
 
       // Add longer codes whose prefix lies just outside this length's range
       if (entry[31:24] != 0) begin
-        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry));
+        code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry, size));
         window = (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
         length = match_length(ac, window, 16, index);
         if (code < 16'(32'h1 << size) && length > size && legal && index < symbols
@@ -1631,23 +1741,14 @@ module rie_lane_tb;
   // Write random sparse tables whose codes need not be canonical
   task automatic write_random_tables(int symbols, bit long_only, int pattern);
     logic [31:0] entry;
+    logic [15:0] mask;
+    logic [15:0] limit;
     int trailing;
     cfg_enable = 1'b0;
     repeat (IDLE_LIMIT + 2) tick();
     for (int i = 0; i < 32; i++) begin
       entry = 32'h0;
       if (!(long_only && i % 16 < 8) && chance(i % 16 < 3 ? 15 : (i % 16 < 8 ? 40 : 70))) begin
-        // End the first code in a run of ones or zeros, whose length steps from set to set, so that
-        // the codes next to each range differ from it in every bit position in turn
-        entry[15:0] = 16'(random32());
-        trailing = (7 * pattern + i) % (i % 16 + 1);
-        if ((pattern + i) % 3 == 0) begin
-          entry[15:0] = entry[15:0] | 16'((32'h1 << trailing) - 1);
-          entry[trailing] = 1'b0;
-        end else if ((pattern + i) % 3 == 1) begin
-          entry[15:0] = entry[15:0] & ~16'((32'h1 << trailing) - 1);
-          entry[trailing] = 1'b1;
-        end
         entry[23:16] = 8'(random32() % (symbols - 3));
         entry[31:24] = i % 16 < 3 ? 8'd1 : 8'(1 + random32() % 4);
 
@@ -1658,6 +1759,22 @@ module rie_lane_tb;
         end
         if (chance(5))
           entry[23:16] = 8'(symbols - 1 + random32() % 2);
+
+        // End the limit in a run of ones or zeros, whose length steps from set to set, so that
+        // the codes next to each limit differ from it in every bit position in turn
+        mask = 16'((32'h1 << (i % 16 + 1)) - 1);
+        limit = 16'(random32()) & mask;
+        trailing = (7 * pattern + i) % (i % 16 + 1);
+        if ((pattern + i) % 3 == 0) begin
+          limit = limit | 16'((32'h1 << trailing) - 1);
+          limit[trailing] = 1'b0;
+        end else if ((pattern + i) % 3 == 1) begin
+          limit = limit & ~16'((32'h1 << trailing) - 1);
+          limit[trailing] = 1'b1;
+        end
+        entry[15:0] = 16'(random32()) & ~mask;
+        if (limit >= 16'(entry[31:24]))
+          entry[15:0] = entry[15:0] | (limit - 16'(entry[31:24]));
       end
       code_entries[i] = entry;
       write_ok(i < 16 ? DC_CODE + 10'(i) : AC_CODE + 10'(i - 16), entry);
@@ -1749,15 +1866,17 @@ module rie_lane_tb;
     int size;
     size = 1 + int'(random32() % 16);
     entry = code_entries[(ac ? 16 : 0) + size - 1];
-    code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry));
+    code = (entry[15:0] & 16'((32'h1 << size) - 1)) + 16'(outside_offset(entry, size));
     return (code << (16 - size)) | (16'(random32()) & 16'((32'h1 << (16 - size)) - 1));
   endfunction
 
-  // Draw an offset from the first code to a code just below or above the range
-  function automatic int outside_offset(logic [31:0] entry);
+  // Draw an offset from the first code to a code just below the range, or above its limit by up to a power of two
+  function automatic int outside_offset(logic [31:0] entry, int size);
     if (random32() % 2 == 0)
       return -1 - int'(random32() % 3);
-    return int'(entry[31:24]) + int'(random32() % 3);
+    if (random32() % 2 == 0)
+      return int'(entry[31:24]) + int'(random32() % 3);
+    return int'(entry[31:24]) + int'(random32() % (32'h1 << (random32() % size)));
   endfunction
 
   // Put an end of block if the table has one
@@ -1794,6 +1913,7 @@ module rie_lane_tb;
     symbols = int'(fetched[7:0]);
     check_crafted_tables(symbols);
     check_drain_race();
+    check_limit_sweep(symbols);
 
     // Try table sets until enough of them can code a tile
     $display("checking random sparse tables and quantizers, each with a clean tile and a tile with one error,");
