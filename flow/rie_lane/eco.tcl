@@ -13,37 +13,17 @@ file mkdir $reports
 # parasitics, left two of these nets over the limit. Every SRAM input slower
 # than the threshold on the routed wires gets a buffer at the pin instead.
 proc buffer_macro_inputs {threshold} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
   set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+  foreach item [signal_pins {[is_macro block [$master getName]]} input] {
+    lassign $item iterm pin
+    set slew [get_property $pin slew_max]
+    if {$slew <= $threshold} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set slew [get_property $pin slew_max]
-      if {$slew <= $threshold} {
-        continue
-      }
 
-      # Drive the pin from a buffer on it, which legalizing moves to the nearest free site
-      incr count
-      set buffer [odb::dbInst_create $block $master macro_input_$count]
-      set output [odb::dbNet_create $block macro_input_${count}_net]
-      $iterm disconnect
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      $iterm connect $output
-      lassign [$iterm getAvgXY] found x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      puts "eco: [get_full_name $pin] buffered at [format %.3f $slew] ns"
-    }
+    # Drive the pin from a buffer on it, which legalizing moves to the nearest free site
+    put_cell_ahead $iterm sg13g2_buf_4 macro_input_[incr count]
+    puts "eco: [get_full_name $pin] buffered at [format %.3f $slew] ns"
   }
   global_connect
   puts "eco: $count macro inputs buffered"
@@ -77,42 +57,21 @@ proc repair_loop {margin spef} {
 # output slew than the limit gets a buffer at its pin, which then drives the
 # wire.
 proc buffer_weak_drivers {margin slew_limit} {
-  set block [ord::get_db_block]
   set drivers {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+  foreach item [signal_pins {[$master getType] eq "CORE"} output] {
+    lassign $item iterm pin
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $margin || [get_property $pin slew_max] <= $slew_limit} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set slack [get_property $pin slack_max]
-      if {$slack eq "INF" || $slack >= $margin || [get_property $pin slew_max] <= $slew_limit} {
-        continue
-      }
-      lappend drivers [list $iterm [get_full_name $pin] $slack [get_property $pin slew_max]]
-    }
+    lappend drivers [list $iterm [get_full_name $pin] $slack [get_property $pin slew_max]]
   }
 
   # Put the buffer between the driver and its wire
   set count 0
   foreach item $drivers {
     lassign $item iterm name slack slew
-    incr count
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] weak_driver_$count]
-    set input [odb::dbNet_create $block weak_driver_${count}_net]
-    $iterm disconnect
-    $iterm connect $input
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    put_cell_behind $iterm sg13g2_buf_8 weak_driver_[incr count]
     puts [format "eco: %s buffered at %.3f ns slack, %.3f ns slew" $name $slack $slew]
   }
   global_connect
@@ -123,6 +82,7 @@ proc buffer_weak_drivers {margin slew_limit} {
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 source flow/common/route.tcl
 source flow/common/eco.tcl
+source flow/common/cells.tcl
 
 # Keep the smallest buffer out of the repairs
 # Fanout repair sizes the buffer it adds on a net that has no wire yet. On the
@@ -137,7 +97,7 @@ set_dont_use sg13g2_buf_1
 # uncertainty for the rest of the stage, as the top's stages have it.
 set sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[is_macro block [[$inst getMaster] getName]]} {
     lappend sram_clocks [get_pins [$inst getName]/A_CLK]
   }
 }

@@ -71,9 +71,10 @@ pin_access
 global_route -critical_nets_percentage 0 -verbose -congestion_report_file $reports/5_2_congestion.rpt
 
 # Find the SRAMs
+source flow/common/cells.tcl
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rie_lane"} {
+  if {[is_macro sram [[$inst getMaster] getName]]} {
     lappend srams $inst
   }
 }
@@ -107,29 +108,13 @@ repair_design -slew_margin 40 -cap_margin 35
 # is repaired after this, because a sharper SRAM input raises the SRAM's hold
 # time.
 global_route -start_incremental
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set sram_buffers 0
-foreach sram $srams {
-  foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] <= 0.45} {
-      continue
-    }
-    incr sram_buffers
-    set buffer [odb::dbInst_create $block $buffer_master sram_input_$sram_buffers]
-    set output [odb::dbNet_create $block sram_input_${sram_buffers}_net]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $iterm connect $output
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+foreach item [signal_pins {[is_macro sram [$master getName]]} input] {
+  lassign $item iterm pin
+  if {[get_property $pin slew_max] <= 0.45} {
+    continue
   }
+  put_cell_ahead $iterm sg13g2_buf_4 sram_input_[incr sram_buffers]
 }
 global_connect
 puts "global_route: $sram_buffers SRAM inputs buffered"

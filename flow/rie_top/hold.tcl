@@ -1,5 +1,7 @@
 # Hold mending by delay cells
 
+source flow/common/cells.tcl
+
 # Put delay cells ahead of the hold endpoints that repair leaves
 # Every hold endpoint whose worst slack over the loaded corners lies under its
 # target gets one delay cell at its pin, sized by the shortfall. Endpoints fed
@@ -23,7 +25,7 @@ proc mend_hold {round target edge_target setup_floor} {
       set from_edge [expr {[get_property [get_cells -of_objects [get_pins $start]] ref_name] eq "rie_lane"}]
     }
     if {!$from_edge} {
-      set from_edge [string match RM_IHPSG13_* [get_property [get_cells -of_objects $end] ref_name]]
+      set from_edge [is_macro sram [get_property [get_cells -of_objects $end] ref_name]]
     }
     lappend ends [list $end [get_full_name $end] [get_property $path slack] \
       [expr {$from_edge ? $edge_target : $target}]]
@@ -59,7 +61,7 @@ proc mend_hold {round target edge_target setup_floor} {
     # route. On the tenth route only SRAM inputs were mended.
     set name hold_mend_${round}_[incr placed]
     set iterm [sta::sta_to_db_pin $end]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[is_macro block [[[$iterm getInst] getMaster] getName]]} {
       set iterm [pin_buffer_input $iterm ${name}_buffer]
     }
     put_cell_ahead $iterm $master $name
@@ -70,23 +72,7 @@ proc mend_hold {round target edge_target setup_floor} {
   return $placed
 }
 
-# Put a new cell of a master ahead of a pin, at the pin's place
-proc put_cell_ahead {iterm master name} {
-  set block [ord::get_db_block]
-  set input [$iterm getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  [$cell findITerm A] connect $input
-  [$cell findITerm X] connect $output
-  $iterm connect $output
-  lassign [$iterm getAvgXY] found x y
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-# Return the input of the buffer that drives an SRAM pin alone, putting one in if there is none
+# Return the input of the buffer that drives a hardened block's pin alone, putting one in if there is none
 proc pin_buffer_input {iterm name} {
   set net [$iterm getNet]
   set driver NULL

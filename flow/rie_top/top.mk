@@ -98,7 +98,7 @@ $(TOP)/5_1_cts.odb: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 
 top-grt: $(TOP)/5_2_grt.odb
 
-$(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/rie_top/global_route.tcl flow/rie_top/hold.tcl flow/rie_top/clock.tcl
+$(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/cells.tcl flow/rie_top/global_route.tcl flow/rie_top/hold.tcl flow/rie_top/clock.tcl
 	$(call top_stage,global_route)
 
 .PHONY: top-drt top-eco top-final top-gds
