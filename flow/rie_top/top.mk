@@ -79,7 +79,8 @@ $(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(TOP_STAGE_SCRIPTS) flow/common/scan.tcl f
 	$(call top_stage,place)
 
 # Lane link budgets and the placement picture
-
+# top-gds makes them too, once the GDS is written, so that a failing report
+# costs no routing.
 top-report: $(TOP)/reports/4_place_links.rpt
 
 $(TOP)/reports/4_place_links.rpt: $(TOP)/4_place.odb $(TOP_STAGE_SCRIPTS) flow/rie_top/report.tcl
@@ -101,28 +102,18 @@ top-grt: $(TOP)/5_2_grt.odb
 $(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/cells.tcl flow/rie_top/global_route.tcl flow/rie_top/hold.tcl flow/rie_top/clock.tcl
 	$(call top_stage,global_route)
 
-.PHONY: top-drt top-eco top-final top-gds
+.PHONY: top-drt top-final top-gds
 
 top-drt: $(TOP)/5_3_drt.odb
 
 $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_top/detail_route.tcl
 	$(call top_stage,detail_route)
 
-# Change stage on the routed top
-# Not in the chain to the final stage. The detailed router, reading the
-# routed database in a new session, writes some wide-rule trunk segments
-# back as their first point alone. The clk net's 983 um Metal4 segment is
-# now restored after every pass, but 24 other trunk nets still lose about
-# 9 mm of Metal5 and Metal4 in all, and other nets are routed into the gaps.
-top-eco: $(TOP)/5_4_eco.odb
-
-$(TOP)/5_4_eco.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/rie_top/eco.tcl
-	STAGE_DIR=$(TOP) SDC_FILE=flow/rie_top/func.sdc EXTRACT_DB=$(TOP)/5_3_drt.odb EXTRACT_SPEF=$(TOP)/5_3_drt.spef \
-	  SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(VIEWS)/rie_lane_slow.lib" \
-	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/rie_lane_fast.lib" \
-	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/extract.log flow/common/extract.tcl
-	$(call top_stage,eco)
-
+# Final database
+# The top has no change stage on its routed database. Routed again in a new
+# session, the detailed router cut trunk wires and the clk net's segment from
+# its pin (RCX-0114 at extraction), so the top's repairs are all made before
+# detailed routing.
 top-final: $(TOP)/6_final.odb
 
 $(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
@@ -136,7 +127,7 @@ $(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tc
 # lane is routed.
 LANE_GDS ?= $(BUILD)/rie_lane/6_final.gds
 
-top-gds: $(TOP)/6_final.gds $(TOP)/power_sources.toml
+top-gds: $(TOP)/6_final.gds $(TOP)/power_sources.toml $(TOP)/reports/4_place_links.rpt
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
