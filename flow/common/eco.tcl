@@ -7,9 +7,8 @@
 # room for the detours of the nets routed again. Only new and resized cells
 # may move, and only the nets on them lose their wires. Returns the number of
 # nets still over the antenna rules. The edits, a script, run ahead of the
-# repairs. The kept nets are left out of the repairs and leave the stage with
-# the wires they came with.
-proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
+# repairs.
+proc eco_repair {reports spef {edits {}}} {
   set block [ord::get_db_block]
 
   # Read the routed wires' parasitics into every corner
@@ -27,11 +26,6 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
-  }
-
-  # Keep the repairs off the kept nets
-  foreach name $kept_nets {
-    [$block findNet $name] setDoNotTouch 1
   }
 
   # Repair
@@ -78,11 +72,6 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
       }
     }
   }
-  foreach name $kept_nets {
-    if {[dict exists $touched $name]} {
-      error "eco: kept net $name is on a changed cell"
-    }
-  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -93,11 +82,7 @@ proc eco_repair {reports spef {edits {}} {kept_nets {}}} {
   global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
 
   # Route in detail, repair antennas and fill the rows
-  set antenna_nets [route_and_fill $reports 5_4 $kept_nets]
-  foreach name $kept_nets {
-    [$block findNet $name] setDoNotTouch 0
-  }
-  return $antenna_nets
+  return [route_and_fill $reports 5_4]
 }
 
 # Place, master and net names of a cell
