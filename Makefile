@@ -125,6 +125,18 @@ $(TOP_RTL)/1_synth.v: $(PLATFORM_DIR)/manifest.txt designs/rie_top.json flow/rie
 	  $(TOP_RTL)/orfs/results/$(PLATFORM)/rie_top_rtl/base/1_2_yosys.v > $@
 
 include flow/rie_top/top.mk
+include flow/common/views.mk
+
+# Floorplan record tables from each level's final database
+.PHONY: floorplan-record floorplan-record-lane floorplan-record-top
+
+floorplan-record: floorplan-record-lane floorplan-record-top
+
+floorplan-record-lane:
+	$(OPENROAD) -python -exit scripts/floorplan_record.py rie_lane $(LANE)/6_final.odb doc/floorplan_lane.rst
+
+floorplan-record-top:
+	$(OPENROAD) -python -exit scripts/floorplan_record.py rie_top $(TOP)/6_final.odb doc/floorplan_top.rst
 
 # Model checks and both benches
 
@@ -139,14 +151,15 @@ test:
 include checks.mk
 
 # Sign-off of both levels
-# Every level is rebuilt to GDS from the committed files, then judged by the
-# sign-off command and the project's own checks. A failing level doesn't stop
-# the others, so that every miss is known.
+# Every level is rebuilt to GDS from the committed files, its hand-off views
+# are written, and it is judged by the sign-off command and the project's own
+# checks. A failing level doesn't stop the others, so that every miss is known.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) top-gds
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/rie_lane.toml || status=1; \
 	signoff run signoff/rie_top.toml || status=1; \
 	$(MAKE) checks || status=1; \

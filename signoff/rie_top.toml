@@ -10,7 +10,7 @@ patience = 4
 [vars]
 top_build = "build/rie_top"
 lane_build = "build/rie_lane"
-lane_views = "build/lane_views"
+lane_views = "build/views/rie_lane"
 lane_report = "build/signoff/rie_lane/report.json"
 
 [files]

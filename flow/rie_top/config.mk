@@ -15,7 +15,7 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/rie_top/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 
 # Lane views
-LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane_views
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/views/rie_lane
 export LANE_LEF = $(LANE_VIEWS)/rie_lane.lef
 export LANE_SLOW_LIB = $(LANE_VIEWS)/rie_lane_slow.lib
 export LANE_FAST_LIB = $(LANE_VIEWS)/rie_lane_fast.lib

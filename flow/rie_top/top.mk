@@ -1,10 +1,13 @@
 # Top flow
 
-.PHONY: lane-views top-synth top-floorplan top-pdn top-sources top-place top-report
+.PHONY: top-synth top-floorplan top-pdn top-sources top-place top-report
 
 TOP := $(BUILD)/rie_top
-VIEWS := $(BUILD)/lane_views
 TOP_THREADS := 8
+
+# Lane views, as handed off (flow/common/views.mk)
+VIEWS := $(BUILD)/views/rie_lane
+
 TOP_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rie_top.json'))['files']))")
 TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rie_top/config.mk WORK_HOME=$(TOP)/orfs NUM_CORES=$(TOP_THREADS) LANE_VIEWS=$(VIEWS)
 TOP_RESULTS := $(TOP)/orfs/results/$(PLATFORM)/rie_top/base
@@ -18,29 +21,6 @@ define top_stage
 	  FAST_LIB_FILES="$(FAST_LIB_FILES) $(VIEWS)/rie_lane_fast.lib" \
 	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(TOP)/logs/$(1).log flow/rie_top/$(1).tcl
 endef
-
-# Lane views
-# The views come from the routed lane. LANE_VIEW_DB can name the placed lane
-# instead, to start the top early; its figures are then estimates.
-LANE_VIEW_DB ?= $(LANE)/6_final.odb
-
-lane-views: $(VIEWS)/rie_lane.lef $(VIEWS)/rie_lane_slow.lib $(VIEWS)/rie_lane_typ.lib $(VIEWS)/rie_lane_fast.lib
-
-# Drop the driving cell and the loads, which write_timing_model would count into every arc
-$(VIEWS)/views.sdc: flow/rie_lane/func.sdc
-	mkdir -p $(VIEWS)
-	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
-
-$(VIEWS)/rie_lane.lef: $(LANE_VIEW_DB) flow/rie_top/lane_views.tcl
-	mkdir -p $(VIEWS)/logs
-	VIEW=lef VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE_VIEW_DB) \
-	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/lef.log flow/rie_top/lane_views.tcl
-
-# Write each corner's view in a session of its own
-$(VIEWS)/rie_lane_%.lib: $(LANE_VIEW_DB) $(VIEWS)/views.sdc flow/rie_top/lane_views.tcl
-	mkdir -p $(VIEWS)/logs
-	VIEW=$* VIEWS_DIR=$(VIEWS) LANE_DB=$(LANE_VIEW_DB) VIEW_SDC=$(VIEWS)/views.sdc \
-	  $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) -log $(VIEWS)/logs/$*.log flow/rie_top/lane_views.tcl
 
 # Top synthesis
 
