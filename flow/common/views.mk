@@ -30,14 +30,21 @@ $(VIEWS)/rie_lane.gds: $(LANE)/6_final.gds
 	cp $< $@
 
 # Record which lane database the abstract and the Liberty come from
-# The file is written only when the name changes, so that naming another
-# database rebuilds them even where it is older than the views.
-$(VIEWS)/work/view_db.txt: FORCE
+# The record is rewritten as make starts whenever LANE_VIEW_DB names another
+# database, so that the views follow it even where it is older than they are.
+LANE_VIEW_RECORD := $(VIEWS)/work/view_db.txt
+ifneq ($(wildcard $(LANE_VIEW_RECORD)),)
+ifneq ($(file < $(LANE_VIEW_RECORD)),$(LANE_VIEW_DB))
+$(file > $(LANE_VIEW_RECORD),$(LANE_VIEW_DB))
+endif
+endif
+
+$(LANE_VIEW_RECORD):
 	mkdir -p $(@D)
-	@echo '$(LANE_VIEW_DB)' | cmp -s - $@ || echo '$(LANE_VIEW_DB)' > $@
+	echo '$(LANE_VIEW_DB)' > $@
 
 # Keep the blockage box of 4.8 um around the core
-$(VIEWS)/rie_lane.lef: $(LANE_VIEW_DB) $(VIEWS)/work/view_db.txt $(VIEW_SCRIPTS)
+$(VIEWS)/rie_lane.lef: $(LANE_VIEW_DB) $(LANE_VIEW_RECORD) $(VIEW_SCRIPTS)
 	$(call view_session,rie_lane,lef,$(LANE_VIEW_DB),$(VIEWS),BLOCKAGE_MARGIN=4.8)
 
 # Drop the driving cell and the loads, which write_timing_model would count into every arc
@@ -45,7 +52,7 @@ $(VIEWS)/work/liberty.sdc: flow/rie_lane/func.sdc
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
-$(VIEWS)/rie_lane_%.lib: $(LANE_VIEW_DB) $(VIEWS)/work/view_db.txt $(VIEWS)/work/liberty.sdc $(VIEW_SCRIPTS)
+$(VIEWS)/rie_lane_%.lib: $(LANE_VIEW_DB) $(LANE_VIEW_RECORD) $(VIEWS)/work/liberty.sdc $(VIEW_SCRIPTS)
 	$(call view_session,rie_lane,$*,$(LANE_VIEW_DB),$(VIEWS),LIBERTY_SDC=$(VIEWS)/work/liberty.sdc)
 
 $(VIEWS)/rie_lane.v $(VIEWS)/rie_lane_power.v $(VIEWS)/rie_lane.spef &: $(LANE)/6_final.odb $(VIEW_SCRIPTS)
@@ -84,6 +91,3 @@ $(TOP_VIEWS)/rie_top.v $(TOP_VIEWS)/rie_top_power.v $(TOP_VIEWS)/rie_top.spef &:
 
 $(TOP_VIEWS)/rie_top_%.sdc: flow/rie_top/%.sdc $(TOP)/6_final.odb $(TOP_VIEWS)/rie_top.spef $(VIEWS)/rie_lane_slow.lib $(VIEW_SCRIPTS)
 	$(call view_session,rie_top,$*,$(TOP)/6_final.odb,$(TOP_VIEWS),MODE_SDC=$< $(TOP_CORNER_LIBS))
-
-.PHONY: FORCE
-FORCE:

@@ -70,10 +70,16 @@ if {$view in {netlist func shift}} {
 
 # Write the netlists and the parasitics
 # The netlist with supply pins keeps the physical-only cells, which LVS
-# compares against the GDS. The plain netlist leaves them out, as the flow's
-# own does.
+# compares against the GDS. The plain netlist leaves out the fill, decap and
+# tap cells but keeps the antenna diodes, whose pins the SPEF names.
 if {$view eq "netlist"} {
-  write_verilog -remove_cells [physical_only_masters] $views/$level.v
+  set removed {}
+  foreach master [physical_only_masters] {
+    if {[[[ord::get_db] findMaster $master] getType] ne "CORE_ANTENNACELL"} {
+      lappend removed $master
+    }
+  }
+  write_verilog -remove_cells $removed $views/$level.v
   write_verilog -include_pwr_gnd $views/${level}_power.v
   puts "views: wrote $views/$level.v and $views/${level}_power.v"
   define_process_corner -ext_model_index 0 X
@@ -114,23 +120,59 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Extract the routed wires
-# Once the clock tree is built, the view's arcs carry the level's own
-# insertion delay, which the next level's clock is balanced against. Before
-# that, the clock stays ideal.
+# Keep the clock ideal until the tree is built
+# Once it is built, the view's arcs carry the level's own insertion delay,
+# which the next level's clock is balanced against.
 set block [ord::get_db_block]
 if {[[$block findNet clk] getITermCount] > 8} {
   unset_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
 }
+
+# Extract the routed wires
+# Extraction fills the database, not the timer, so the parasitics are
+# written and read back. Without that every wire counted as zero: the
+# lane's latest register read 1.22 ns behind its clk pin at the slow corner
+# against 1.60 ns with the wires.
 if {[[$block findNet clk] getWire] ne "NULL"} {
+  free_instance_names
   define_process_corner -ext_model_index 0 $view
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/work/$view.spef
+  read_spef $views/work/$view.spef
+  file delete $views/work/$view.spef
 } else {
   estimate_parasitics -placement
 }
+report_parasitic_annotation
 report_clock_latency -clock clk
 
 # Write the timing view
-write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
-puts "views: wrote $views/${level}_$view.lib"
+set liberty $views/${level}_$view.lib
+write_timing_model -scene $view -library_name ${level}_$view -cell_name $level $liberty
+
+# Name the corner
+# The model gives the corner's process, temperature and voltage only as
+# nominal values, so an operating-conditions group is added under the name
+# that the kit's standard-cell Liberty gives the corner.
+set cell_library [lindex $::env([string toupper $view]_LIB_FILES) 0]
+if {![regexp {_((slow|typ|fast)_[^_/]+_[^_/]+)\.lib$} $cell_library -> corner_name]} {
+  error "views: no corner name in $cell_library"
+}
+set input [open $liberty]
+set text [read $input]
+close $input
+foreach quantity {process temperature voltage} {
+  if {![regexp "nom_$quantity\\s*:\\s*(\\S+);" $text -> nominal($quantity)]} {
+    error "views: $liberty has no nom_$quantity"
+  }
+}
+set conditions [format "  operating_conditions (%s) {\n    process : %s;\n    temperature : %s;\n    voltage : %s;\n  }\n  default_operating_conditions : %s;\n" \
+  $corner_name $nominal(process) $nominal(temperature) $nominal(voltage) $corner_name]
+if {![regsub {(\n  nom_voltage[^\n]*\n)} $text "\\1$conditions" text]} {
+  error "views: no place for the operating conditions in $liberty"
+}
+set output [open $liberty w]
+puts -nonewline $output $text
+close $output
+puts "views: wrote $liberty at $corner_name"
