@@ -127,8 +127,8 @@ def area_section(block, dbu):
     rows = [
         ["Core", f"{core_area / square:,.0f}", "100.00"],
         ["Macros", f"{macros / square:,.0f}", f"{100.0 * macros / core_area:.2f}"],
-        ["Cells, fill and decap cells left out", f"{cells / square:,.0f}", f"{100.0 * cells / core_area:.2f}"],
-        ["Fill, decap and other physical-only cells", f"{physical / square:,.0f}", f"{100.0 * physical / core_area:.2f}"],
+        ["Cells, physical-only cells left out", f"{cells / square:,.0f}", f"{100.0 * cells / core_area:.2f}"],
+        ["Fill, decap, tap and antenna cells", f"{physical / square:,.0f}", f"{100.0 * physical / core_area:.2f}"],
         ["Free", f"{free / square:,.0f}", f"{100.0 * free / core_area:.2f}"],
     ]
     print(f"floorplan_record: macros and cells take {100.0 * (macros + cells) / core_area:.2f}% of the core")
@@ -154,7 +154,7 @@ def rows_section(block, dbu):
         body.append([literal(name), f"{micron(width, dbu)} x {micron(height, dbu)}", f"{len(lines):,}", f"{count:,}",
                      ", ".join(f"{orient} {number:,}" for orient, number in sorted(orients.items())), f"{site_count:,}"])
     print(f"floorplan_record: {len(rows)} row segments on {len(lines)} lines")
-    return table("Rows and sites", ["Site", "Site size (um)", "Row lines", "Row segments", "Orientations", "Sites"], body)
+    return table("Rows and sites", ["Site", "Site size (um)", "Rows", "Row segments", "Segments by orientation", "Sites"], body)
 
 
 def macro_section(block, dbu):
