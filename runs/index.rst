@@ -292,3 +292,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not finished when recorded
      - 9,524,819 with macros, 39%
+   * - :doc:`lane_views_wires`
+     - lane
+     - hand-off views of a lane built at ``8d2730f``; the Liberty sessions had no wires until the SPEF was read back
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - not judged
+     - lane views only
