@@ -154,13 +154,17 @@ include checks.mk
 # Every level is rebuilt to GDS from the committed files, its hand-off views
 # are written, and it is judged by the sign-off command and the project's own
 # checks. A failing level doesn't stop the others, so that every miss is known.
+# Each run writes its figures to runs/signoff.csv. The top's run at four
+# jobs takes about 49 GB, so a 48 GB machine needs swap for it.
+SIGNOFF_JOBS ?= 4
+
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds
 	$(MAKE) top-gds
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/rie_lane.toml || status=1; \
-	signoff run signoff/rie_top.toml || status=1; \
+	signoff run signoff/rie_lane.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/rie_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
