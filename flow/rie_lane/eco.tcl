@@ -55,7 +55,10 @@ proc repair_loop {margin spef} {
 # nand3), and the resizer's buffer moves cannot build trees on this routed
 # database. Every cell output with less setup slack than the margin and more
 # output slew than the limit gets a buffer at its pin, which then drives the
-# wire.
+# wire. The limit is 0.35 ns on the stage's nominal extraction: after the
+# first-code compares left the loop, sign-off's worst path still had two
+# nor2_2 read gates at 0.40 and 0.42 ns on 60 fF, which read about 11% less
+# here and passed a 0.4 ns limit.
 proc buffer_weak_drivers {margin slew_limit} {
   set drivers {}
   foreach item [signal_pins {[$master getType] eq "CORE"} output] {
@@ -109,7 +112,7 @@ set_clock_uncertainty -hold 0.15 $sram_clocks
 set edits {
   split_clock_branches 500
   buffer_macro_inputs 0.45
-  buffer_weak_drivers 0.5 0.4
+  buffer_weak_drivers 0.5 0.35
   repair_loop 0.5 $::env(STAGE_DIR)/5_3_drt.spef
 }
 puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
