@@ -6,8 +6,12 @@ floorplan, pin, grid and clock stages of each level's flow. The design
 plan gives the intent (section Floorplan, with its Lane, Top and Clock
 tree parts). This record gives the rules that the scripts apply and,
 from each level's final database, the outline, rows, macros, pins, grid,
-regions and clock as built. The outlines are frozen: the lane's die is
-1,715.52 x 1,145.34 um and the top's 6,999.36 x 3,496.50 um.
+regions and clock as built. The outlines are frozen as upper bounds at
+RTL freeze: the lane's die at 1,965,000 um2 (1,715.52 x 1,145.34 um) and
+the top's at 24,474,000 um2 (6,999.36 x 3,496.50 um). The decoder change
+after the freeze took cells out of the lane, so the same 52% starting
+utilization now gives a lane of 1,708.32 x 1,137.78 um and a top of
+6,970.56 x 3,485.16 um.
 
 The tables of each level are written by ``scripts/floorplan_record.py``
 from ``build/LEVEL/6_final.odb``. You regenerate them with
@@ -109,28 +113,26 @@ Outline and rows
 The top has the lane's margins, site and rows. The row of four lanes
 sets the core width: four lane widths and three channels of two halos.
 The halo is 20 um rounded down to whole sites, 19.68 um, so each channel
-is 39.36 um and the core is 4 x 1,715.52 + 3 x 39.36 = 6,980.16 um wide.
-The die, 6,999.36 um wide, is then made twice as wide as it is tall,
-with the core height rounded down to whole rows: 921 rows of 3.78 um,
-which is 3,481.38 um, and a die of 3,496.50 um.
+is 39.36 um and the core is 4 x 1,708.32 + 3 x 39.36 = 6,951.36 um wide.
+The die, 6,970.56 um wide, is then made twice as wide as it is tall,
+with the core height rounded down to whole rows: 918 rows of 3.78 um,
+which is 3,470.04 um, and a die of 3,485.16 um.
 
 Unused area
 ~~~~~~~~~~~
 
-Most of the top's core holds no logic. The core is 24.30 mm2. The four
-lanes take 7.86 mm2 and the eight SRAMs 0.64 mm2. The top's own cells
-took about 1.03 mm2 on the tenth route (run record "Top: tenth route,
-SRAM inputs mended behind a buffer", whose hold cells of 32,492 um2 were
-3.16% of the cell area), and the project's utilization script measured
-39.20% of the core in use, macros counted, after that route. About
-14.8 mm2, 61% of the core, stays free.
+Most of the top's core holds no logic. The core is 24.12 mm2. The four
+lanes take 7.77 mm2 and the eight SRAMs 0.64 mm2. The top's own cells
+take 1.01 mm2 on the eleventh route (run record "Top: eleventh route, on
+the seventh lane"). About 14.7 mm2, 61% of the core, stays free, and
+fill cells cover it.
 
 The outline leaves this area because the plan's three rules fix it
 together. The lanes stand in one row along the north edge, so that each
 lane's ``pix_*`` pins face its own segment writer and SRAM pair. That row
-fixes the width at 7.0 mm. The requirements fix the 2:1 east-west shape,
-so the height follows at 3.5 mm, and the lanes use only 1.15 mm of it.
-The 2.34 mm of rows below the lanes are far more than the writers, the
+fixes the width at 6.97 mm. The requirements fix the 2:1 east-west shape,
+so the height follows at 3.49 mm, and the lanes use only 1.14 mm of it.
+The 2.33 mm of rows below the lanes are far more than the writers, the
 SRAM pairs and the stream, AXI and APB logic need. A smaller top would
 need the lanes in two rows or a shape other than 2:1.
 
@@ -242,6 +244,4 @@ SRAM clock pin to bring it within 50 ps past its group's mean.
 Tables
 ~~~~~~
 
-The top's tables are written by ``make floorplan-record-top`` from the
-top's final database. The top has not been built from the present flow
-files, so they are not yet part of this record.
+.. include:: floorplan_top.rst

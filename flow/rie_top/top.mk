@@ -107,7 +107,9 @@ $(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tc
 # lane is routed.
 LANE_GDS ?= $(BUILD)/rie_lane/6_final.gds
 
-top-gds: $(TOP)/6_final.gds $(TOP)/power_sources.toml $(TOP)/reports/4_place_links.rpt
+# The top's sign-off also times the lanes at the typical corner, which the
+# flow doesn't load, so the lane's typical view is written here too.
+top-gds: $(TOP)/6_final.gds $(TOP)/power_sources.toml $(TOP)/reports/4_place_links.rpt $(VIEWS)/rie_lane_typ.lib
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(LANE_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
