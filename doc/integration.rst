@@ -12,11 +12,11 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-The design is not signed off yet. The figures below come from the top's
-tenth route, which was built with the fifth lane route
-(``runs/rie_top_tenth_route.rst``), and from the other runs named beside
-them. The present files build the top with the sixth lane route, which
-has not been run. Every open item is listed at the end.
+The design is not signed off yet. The clock figures below come from the
+top's eleventh route, built on the seventh lane route
+(``runs/rie_top_eleventh_route.rst``), and other figures from the runs
+named beside them, some of them earlier routes. Every open item is listed
+at the end.
 
 Hand-off views
 --------------
@@ -157,30 +157,24 @@ SDC works it out at each corner from the layout.
      - Run
    * - ``clk`` pin to the latest register
      - 5.1 ns
-     - 3.839 ns
-     - not measured yet
-     - ``runs/rie_top_tenth_route.rst``
+     - 3.814 ns
+     - 1.744 ns
+     - ``runs/rie_top_eleventh_route.rst``
    * - Skew over 40,094 clock pins
      - 0.7 ns
-     - 0.656 ns
-     - not measured yet
-     - ``runs/rie_top_tenth_route.rst``
-   * - ``clk`` pin to the earliest register
-     -
-     - 3.183 ns (insertion less skew)
-     - not measured yet
-     - ``runs/rie_top_tenth_route.rst``
-   * - ``clk`` pin to the latest tap
-     - 3.1 ns to a lane's ``clk`` pin (plan)
-     - 3.174 ns
-     - not measured yet
-     - ``runs/rie_top_eighth_route.rst`` (the tenth route was built on
-       this tree)
+     - 0.615 ns
+     - 0.270 ns
+     - ``runs/rie_top_eleventh_route.rst``
+   * - ``clk`` pin to the latest lane ``clk`` pin
+     - 3.1 ns (plan)
+     - 2.123 ns
+     - 1.030 ns
+     - ``runs/rie_top_eleventh_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
-     - 1.866 ns, skew 0.501 ns
-     - not measured yet
-     - ``runs/lane_fifth_route.rst`` (the lane in the tenth top route)
+     - 1.908 ns, skew 0.489 ns
+     - 0.799 ns, skew 0.194 ns
+     - ``runs/lane_seventh_route.rst``
 
 ``pclk`` is asynchronous to ``clk``, and no phase relation is needed. The
 APB accesses cross through a four-phase request and acknowledge pair with
@@ -424,37 +418,33 @@ table, or were never measured.
      - Figure
      - Run
    * - Lane setup at the slow corner
-     - -0.390 ns on the symbol loop, 16 endpoints, TNS -3.93 ns
-     - ``runs/lane_sixth_route.rst``
+     - -0.200 ns on the symbol loop, 16 endpoints, TNS -1.94 ns
+     - ``runs/lane_seventh_route.rst``
+   * - Top hold at the fast corner
+     - -0.032 ns on two address pins of ``u_writer3``'s SRAM, both modes
+     - ``runs/rie_top_eleventh_route.rst``
    * - Flat setup across both levels
-     - -0.721 ns at the slow corner in ``func`` on the four lanes' symbol
-       loops, TNS -41.53 ns (fifth lane)
-     - ``runs/rie_top_tenth_route.rst``
+     - -0.463 ns at the slow corner in ``func`` on the four lanes' symbol
+       loops, TNS -22.89 ns
+     - ``runs/rie_top_eleventh_route.rst``
    * - Flat hold across both levels
-     - -0.027 ns at the fast corner in both modes, TNS -0.104 ns, on stream
-       input registers (``u_router/input_data[59]``) and ``u_writer3``'s
-       SRAM byte mask
-     - ``runs/rie_top_tenth_route.rst``
-   * - Lane insertion delay
-     - 1.837 ns behind the lane's ``clk`` pin (plan 2.0 ns),
-       skew 0.477 ns against the plan's 0.4 ns (sixth lane). Across both levels the limits are met
-     - ``runs/lane_sixth_route.rst``
-   * - Insertion delay and skew at the fast corner
-     - not measured yet
-     -
+     - -0.058 ns at the fast corner in both modes, TNS -0.469 ns, on an
+       SRAM address pin, stream input registers
+       (``u_router/input_data[82]``) and one scan input of ``u_regs``
+     - ``runs/rie_top_eleventh_route.rst``
+   * - Lane skew
+     - 0.489 ns at the slow corner against the plan's 0.4 ns (insertion
+       1.908 ns). Across both levels the limits are met
+     - ``runs/lane_seventh_route.rst``
    * - Lane level in the top's sign-off
-     - no lane run passes sign-off as a whole (the sixth lane route's run
+     - no lane run passes sign-off as a whole (the seventh lane route's run
        ends OPEN), so the top's ``levels`` check stays open
-     - ``runs/lane_sixth_route.rst``
+     - ``runs/lane_seventh_route.rst``
    * - Top sign-off as a whole
-     - when the tenth route was recorded, its whole run had passed every
-       check that had finished in 3 h 5 min, and its DRC had not finished.
+     - not run on the eleventh route, where only the timing checks ran.
        The last whole run that finished, on the eighth route, passed DRC
        and LVS
-     - ``runs/rie_top_tenth_route.rst``, ``runs/rie_top_eighth_route.rst``
-   * - Top with the sixth lane
-     - not built. The tenth route holds the fifth lane
-     -
+     - ``runs/rie_top_eleventh_route.rst``, ``runs/rie_top_eighth_route.rst``
    * - DRC coverage
      - the kit's extra rules are left out at both levels (over 10,000
        cells), and the lane's density was not checked

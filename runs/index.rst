@@ -301,3 +301,21 @@ Runs
      - not judged
      - not judged
      - lane views only
+   * - :doc:`lane_seventh_route`
+     - lane
+     - decoder without first-code compares, one buffer under each small clock gate, weak drivers buffered above 0.35 ns; synthesis to GDS, whole sign-off
+     - -0.200 (sign-off, slow, extracted)
+     - -1.94
+     - +0.038 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC passes in the record
+     - 1,146,267 with macros, 60%
+   * - :doc:`rie_top_eleventh_route`
+     - top
+     - seventh lane and its views with wires; synthesis to GDS, sign-off timing checks only
+     - +0.253 (sign-off, slow, extracted)
+     - 0
+     - -0.032 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off DRC not run
+     - 9,427,121 with macros, 39%
