@@ -145,9 +145,10 @@ the synthesized and final netlists.
        (``runs/huffman_unit.rst``), then in the placed lane and in each
        lane route's sign-off.
      - Open. The unit alone misses by 0.41 ns after repair at placement.
-       The lane's sign-off misses by 0.390 ns on the loop over 16
-       endpoints (``runs/lane_sixth_route.rst``), and flat timing by
-       0.721 ns with the fifth lane (``runs/rie_top_tenth_route.rst``).
+       The lane's sign-off misses by 0.200 ns on the loop over 16
+       endpoints (``runs/lane_seventh_route.rst``; 0.390 ns before the
+       first-code compares left the loop), and flat timing by 0.463 ns
+       (``runs/rie_top_eleventh_route.rst``).
        Listed in ``signoff/pending``.
    * - DR-11
      - East-west TopMetal2 straps cannot via down to east-west Metal5 and
@@ -169,12 +170,11 @@ the synthesized and final netlists.
      - Two delay cells per SRAM input, about 37,500 um2 over 16 macros.
      - Hold at both corners after the tree, and hold-buffer area per
        level (``scripts/hold_buffers.py``), in each route's record.
-     - Met at every corner in each level's own sign-off. Top +0.017 ns at
-       the fast corner on ``u_writer3``'s SRAM byte mask, hold cells
-       3.16% of cell area (``runs/rie_top_tenth_route.rst``). Lane +0.035
-       ns, 0.34% (``runs/lane_sixth_route.rst``). Flat timing misses hold
-       by 0.027 ns at the fast corner on that byte mask and on stream
-       input registers (open, ``runs/rie_top_tenth_route.rst``).
+     - Open at the top. The eleventh route misses by 0.032 ns at the fast
+       corner on two address pins of ``u_writer3``'s SRAM, hold cells
+       2.03% of cell area, and flat timing by 0.058 ns
+       (``runs/rie_top_eleventh_route.rst``). The lane meets hold,
+       +0.038 ns, 0.30% (``runs/lane_seventh_route.rst``).
    * - DR-13
      - With an offset of 28, tile 1 finishes segment 0 and tile 3 spills
        into segment 2, which reuses segment 0's half. Draining whole
