@@ -13,6 +13,9 @@ except ImportError:
     print("floorplan_record: FAIL: run with openroad -python, which provides odb")
     sys.exit(1)
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from utilization import fail, leave, open_block
+
 # Port groups by interface, in the order of the record
 INTERFACES = {
     "rie_lane": [
@@ -36,28 +39,6 @@ INTERFACES = {
     ],
 }
 SUPPLY_NETS = ("VDD", "VSS")
-
-
-def leave(code):
-    # Leave without the traceback that openroad's interpreter prints for sys.exit
-    sys.stdout.flush()
-    os._exit(code)
-
-
-def fail(message):
-    print(f"floorplan_record: FAIL: {message}")
-    leave(1)
-
-
-def open_block(path):
-    if not Path(path).is_file():
-        fail(f"missing database {path}")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(path))
-    chip = db.getChip()
-    if chip is None or chip.getBlock() is None:
-        fail(f"{path} holds no design")
-    return chip.getBlock()
 
 
 def micron(value, dbu):
@@ -415,7 +396,7 @@ def main():
     arguments = parser.parse_args()
 
     print(f"floorplan_record: reading {arguments.database}")
-    block = open_block(arguments.database)
+    _, block = open_block(arguments.database, [])
     if block.getName() != arguments.level:
         fail(f"{arguments.database} holds {block.getName()}, not {arguments.level}")
     dbu = block.getDbUnitsPerMicron()
