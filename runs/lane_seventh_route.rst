@@ -3,7 +3,7 @@ Lane: seventh route, decoder without first-code compares
 
 This run rebuilt the lane from synthesis with three changes against the
 sixth route: the decoder matches a code by its length's limit alone
-(``623e130`` and its bench cases), each clock gate's registers hang on one
+(``5e4d387`` and its bench cases), each clock gate's registers hang on one
 buffer where the gate has eight registers at most (``8347901``), and the
 change stage buffers weak drivers above 0.35 ns of slew instead of 0.4 ns
 (``15eb2ca``). ``make lane-gds NUM_CORES=8`` took 38 minutes to the
