@@ -87,6 +87,93 @@ foreach gate [$block getInsts] {
   incr collapsed
 }
 puts "cts: $collapsed gated branches driven from one buffer"
+
+# Drive each gate of nine to sixteen registers from two buffers
+# The tree builder gives such a gate a buffer and leaf buffers below it, two
+# levels, and on the seventh route the dequantizer's 16-register entries came
+# last (1.78 to 1.91 ns behind the pin, against 1.42 to 1.53 ns for the gates
+# of eight registers), which put the lane's skew at 0.489 ns. Each such gate
+# now drives two buffers, each of half its registers split along the wider
+# side of their spread. Both buffers sit beside the gate: placed at the middle
+# of their halves, the gate's weak output drove their long wires, and the
+# entries came 0.27 ns later instead of sooner.
+proc clock_subtree {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [input_sinks $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lassign [clock_subtree [[$inst findITerm X] getNet]] below_buffers below_registers
+      lappend buffers {*}$below_buffers
+      lappend registers {*}$below_registers
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+set split 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lassign [clock_subtree $gate_net] buffers registers
+  if {[llength $registers] <= 8 || [llength $registers] > 16 || [llength $buffers] < 3} {
+    continue
+  }
+  # Halve the registers along the wider side of their spread
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set placed {}
+  foreach iterm $registers {
+    lappend placed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set half [expr {([llength $placed] + 1) / 2}]
+  set groups [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+
+  # Keep the first two buffers, one for each half, on the gate's net
+  set kept [lrange $buffers 0 1]
+  foreach buffer [lrange $buffers 2 end] {
+    set buffer_net [[$buffer findITerm X] getNet]
+    foreach sink [input_sinks $buffer_net] {
+      $sink disconnect
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+  }
+  foreach buffer $kept group $groups {
+    set buffer_net [[$buffer findITerm X] getNet]
+    foreach sink [input_sinks $buffer_net] {
+      $sink disconnect
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gate_net
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "cts: $split gated branches of nine to sixteen registers driven from two buffers"
+if {$split == 0} {
+  error "cts: no gated branch of nine to sixteen registers found"
+}
 detailed_placement
 
 # Give the symbol loop's registers one clock parent
