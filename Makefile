@@ -74,14 +74,14 @@ $(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl
 
 lane-eco: $(LANE)/5_4_eco.odb
 
-$(LANE)/5_4_eco.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/common/cells.tcl flow/rie_lane/eco.tcl
+$(LANE)/5_4_eco.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/common/cells.tcl flow/common/corners.tcl flow/rie_lane/eco.tcl
 	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc EXTRACT_DB=$(LANE)/5_3_drt.odb EXTRACT_SPEF=$(LANE)/5_3_drt.spef \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LANE)/logs/extract.log flow/common/extract.tcl
 	$(call lane_stage,eco)
 
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/5_4_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_lane/final.tcl
+$(LANE)/6_final.odb: $(LANE)/5_4_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
 	$(call lane_stage,final)
 
 # Lane GDS

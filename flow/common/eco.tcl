@@ -11,13 +11,12 @@
 proc eco_repair {reports spef {edits {}}} {
   set block [ord::get_db_block]
 
-  # Read the routed wires' parasitics into every corner
+  # Read the routed wires' parasitics into every corner at its scale
   # The nets are renamed as the extraction renamed them.
   source flow/common/ports.tcl
+  source flow/common/corners.tcl
   free_instance_names
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
   report_worst_slack -min
 

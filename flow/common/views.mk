@@ -3,7 +3,7 @@
 .PHONY: views views-lane views-top lane-views
 
 VIEW_THREADS := 2
-VIEW_SCRIPTS := flow/common/views.tcl flow/common/ports.tcl
+VIEW_SCRIPTS := flow/common/views.tcl flow/common/ports.tcl flow/common/corners.tcl
 TOP_VIEWS := $(BUILD)/views/rie_top
 
 views: views-lane views-top

@@ -5,6 +5,7 @@ set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
 file mkdir $views
 source flow/common/ports.tcl
+source flow/common/corners.tcl
 
 # Write the abstract
 # With BLOCKAGE_MARGIN set, each blockage covers the core and that margin
@@ -94,7 +95,8 @@ if {$view eq "netlist"} {
 # SDC is read over the extracted wires and written with its reference pins
 # resolved.
 if {$view in {func shift}} {
-  read_spef $views/$level.spef
+  read_spef [corner_spef $views/$level.spef slow]
+  file delete [file rootname $views/$level.spef]_slow.spef
   set ::clock_tree_built 1
   read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
@@ -131,7 +133,8 @@ if {[[$block findNet clk] getITermCount] > 8} {
 
 # Extract the routed wires
 # Extraction fills the database, not the timer, so the parasitics are
-# written and read back. Without that every wire counted as zero: the
+# written and read back, at the corner's capacitance as sign-off reads it
+# (flow/common/corners.tcl). Without that every wire counted as zero: the
 # lane's latest register read 1.22 ns behind its clk pin at the slow corner
 # against 1.60 ns with the wires.
 if {[[$block findNet clk] getWire] ne "NULL"} {
@@ -139,8 +142,8 @@ if {[[$block findNet clk] getWire] ne "NULL"} {
   define_process_corner -ext_model_index 0 $view
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $views/work/$view.spef
-  read_spef $views/work/$view.spef
-  file delete $views/work/$view.spef
+  read_spef [corner_spef $views/work/$view.spef $view]
+  file delete $views/work/$view.spef [file rootname $views/work/$view.spef]_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -30,9 +30,9 @@ proc buffer_macro_inputs {threshold} {
 }
 
 # Repair the symbol loop to a setup margin
-# Sign-off times the slow corner on the kit's maximum RC, about 11% over the
-# nominal extraction read here, which costs the loop's 8 ns paths about
-# 0.42 ns. With no placement estimate the resizer's buffer moves build their
+# The routed parasitics are read at sign-off's corner capacitance
+# (flow/common/corners.tcl); at nominal they read the loop's 8 ns paths about
+# 0.2 ns better than sign-off. With no placement estimate the resizer's buffer moves build their
 # trees from global routes, which this routed database doesn't hold in full
 # (RSZ-0074, RSZ-0075), so this step asks only for sizing and pin swaps.
 # eco_repair routes again every net whose connections changed.
@@ -41,9 +41,7 @@ proc repair_loop {margin spef} {
   # A net that the repair changes then gets a placement estimate instead of
   # none (EST-0027), and the estimate also covers the cells added above.
   estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  read_corner_spefs $spef
 
   repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 50 \
     -skip_buffering -skip_buffer_removal
@@ -55,10 +53,10 @@ proc repair_loop {margin spef} {
 # nand3), and the resizer's buffer moves cannot build trees on this routed
 # database. Every cell output with less setup slack than the margin and more
 # output slew than the limit gets a buffer at its pin, which then drives the
-# wire. The limit is 0.35 ns on the stage's nominal extraction: after the
-# first-code compares left the loop, sign-off's worst path still had two
-# nor2_2 read gates at 0.40 and 0.42 ns on 60 fF, which read about 11% less
-# here and passed a 0.4 ns limit.
+# wire. The limit is 0.35 ns: after the first-code compares left the loop,
+# sign-off's worst path still had two nor2_2 read gates at 0.40 and 0.42 ns
+# on 60 fF, which this stage, then reading nominal capacitance, passed at a
+# 0.4 ns limit.
 proc buffer_weak_drivers {margin slew_limit} {
   set drivers {}
   foreach item [signal_pins {[$master getType] eq "CORE"} output] {
@@ -107,8 +105,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold 0.15 $sram_clocks
 
 # Buffer the SRAM inputs above three quarters of their limit
-# Sign-off's extraction reads about 11% more slew on these wires than the
-# stage's, and the rerouted wires need room as well.
+# The rerouted wires need room.
 set edits {
   split_clock_branches 500
   buffer_macro_inputs 0.45

@@ -22,9 +22,8 @@ set_case_analysis 0 [get_ports test_mode]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
-}
+source flow/common/corners.tcl
+read_corner_spefs $::env(STAGE_DIR)/6_final.spef
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

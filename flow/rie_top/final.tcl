@@ -21,9 +21,8 @@ write_verilog -remove_cells [physical_only_masters] $::env(STAGE_DIR)/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(STAGE_DIR)/6_final.spef
-}
+source flow/common/corners.tcl
+read_corner_spefs $::env(STAGE_DIR)/6_final.spef
 
 # Report the clock
 source flow/rie_top/clock.tcl

@@ -96,7 +96,7 @@ $(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 # detailed routing.
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
+$(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
 	$(call top_stage,final)
 
 # Top GDS
