@@ -163,12 +163,16 @@ repair_antennas sg13g2_antennanp -iterations 5
 # buffer on the sixth route: it stopped at a lane output into u_regs
 # (RSZ-0064, 134 endpoints found, -0.16 ns left), and left the stream input
 # registers at +0.02 to +0.04 ns, which sign-off then read at -0.103 ns on
-# the routed top. Each endpoint still under 0.08 ns, or under 0.25 ns where
-# a top port or a lane output feeds it or where it is an SRAM input, gets a
-# delay cell at its pin, in up to two rounds with the changed nets routed
-# again between them. Lane outputs into u_writer3's skid registers read
+# the routed top. Each endpoint still under 0.08 ns, under 0.25 ns where a
+# top port or a lane output feeds it, or under 0.5 ns where it is an SRAM
+# input, gets a delay cell at its pin, in up to two rounds with the changed
+# nets routed again between them. Lane outputs into u_writer3's skid registers read
 # 0.08 ns or more here and -0.074 ns at sign-off's fast corner on the seventh
-# route, and u_writer0's SRAM byte mask -0.027 ns on the eighth. Setup is kept: an
+# route, and u_writer0's SRAM byte mask -0.027 ns on the eighth. On the
+# eleventh route the SRAM inputs lost up to 0.50 ns of hold slack at the fast
+# corner from this stage's estimate to the routed wires (43 of 608 pins more
+# than 0.3 ns, most of them u_writer3's), and sign-off read u_writer3's
+# address pin A_ADDR[7] at -0.032 ns after 0.367 ns here. Setup is kept: an
 # endpoint with under 1 ns of setup slack gets no cell. The cells are put in
 # by odb after the last resizer step, which stops with EST-0104 (inconsistent
 # parasitics state) once the netlist has changed outside it.
@@ -176,7 +180,7 @@ source flow/rie_top/hold.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  set placed [mend_hold $round 0.08 0.25 1.0]
+  set placed [mend_hold $round 0.08 0.25 0.5 1.0]
   detailed_placement -max_displacement {1500 1200}
   global_route -end_incremental -critical_nets_percentage 0
   if {$placed == 0} {

@@ -5,13 +5,13 @@ source flow/common/cells.tcl
 # Put delay cells ahead of the hold endpoints that repair leaves
 # Every hold endpoint whose worst slack over the loaded corners lies under its
 # target gets one delay cell at its pin, sized by the shortfall. Endpoints fed
-# from a top port or a lane output, and SRAM inputs, have a target of their
-# own. An endpoint is left alone when its setup slack is under setup_floor,
-# so that no delay cell makes a setup miss. Returns the number of cells
-# placed.
-proc mend_hold {round target edge_target setup_floor} {
+# from a top port or a lane output have a target of their own, and SRAM
+# inputs another. An endpoint is left alone when its setup slack is under
+# setup_floor, so that no delay cell makes a setup miss. Returns the number
+# of cells placed.
+proc mend_hold {round target edge_target sram_target setup_floor} {
   set block [ord::get_db_block]
-  set search [expr {max($target, $edge_target)}]
+  set search [expr {max($target, $edge_target, $sram_target)}]
   set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $search]
 
   # Read every endpoint before any edit, since an edit frees the paths but
@@ -24,11 +24,14 @@ proc mend_hold {round target edge_target setup_floor} {
     if {!$from_edge} {
       set from_edge [expr {[get_property [get_cells -of_objects [get_pins $start]] ref_name] eq "rie_lane"}]
     }
-    if {!$from_edge} {
-      set from_edge [is_macro sram [get_property [get_cells -of_objects $end] ref_name]]
+    if {[is_macro sram [get_property [get_cells -of_objects $end] ref_name]]} {
+      set wanted $sram_target
+    } elseif {$from_edge} {
+      set wanted $edge_target
+    } else {
+      set wanted $target
     }
-    lappend ends [list $end [get_full_name $end] [get_property $path slack] \
-      [expr {$from_edge ? $edge_target : $target}]]
+    lappend ends [list $end [get_full_name $end] [get_property $path slack] $wanted]
   }
 
   # Read the setup slacks after that, since a pin's slack also frees them
