@@ -75,3 +75,39 @@ proc put_cell_behind {iterm master name} {
   $cell setPlacementStatus PLACED
   return $cell
 }
+
+# Take a buffer out and join its input and output nets
+# Both nets give way to one new net called name, which a routed database's
+# SPEF doesn't name, so that the timer estimates it until it is routed again.
+# A buffer that drives a port is refused.
+proc take_out_buffer {inst name} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {[llength [$output getBTerms]] > 0 || [llength [$input getBTerms]] > 0} {
+    error "take_out_buffer: [$inst getName] is on a port's net"
+  }
+  set pins {}
+  foreach net [list $input $output] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend pins $iterm
+      }
+    }
+  }
+  set joined [odb::dbNet_create $block $name]
+  $joined setSigType [$input getSigType]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $joined
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $input
+  odb::dbNet_destroy $output
+  return $joined
+}

@@ -55,52 +55,54 @@ proc repair_loop {margin spef} {
 # 34 such buffers within 40 um of their load on paths under 0.1 ns took the
 # worst slack from -0.14 to -0.06 ns (TNS -0.77 to -0.11 ns) before any
 # repair; no repair had taken them out (the resizer's unbuffer move left
-# them). Each round takes the buffers off the paths then under the margin;
-# on that database three more rounds took out 45 more buffers and left the
-# worst slack as it was, so two are run. The merged nets get a placement estimate until they are
-# routed again, so this step comes after the last reading of the routed
+# them), and three more rounds on that database took out 45 more buffers and
+# left the worst slack as it was. The buffers are taken out by odb, since
+# remove_buffers stops the incremental global route of this stage
+# (GRT-0703). Each joined net gets a new name, so that the loop sizing after
+# this reads a placement estimate for it instead of the old net's routed
 # parasitics.
-proc remove_loop_buffers {margin distance rounds} {
-  set total 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set names {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $margin] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
-        }
-        set inst [get_cells -of_objects $pin]
-        if {![string match sg13g2_buf_* [get_property $inst ref_name]]} {
-          continue
-        }
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] > 0} {
-          continue
-        }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found load_x load_y
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        if {abs($x - $load_x) + abs($y - $load_y) > $distance * $dbu} {
-          continue
-        }
-        set name [get_full_name $inst]
-        if {$name ni $names} {
-          lappend names $name
-        }
+proc remove_loop_buffers {margin distance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {![string match sg13g2_buf_* [get_property $inst ref_name]]} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found load_x load_y
+      if {abs($x - $load_x) + abs($y - $load_y) > $distance * $dbu} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {$name ni $names} {
+        lappend names $name
       }
     }
-    if {[llength $names] == 0} {
-      break
-    }
-    # remove_buffers with no name strips every buffer, so it is called only
-    # with the names found.
-    remove_buffers {*}$names
-    incr total [llength $names]
-    puts "eco: round $round, [llength $names] single-load buffers taken out"
-    report_worst_slack -max
   }
-  puts "eco: $total single-load buffers taken out of the loop"
+
+  # Read every buffer before the first edit, which frees the paths
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set ports [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] + [llength [[[$inst findITerm X] getNet] getBTerms]]}]
+    if {$ports > 0} {
+      continue
+    }
+    take_out_buffer $inst loop_joined_[incr count]
+  }
+  puts "eco: $count single-load buffers taken out of the loop"
 }
 
 # Buffer weak drivers of long wires on setup paths
@@ -165,9 +167,9 @@ set_clock_uncertainty -hold 0.15 $sram_clocks
 set edits {
   split_clock_branches 500
   buffer_macro_inputs 0.45
+  remove_loop_buffers 0.1 40
   buffer_weak_drivers 0.5 0.35
   repair_loop 0.5 $::env(STAGE_DIR)/5_3_drt.spef
-  remove_loop_buffers 0.1 40 2
 }
 puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
 
