@@ -7,8 +7,8 @@
 # room for the detours of the nets routed again. Only new and resized cells
 # may move, and only the nets on them lose their wires. Returns the number of
 # nets still over the antenna rules. The edits, a script, run ahead of the
-# repairs.
-proc eco_repair {reports spef {edits {}}} {
+# repairs. The stage's number, such as 5_4, names its reports and checkpoint.
+proc eco_repair {reports stage spef {edits {}}} {
   set block [ord::get_db_block]
 
   # Read the routed wires' parasitics into every corner at its scale
@@ -17,7 +17,7 @@ proc eco_repair {reports spef {edits {}}} {
   source flow/common/corners.tcl
   free_instance_names
   read_corner_spefs $spef
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_4_eco_before.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_eco_before.rpt
   report_worst_slack -min
 
   # Note each cell's place, master and nets
@@ -78,10 +78,10 @@ proc eco_repair {reports spef {edits {}}} {
     }
   }
   puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${stage}_eco_congestion.rpt
 
   # Route in detail, repair antennas and fill the rows
-  return [route_and_fill $reports 5_4]
+  return [route_and_fill $reports $stage]
 }
 
 # Place, master and net names of a cell

@@ -1,8 +1,26 @@
 # Lane routed-database change
+# The stage runs twice: from the detailed route (ECO_FROM 5_3_drt, ECO_TO
+# 5_4_eco) and again from its own result (5_4_eco to 5_5_eco), each time on
+# the parasitics extracted from its input in a session before.
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
-open_stage $::env(STAGE_DIR)/5_3_drt.odb
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+if {![regexp {^(\d+_\d+)_} $eco_to -> ::eco_stage]} {
+  error "eco: ECO_TO $eco_to has no stage number"
+}
+
+# Name the cells that a pass adds
+# The second pass's names carry its stage number, so that they differ from
+# the first's.
+proc eco_name {base} {
+  if {$::eco_stage eq "5_4"} {
+    return $base
+  }
+  return ${base}_$::eco_stage
+}
+open_stage $::env(STAGE_DIR)/$eco_from.odb
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
@@ -22,7 +40,7 @@ proc buffer_macro_inputs {threshold} {
     }
 
     # Drive the pin from a buffer on it, which legalizing moves to the nearest free site
-    put_cell_ahead $iterm sg13g2_buf_4 macro_input_[incr count]
+    put_cell_ahead $iterm sg13g2_buf_4 [eco_name macro_input]_[incr count]
     puts "eco: [get_full_name $pin] buffered at [format %.3f $slew] ns"
   }
   global_connect
@@ -100,7 +118,7 @@ proc remove_loop_buffers {margin distance} {
     if {$ports > 0} {
       continue
     }
-    take_out_buffer $inst loop_joined_[incr count]
+    take_out_buffer $inst [eco_name loop_joined]_[incr count]
   }
   puts "eco: $count single-load buffers taken out of the loop"
 }
@@ -130,7 +148,7 @@ proc buffer_weak_drivers {margin slew_limit} {
   set count 0
   foreach item $drivers {
     lassign $item iterm name slack slew
-    put_cell_behind $iterm sg13g2_buf_8 weak_driver_[incr count]
+    put_cell_behind $iterm sg13g2_buf_8 [eco_name weak_driver]_[incr count]
     puts [format "eco: %s buffered at %.3f ns slack, %.3f ns slew" $name $slack $slew]
   }
   global_connect
@@ -169,10 +187,10 @@ set edits {
   buffer_macro_inputs 0.45
   remove_loop_buffers 0.1 40
   buffer_weak_drivers 0.5 0.35
-  repair_loop 0.5 $::env(STAGE_DIR)/5_3_drt.spef
+  repair_loop 0.5 $::env(STAGE_DIR)/$eco_from.spef
 }
-puts "eco: [eco_repair $reports $::env(STAGE_DIR)/5_3_drt.spef $edits] nets break the antenna rules"
+puts "eco: [eco_repair $reports $::eco_stage $::env(STAGE_DIR)/$eco_from.spef $edits] nets break the antenna rules"
 
 # Report and save
 source flow/common/report.tcl
-finish_stage 5_4_eco -global_routing
+finish_stage $eco_to -global_routing
