@@ -5,10 +5,10 @@
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
-set eco_from $::env(ECO_FROM)
-set eco_to $::env(ECO_TO)
-if {![regexp {^(\d+_\d+)_} $eco_to -> ::eco_stage]} {
-  error "eco: ECO_TO $eco_to has no stage number"
+set ::eco_from $::env(ECO_FROM)
+set ::eco_to $::env(ECO_TO)
+if {![regexp {^(\d+_\d+)_} $::eco_to -> ::eco_stage]} {
+  error "eco: ECO_TO $::eco_to has no stage number"
 }
 
 # Name the cells that a pass adds
@@ -20,7 +20,7 @@ proc eco_name {base} {
   }
   return ${base}_$::eco_stage
 }
-open_stage $::env(STAGE_DIR)/$eco_from.odb
+open_stage $::env(STAGE_DIR)/$::eco_from.odb
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
@@ -187,10 +187,10 @@ set edits {
   buffer_macro_inputs 0.45
   remove_loop_buffers 0.1 40
   buffer_weak_drivers 0.5 0.35
-  repair_loop 0.5 $::env(STAGE_DIR)/$eco_from.spef
+  repair_loop 0.5 $::env(STAGE_DIR)/$::eco_from.spef
 }
-puts "eco: [eco_repair $reports $::eco_stage $::env(STAGE_DIR)/$eco_from.spef $edits] nets break the antenna rules"
+puts "eco: [eco_repair $reports $::eco_stage $::env(STAGE_DIR)/$::eco_from.spef $edits] nets break the antenna rules"
 
 # Report and save
 source flow/common/report.tcl
-finish_stage $eco_to -global_routing
+finish_stage $::eco_to -global_routing
