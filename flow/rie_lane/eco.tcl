@@ -161,11 +161,13 @@ source flow/common/route.tcl
 source flow/common/eco.tcl
 source flow/common/cells.tcl
 
-# Keep the smallest buffer out of the repairs
+# Keep the two smallest buffers out of the repairs
 # Fanout repair sizes the buffer it adds on a net that has no wire yet. On the
 # reset tree it put seven far loads behind a sg13g2_buf_1, and their routed
-# 0.33 pF broke that cell's 0.3 pF limit. sg13g2_buf_2 allows 0.6 pF.
-set_dont_use sg13g2_buf_1
+# 0.33 pF broke that cell's 0.3 pF limit. On the eighth route it put 13 loads
+# of the loop behind a sg13g2_buf_2, which then drove 161 fF for 0.46 ns on
+# sign-off's worst path.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 
 # Repair the SRAM input hold with 0.1 ns more to spare
 # The stage repairs hold to 0.02 ns, and on the lane of fa229ee sign-off read
