@@ -72,11 +72,11 @@ lane-drt: $(LANE)/5_3_drt.odb
 $(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
-lane-eco: $(LANE)/5_5_eco.odb
+lane-eco: $(LANE)/5_6_eco.odb
 
 ECO_SCRIPTS := flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/common/cells.tcl flow/common/corners.tcl flow/rie_lane/eco.tcl
 
-# The change stage runs twice, each time on its input's own extraction
+# The change stage runs three times, each time on its input's own extraction
 define lane_eco
 	mkdir -p $(LANE)/logs
 	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc EXTRACT_DB=$(LANE)/$(1).odb EXTRACT_SPEF=$(LANE)/$(1).spef \
@@ -91,9 +91,12 @@ $(LANE)/5_4_eco.odb: $(LANE)/5_3_drt.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 $(LANE)/5_5_eco.odb: $(LANE)/5_4_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 	$(call lane_eco,5_4_eco,5_5_eco)
 
+$(LANE)/5_6_eco.odb: $(LANE)/5_5_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
+	$(call lane_eco,5_5_eco,5_6_eco)
+
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/5_5_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
+$(LANE)/6_final.odb: $(LANE)/5_6_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
 	$(call lane_stage,final)
 
 # Lane GDS

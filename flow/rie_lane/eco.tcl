@@ -1,7 +1,10 @@
 # Lane routed-database change
-# The stage runs twice: from the detailed route (ECO_FROM 5_3_drt, ECO_TO
-# 5_4_eco) and again from its own result (5_4_eco to 5_5_eco), each time on
-# the parasitics extracted from its input in a session before.
+# The stage runs three times: from the detailed route (ECO_FROM 5_3_drt,
+# ECO_TO 5_4_eco) and twice more from its own result (5_4_eco to 5_5_eco,
+# 5_5_eco to 5_6_eco), each time on the parasitics extracted from its input
+# in a session before. The nets that a pass routes again come out slower
+# than its estimate, so each pass leaves less to the next: on the eighth
+# route the first pass ended at -0.14 ns and the second at -0.09 ns.
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
@@ -12,8 +15,8 @@ if {![regexp {^(\d+_\d+)_} $::eco_to -> ::eco_stage]} {
 }
 
 # Name the cells that a pass adds
-# The second pass's names carry its stage number, so that they differ from
-# the first's.
+# The later passes' names carry their stage number, so that they differ
+# from the first's.
 proc eco_name {base} {
   if {$::eco_stage eq "5_4"} {
     return $base
