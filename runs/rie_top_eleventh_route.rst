@@ -12,9 +12,9 @@ a die of 6,970.56 x 3,485.16 um, and the supply feed points were written
 again for it (``5f1d062``). ``make views`` then wrote both levels' views
 in 10 minutes.
 
-The whole sign-off run was not made: with DRC it takes over three hours
-on this machine, which did not fit this session. The timing checks ran
-alone.
+The timing checks ran alone first. The whole sign-off run with
+``--record`` followed in a later session on the same build (``d7c6c24``,
+whose flow files are those of ``15eb2ca``), below.
 
 Flow figures
 ------------
@@ -105,6 +105,40 @@ the SDC counts them from the register nearest the mean clock arrival, and
 flat timing counts the lanes' registers into that mean, while the top's
 sign-off sees the lanes as blocks. That was read from the constraint
 script, not measured in this run.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rie_top.toml -j 4 --record``, 139 minutes, beside
+lane and top builds; the figures are in ``runs/signoff.csv``. A 24 GB
+swap file stood beside the machine's 47 GB, and the run never used more
+than 14 GB of it. The tool's lines, cut to those that are not a plain
+pass:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 3448 s
+   PASS  ir           2 of 2 items passed, 5764 s
+   OPEN  slack        37 of 39 items passed, 4892 s
+           fail hold/func/fast_1p32V_m40C: -0.031845 ns (at least 0), u_writer3/memory_address[7]$_DFF_P_/Q to u_writer3/u_buffer/u_low/A_ADDR[7]; 2 of 14980 endpoints miss, by 0.03199 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.03179 ns (at least 0), u_writer3/memory_address[7]$_DFF_P_/Q to u_writer3/u_buffer/u_low/A_ADDR[7]; 2 of 14976 endpoints miss, by 0.03193 ns in all
+   PASS  drc          3 of 3 items passed, 8285 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail rie_lane: build/signoff/rie_lane/report.json says OPEN
+   figures: ... power_mw=298.06 period_ns=8.474 setup_slack_ns=0.25254 hold_slack_ns=-0.031845 ...
+   SIGNOFF OPEN rie_top (not signed off): 28 passed; open: slack, levels; not applicable: frozen, rebuilt, faults, record
+
+Every check but slack and levels passed: LVS (the lanes and SRAMs as
+black boxes), DRC on the kit's main rules, routing, antennas, the grid,
+IR drop (1.18%, 14.1 mV, against 1.8%), power (298.1 mW for the
+workload, an estimate at the typical corner), electrical, clocks and the
+constraint checks. The open items are the two SRAM address pins above and
+the lane's own run, which is open on setup.
+
+``scripts/current_density.py`` on this run's drop analysis passes: the
+worst segment carries 35.8% of its limit (VSS, TopMetal1, next to a feed
+point at the die's west edge), the worst via 10.6% (TopVia2).
 
 .. image:: rie_top_eleventh_route.png
    :alt: The routed top of the eleventh route, four lanes along the north edge
