@@ -111,8 +111,8 @@ Whole sign-off run
 
 ``signoff run signoff/rie_top.toml -j 4 --record``, 139 minutes, beside
 lane and top builds; the figures are in ``runs/signoff.csv``. A 24 GB
-swap file stood beside the machine's 47 GB, and the run never used more
-than 14 GB of it. The tool's lines, cut to those that are not a plain
+swap file stood beside the machine's 47 GB; swap use read 14 GB at most
+where it was looked at during the run. The tool's lines, cut to those that are not a plain
 pass:
 
 .. code-block:: text
