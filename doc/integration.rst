@@ -2,8 +2,8 @@ Euonymus-RIE integration notes
 ==============================
 
 You take Euonymus-RIE into the chip as one hard macro, ``rie_top``. It is a
-6,999.36 x 3,496.50 um block on IHP SG13G2 that holds four copies of the
-hardened lane ``rie_lane`` (1,715.52 x 1,145.34 um each) in a row along its
+6,970.56 x 3,485.16 um block on IHP SG13G2 that holds four copies of the
+hardened lane ``rie_lane`` (1,708.32 x 1,137.78 um each) in a row along its
 north edge and 16 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAM macros, two in
 each lane and eight in the top. The core clock runs at 118 MHz (8.474 ns)
 and the APB clock at 50 MHz, asynchronous to it. The top routes on all
@@ -172,9 +172,9 @@ SDC works it out at each corner from the layout.
      - ``runs/rie_top_eleventh_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
-     - 1.908 ns, skew 0.489 ns
-     - 0.799 ns, skew 0.194 ns
-     - ``runs/lane_seventh_route.rst``
+     - 1.771 ns, skew 0.361 ns
+     - 0.757 ns, skew 0.156 ns
+     - ``runs/lane_eighth_route.rst``
 
 ``pclk`` is asynchronous to ``clk``, and no phase relation is needed. The
 APB accesses cross through a four-phase request and acknowledge pair with
@@ -417,9 +417,6 @@ table, or were never measured.
    * - Item
      - Figure
      - Run
-   * - Lane setup at the slow corner
-     - -0.200 ns on the symbol loop, 16 endpoints, TNS -1.94 ns
-     - ``runs/lane_seventh_route.rst``
    * - Top hold at the fast corner
      - -0.032 ns on two address pins of ``u_writer3``'s SRAM, both modes
      - ``runs/rie_top_eleventh_route.rst``
@@ -432,10 +429,6 @@ table, or were never measured.
        SRAM address pin, stream input registers
        (``u_router/input_data[82]``) and one scan input of ``u_regs``
      - ``runs/rie_top_eleventh_route.rst``
-   * - Lane skew
-     - 0.489 ns at the slow corner against the plan's 0.4 ns (insertion
-       1.908 ns). Across both levels the limits are met
-     - ``runs/lane_seventh_route.rst``
    * - Lane level in the top's sign-off
      - no lane run passes sign-off as a whole (the seventh lane route's run
        ends OPEN), so the top's ``levels`` check stays open
