@@ -144,12 +144,12 @@ the synthesized and final netlists.
        with scan flops, 0.25 ns uncertainty and 5% derates
        (``runs/huffman_unit.rst``), then in the placed lane and in each
        lane route's sign-off.
-     - Open. The unit alone misses by 0.41 ns after repair at placement.
-       The lane's sign-off misses by 0.200 ns on the loop over 16
-       endpoints (``runs/lane_seventh_route.rst``; 0.390 ns before the
-       first-code compares left the loop), and flat timing by 0.463 ns
-       (``runs/rie_top_eleventh_route.rst``).
-       Listed in ``signoff/pending``.
+     - Pass in the lane's sign-off: setup +0.093 ns
+       (``runs/lane_eighth_route.rst``; -0.390 ns on the sixth route,
+       -0.200 ns on the seventh). The unit alone missed by 0.41 ns after
+       repair at placement. Flat timing across both levels still
+       misses by 0.198 ns on the loop (``runs/rie_top_twelfth_route.rst``),
+       listed in ``signoff/pending``.
    * - DR-11
      - East-west TopMetal2 straps cannot via down to east-west Metal5 and
        Metal1, so the top's grid could not reach its own rows or SRAMs.
@@ -170,11 +170,15 @@ the synthesized and final netlists.
      - Two delay cells per SRAM input, about 37,500 um2 over 16 macros.
      - Hold at both corners after the tree, and hold-buffer area per
        level (``scripts/hold_buffers.py``), in each route's record.
-     - Open at the top. The eleventh route misses by 0.032 ns at the fast
-       corner on two address pins of ``u_writer3``'s SRAM, hold cells
-       2.03% of cell area, and flat timing by 0.058 ns
-       (``runs/rie_top_eleventh_route.rst``). The lane meets hold,
-       +0.038 ns, 0.30% (``runs/lane_seventh_route.rst``).
+     - Pass in both levels' sign-off timing. The twelfth top route meets
+       hold by 0.017 ns with SRAM inputs mended to 0.5 ns at global
+       routing, hold cells 3.58% of cell area; the eleventh missed by
+       0.032 ns on two address pins of ``u_writer3``'s SRAM
+       (``runs/rie_top_twelfth_route.rst``,
+       ``runs/rie_top_eleventh_route.rst``). The lane meets hold,
+       +0.064 ns, 0.30% (``runs/lane_eighth_route.rst``). Flat timing
+       misses hold by 0.048 ns on stream inputs, listed in
+       ``signoff/pending``.
    * - DR-13
      - With an offset of 28, tile 1 finishes segment 0 and tile 3 spills
        into segment 2, which reuses segment 0's half. Draining whole

@@ -12,11 +12,11 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-The design is not signed off yet. The clock figures below come from the
-top's eleventh route, built on the seventh lane route
-(``runs/rie_top_eleventh_route.rst``), and other figures from the runs
-named beside them, some of them earlier routes. Every open item is listed
-at the end.
+The design is not signed off yet as a whole; the lane is. The clock
+figures below come from the top's twelfth route, built on the eighth
+lane route (``runs/rie_top_twelfth_route.rst``), and other figures from
+the runs named beside them, some of them earlier routes. Every open item
+is listed at the end.
 
 Hand-off views
 --------------
@@ -157,19 +157,19 @@ SDC works it out at each corner from the layout.
      - Run
    * - ``clk`` pin to the latest register
      - 5.1 ns
-     - 3.814 ns
-     - 1.744 ns
-     - ``runs/rie_top_eleventh_route.rst``
+     - 3.693 ns
+     - 1.699 ns
+     - ``runs/rie_top_twelfth_route.rst``
    * - Skew over 40,094 clock pins
      - 0.7 ns
-     - 0.615 ns
-     - 0.270 ns
-     - ``runs/rie_top_eleventh_route.rst``
+     - 0.558 ns
+     - 0.250 ns
+     - ``runs/rie_top_twelfth_route.rst``
    * - ``clk`` pin to the latest lane ``clk`` pin
      - 3.1 ns (plan)
-     - 2.123 ns
-     - 1.030 ns
-     - ``runs/rie_top_eleventh_route.rst``
+     - 2.063 ns
+     - 0.990 ns
+     - ``runs/rie_top_twelfth_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
      - 1.771 ns, skew 0.361 ns
@@ -417,35 +417,30 @@ table, or were never measured.
    * - Item
      - Figure
      - Run
-   * - Top hold at the fast corner
-     - -0.032 ns on two address pins of ``u_writer3``'s SRAM, both modes
-     - ``runs/rie_top_eleventh_route.rst``
+   * - Top clock-pin slew at the typical corner
+     - 182 ps against 150 ps on one register, ``u_regs/gen_lane[0].data_value[27]``
+     - ``runs/rie_top_twelfth_route.rst``
    * - Flat setup across both levels
-     - -0.463 ns at the slow corner in ``func`` on the four lanes' symbol
-       loops, TNS -22.89 ns
-     - ``runs/rie_top_eleventh_route.rst``
+     - -0.198 ns at the slow corner in ``func`` on the four lanes' symbol
+       loops, TNS -6.225 ns
+     - ``runs/rie_top_twelfth_route.rst``
    * - Flat hold across both levels
-     - -0.058 ns at the fast corner in both modes, TNS -0.469 ns, on an
-       SRAM address pin, stream input registers
-       (``u_router/input_data[82]``) and one scan input of ``u_regs``
-     - ``runs/rie_top_eleventh_route.rst``
-   * - Lane level in the top's sign-off
-     - no lane run passes sign-off as a whole (the seventh lane route's run
-       ends OPEN), so the top's ``levels`` check stays open
-     - ``runs/lane_seventh_route.rst``
+     - -0.048 ns at the fast corner in ``func``, TNS -0.562 ns, on stream
+       input registers (``u_router/input_data[88]``)
+     - ``runs/rie_top_twelfth_route.rst``
    * - Top sign-off as a whole
-     - not run on the eleventh route, where only the timing checks ran.
-       The last whole run that finished, on the eighth route, passed DRC
-       and LVS
-     - ``runs/rie_top_eleventh_route.rst``, ``runs/rie_top_eighth_route.rst``
+     - not run on the twelfth route, where the timing checks and levels
+       ran. The eleventh route's whole run passed 28 checks, DRC and LVS
+       among them, and was open on slack and levels
+     - ``runs/rie_top_twelfth_route.rst``, ``runs/rie_top_eleventh_route.rst``
    * - DRC coverage
      - the kit's extra rules are left out at both levels (over 10,000
        cells), and the lane's density was not checked
      - ``runs/lane_fifth_route.rst``
    * - Power
-     - 295.4 mW for the top and 62.52 mW a lane, estimates at the typical
-       corner
-     - ``runs/rie_top_eighth_route.rst``, ``runs/lane_sixth_route.rst``
+     - 298.1 mW for the top (eleventh route) and 62.83 mW a lane (eighth
+       lane route), estimates at the typical corner
+     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_eighth_route.rst``
    * - Scan fault coverage
      - not measured. 12,192 flops and the 16 SRAMs are outside the chains
      -

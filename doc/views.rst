@@ -48,13 +48,14 @@ insertion from its ``clk`` pin. The model leaves out the SDC's port
 delays, derates and clock uncertainty, which the next level applies
 itself.
 
-The parasitics come from the one extraction corner that the flow uses,
+The parasitics come from the one extraction that the flow makes, with
 the platform's ``rcx_patterns.rules`` (the kit's OpenRCX pattern rules,
-model 0). The flow times every corner with them, and the Liberty views
-are made from them too. Sign-off extracts its own parasitics at each of
-its corners, with maximum RC at the slow corner and minimum RC at the
-fast one, which these views do not reproduce. The SPEF names the antenna
-diodes' pins, so it matches both netlists.
+model 0), which are nominal. ``LEVEL.spef`` holds them at nominal. Each
+Liberty view reads them at its corner's capacitance, as sign-off does:
+12% above nominal at the slow corner and 12% below it at the fast corner,
+with the resistance unchanged (``flow/common/corners.tcl``); the ``func``
+and ``shift`` SDCs are written at the slow corner's. The SPEF names the
+antenna diodes' pins, so it matches both netlists.
 
 Each SDC is the committed mode's SDC as the timer reads it over the
 extracted wires, with clocks propagated. The port budgets count from the

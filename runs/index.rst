@@ -312,10 +312,28 @@ Runs
      - 1,146,267 with macros, 60%
    * - :doc:`rie_top_eleventh_route`
      - top
-     - seventh lane and its views with wires; synthesis to GDS, sign-off timing checks only
+     - seventh lane and its views with wires; synthesis to GDS, sign-off timing checks, then the whole sign-off run
      - +0.253 (sign-off, slow, extracted)
      - 0
      - -0.032 (sign-off, fast)
      - 0
-     - 0 router markers; sign-off DRC not run
+     - 0 router markers; DRC passes in the whole run
      - 9,427,121 with macros, 39%
+   * - :doc:`lane_eighth_route`
+     - lane
+     - sign-off capacitance in the flow, two buffers under each gate of 9 to 16 registers, single-load loop buffers taken out, three change passes; clock tree to GDS, whole sign-off (SIGNOFF PASS)
+     - +0.093 (sign-off, slow, extracted)
+     - 0
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC passes in the record
+     - 1,141,520 with macros, 60%
+   * - :doc:`rie_top_twelfth_route`
+     - top
+     - eighth lane; sign-off capacitance in the final stage, SRAM inputs mended to 0.5 ns at global routing; synthesis to GDS, sign-off timing checks and levels
+     - +0.047 (sign-off, slow, extracted)
+     - 0
+     - +0.017 (sign-off, fast)
+     - 0
+     - 0 router markers; sign-off DRC not run
+     - 9,444,235 with macros, 39%
