@@ -425,8 +425,8 @@ table, or were never measured.
        loops, TNS -6.225 ns
      - ``runs/rie_top_twelfth_route.rst``
    * - Flat hold across both levels
-     - -0.048 ns at the fast corner in ``func``, TNS -0.562 ns, on stream
-       input registers (``u_router/input_data[88]``)
+     - -0.048 ns at the fast corner in both modes, TNS -0.562 ns, on
+       stream input registers (``u_router/input_data[88]``)
      - ``runs/rie_top_twelfth_route.rst``
    * - Top sign-off as a whole
      - not run on the twelfth route, where the timing checks and levels

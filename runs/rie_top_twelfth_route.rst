@@ -86,7 +86,7 @@ minutes on the eleventh, which did not fit this session after the build.
    * - Flat setup, slow, functional
      - -0.463 (lane loops)
      - -0.198 (lane loops)
-   * - Flat hold, fast, functional
+   * - Flat hold, fast, both modes
      - -0.058 (TNS -0.469)
      - -0.048 (TNS -0.562)
    * - Insertion and skew across both levels, slow
@@ -120,10 +120,9 @@ Flat timing misses setup by 0.198 ns on the four lanes' symbol loops
 it by 0.093 ns on the same netlist and parasitics: flat timing reads the
 loop about 0.29 ns slower, as it did on the eleventh route (0.26 ns), and
 the cause is still not found. Flat hold misses by 0.048 ns at the fast
-corner in the functional mode on stream input registers
-(``u_router/input_data[88]``, TNS -0.562 ns), which the top's own
-sign-off passes; the shift mode passes at the slow corner, and its fast
-corner had not finished when this record was written.
+corner in both modes on stream input registers
+(``u_router/input_data[88]``, TNS -0.562 ns in each), which the top's own
+sign-off passes; the shift mode passes at the slow corner.
 
 .. image:: rie_top_twelfth_route.png
    :alt: The routed top of the twelfth route, four lanes along the north edge
