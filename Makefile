@@ -25,7 +25,7 @@ STAGE_SCRIPTS := flow/common/open.tcl flow/common/tracks.tcl
 
 define lane_stage
 	mkdir -p $(LANE)/logs
-	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc QT_QPA_PLATFORM=offscreen \
+	STAGE_DIR=$(LANE) SDC_FILE=flow/rie_lane/func.sdc $(2) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(LANE)/logs/$(1).log flow/rie_lane/$(1).tcl
 endef
 
@@ -72,7 +72,9 @@ lane-drt: $(LANE)/5_3_drt.odb
 $(LANE)/5_3_drt.odb: $(LANE)/5_2_grt.odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_lane/detail_route.tcl
 	$(call lane_stage,detail_route)
 
-lane-eco: $(LANE)/5_6_eco.odb
+LANE_ECO_LAST := 5_6_eco
+
+lane-eco: $(LANE)/$(LANE_ECO_LAST).odb
 
 ECO_SCRIPTS := flow/common/report.tcl flow/common/route.tcl flow/common/extract.tcl flow/common/ports.tcl flow/common/eco.tcl flow/common/cells.tcl flow/common/corners.tcl flow/rie_lane/eco.tcl
 
@@ -96,8 +98,8 @@ $(LANE)/5_6_eco.odb: $(LANE)/5_5_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/5_6_eco.odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
-	$(call lane_stage,final)
+$(LANE)/6_final.odb: $(LANE)/$(LANE_ECO_LAST).odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
+	$(call lane_stage,final,FINAL_FROM=$(LANE_ECO_LAST))
 
 # Lane GDS
 # KLayout finds the LEFs from the DEF's folder, so the technology file is

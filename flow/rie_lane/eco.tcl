@@ -3,8 +3,7 @@
 # ECO_TO 5_4_eco) and twice more from its own result (5_4_eco to 5_5_eco,
 # 5_5_eco to 5_6_eco), each time on the parasitics extracted from its input
 # in a session before. The nets that a pass routes again come out slower
-# than its estimate, so each pass leaves less to the next: on the eighth
-# route the first pass ended at -0.14 ns and the second at -0.09 ns.
+# than its estimate, so each pass leaves less to the next.
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
@@ -15,12 +14,7 @@ if {![regexp {^(\d+_\d+)_} $::eco_to -> ::eco_stage]} {
 }
 
 # Name the cells that a pass adds
-# The later passes' names carry their stage number, so that they differ
-# from the first's.
 proc eco_name {base} {
-  if {$::eco_stage eq "5_4"} {
-    return $base
-  }
   return ${base}_$::eco_stage
 }
 open_stage $::env(STAGE_DIR)/$::eco_from.odb

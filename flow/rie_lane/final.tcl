@@ -2,7 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
-open_stage $::env(STAGE_DIR)/5_6_eco.odb
+open_stage $::env(STAGE_DIR)/$::env(FINAL_FROM).odb
 set reports $::env(STAGE_DIR)/reports
 
 # Free the port names

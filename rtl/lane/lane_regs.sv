@@ -5,6 +5,7 @@ module lane_regs #(
 ) (
     input  logic                      clk,
     input  logic                      rst_n,
+    input  logic                      port_rst_n,
     input  logic                      scan_en,
     input  logic                      cfg_enable,
     input  logic                      cfg_req,
@@ -87,12 +88,21 @@ module lane_regs #(
     logic [7:0]  answer_quant;
 
     // Register the request and the enable at the boundary
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The request has the port's reset, so that a request in the first
+    // cycle after the port's reset ends is taken while the lane's own reset
+    // is still held for one more edge.
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
             request <= 1'b0;
-            lane_enable <= 1'b0;
         end else begin
             request <= cfg_req;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_enable <= 1'b0;
+        end else begin
             lane_enable <= cfg_enable;
         end
     end

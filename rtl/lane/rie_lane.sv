@@ -114,13 +114,14 @@ module rie_lane #(
     logic        tile_space;
     logic        tile_push;
     logic [18:0] tile_info;
-    logic [1:0]  backend_tiles;
+    logic [3:0]  backend_items;
 
     lane_regs #(
         .HUFF_SYMBOLS (HUFF_SYMBOLS)
     ) u_regs (
         .clk                 (clk),
         .rst_n               (reset_n),
+        .port_rst_n          (rst_n),
         .scan_en             (scan_en),
         .cfg_enable          (cfg_enable),
         .cfg_req             (cfg_req),
@@ -305,18 +306,28 @@ module rie_lane #(
     // Decode errors from the symbol loop and the unread-word check
     assign decode_error_event = (finish && finish_error) || unread_error;
 
-    // Count the tiles handed to the back end until their last beat leaves
+    // Count the tiles and abandon entries handed to the back end until their
+    // last beat leaves
+    // An abandon entry frees its half when the reader takes it, so the back
+    // end can hold more items than halves: a tile or abandon entry in each
+    // half, one in the reader and the beats of the send buffer and the port.
+    // The assertion below checks that the count stays under 15.
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
-            backend_tiles <= 2'd0;
+            backend_items <= 4'd0;
         end else if (!lane_enable) begin
-            backend_tiles <= 2'd0;
+            backend_items <= 4'd0;
         end else begin
-            backend_tiles <= backend_tiles + {1'b0, tile_push} - {1'b0, pix_valid && pix_ready && pix_last};
+            backend_items <= backend_items + 4'(tile_push) - 4'(pix_valid && pix_ready && pix_last);
         end
     end
 
-    assign lane_idle = !record_busy && backend_tiles == 2'd0;
+    assert property (@(posedge clk) disable iff (!reset_n) backend_items != 4'd15)
+        else $error("back-end item count out of range");
+
+    // tile_push covers the cycle between an item's pop from the record and
+    // its count
+    assign lane_idle = !record_busy && !tile_push && backend_items == 4'd0;
 
     // Scan chains are stitched by the flow
     assign scan_out = 6'd0;

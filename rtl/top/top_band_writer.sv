@@ -158,6 +158,7 @@ module top_band_writer (
   logic [5:0] finished_next;
   logic close_all;
   logic abandon_event;
+  logic abandon_report;
 
   // Segment buffer port
   logic memory_enable;
@@ -318,6 +319,8 @@ module top_band_writer (
   // Band events
   always_comb begin
     abandon_event = (tile_state == TILE_IDLE) && head_valid && head_first && head_last && band_open;
+    // Count every abandon beat, and a band that a BAND_FIRST tile abandons
+    abandon_report = (tile_state == TILE_IDLE) && head_valid && head_first && (head_last || (head_tag[10] && band_open));
     close_all = 1'b0;
     if ((tile_state == TILE_IDLE) && head_valid && head_first && !head_last && head_tag[10]) begin
       close_all = 1'b1;
@@ -411,7 +414,7 @@ module top_band_writer (
       priority_active <= 1'b0;
       abandoned_q <= 1'b0;
     end else begin
-      abandoned_q <= abandon_event;
+      abandoned_q <= abandon_report;
       case (tile_state)
         TILE_IDLE: begin
           if (abandon_event) begin
