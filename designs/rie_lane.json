@@ -53,7 +53,7 @@
       "+test=alternate",
       "+test=errors",
       "+test=stalls",
-      "+test=config",
+      "+test=config,first_request,idle_handover,idle_backlog",
       "+test=tables",
       "+test=workload"
     ]

@@ -71,7 +71,8 @@
       "+test=axi +pclk_from_clk",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=workload +pclk_from_clk"
+      "+test=workload +pclk_from_clk",
+      "+test=abandon,restart +pclk_from_clk"
     ]
   },
   "spec": "doc/interface.rst",

@@ -189,8 +189,9 @@ Both resets are active low, asserted asynchronously and released through
 a two-flop synchronizer in their own domain. ``test_mode`` bypasses both
 synchronizers. The core's internal reset is held for 16 ``clk`` cycles
 after its synchronizer releases, so the APB side always sees it, and the
-lanes receive it one cycle later as a registered, timed input. The core
-therefore takes traffic about 18 ``clk`` cycles after ``rst_n`` rises.
+lanes receive it one cycle later as a registered, timed input.
+``s_axis_tready`` therefore rises on the 19th rising edge of ``clk`` after
+``rst_n`` rises, or on the 20th when ``rst_n`` rises too close to an edge.
 
 .. list-table:: Each reset alone
    :header-rows: 1
@@ -203,9 +204,10 @@ therefore takes traffic about 18 ``clk`` cycles after ``rst_n`` rises.
        included, and you must load them again. Any AXI burst in flight is
        abandoned. While the core is in reset ``s_axis_tready``,
        ``dma_credit``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
-       ``m_axi_bready`` are 0, and an APB access to a ``clk`` register or a
-       lane window ends at once with ``apb_pslverr`` and no effect. After
-       it the DMA holds two credits for each separation.
+       ``m_axi_bready`` are 0. While ``APB_STATUS.CORE_RESET`` reads 1, an
+       APB access to a ``clk`` register or a lane window ends in its first
+       access cycle with ``apb_pslverr`` and no effect. After the reset the
+       DMA holds two credits for each separation.
    * - ``presetn``
      - The core runs on and only the APB side is cleared. The APB side
        leaves reset two ``pclk`` cycles after ``presetn`` rises, and an

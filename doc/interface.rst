@@ -295,7 +295,8 @@ of the boundary.
    * - ``status_idle``
      - out
      - 1
-     - No tile is in flight in the lane.
+     - No tile or abandon beat is in flight in the lane. It is 0 in reset
+       and for at most two cycles after ``rst_n`` rises.
    * - ``scan_en``
      - in
      - 1
@@ -557,9 +558,12 @@ one ``cfg_ack`` pulse between 1 and 8 cycles later, with ``cfg_rdata``
 for a read and ``cfg_error`` when the request was refused. A refused
 request has no effect.
 
-``cfg_enable`` enables the lane. While it is 0 the lane takes no record
-words, sends no pixel beats and returns to idle within 8 cycles, dropping
-any tile in flight and leaving resynchronization.
+``cfg_enable`` enables the lane. It must hold each level for at least 3
+cycles, which the top, driving it from ``SEP_CTRL.ENABLE``, always does.
+In the first two cycles in which it is 0 the lane may still take record
+words, which it drops, and send the next pixel beats. After that it takes
+no record words and sends no pixel beats. It returns to idle within 8
+cycles, dropping any tile in flight and leaving resynchronization.
 
 .. list-table:: Lane registers (word addresses)
    :header-rows: 1
@@ -572,7 +576,10 @@ any tile in flight and leaving resynchronization.
      - ``STATUS``
      - read, write 1 to clear
      - Bit 0 ``DECODE_ERROR``, bit 1 ``HEADER_ERROR`` (sticky). Bit 2
-       ``RESYNC`` and bit 3 ``IDLE`` (read only).
+       ``RESYNC`` and bit 3 ``IDLE`` (read only). ``IDLE`` is 1 when no
+       tile or abandon beat is in flight in the lane. ``RESYNC`` and
+       ``IDLE`` follow the words as the lane processes them, which can be
+       some cycles after it takes them.
    * - 0x001
      - ``PARAM``
      - read
@@ -632,12 +639,14 @@ Stream and credits
 
 The DMA sends a separation's records as chunks of one or two beats,
 each ended by ``s_axis_tlast``, with ``s_axis_tdest`` equal on every
-beat of a chunk. The top keeps two chunk slots of two beats for each
+beat of a chunk. Beats of chunks of different separations may be
+interleaved. The top keeps two chunk slots of two beats for each
 separation. After reset, and after a separation is enabled, the DMA
 holds two credits for it. Each chunk costs one credit, and
 ``dma_credit[k]`` pulses for one cycle when a slot of separation ``k``
-is freed, which is when its last beat moves into the link serializer. A DMA that keeps to its credits is
-never stalled by ``s_axis_tready``.
+is freed, which is when its last beat moves into the link serializer.
+A credit can be used from the cycle after its pulse. A DMA that keeps to
+its credits is never stalled by ``s_axis_tready``.
 
 The serializer sends the valid words of each beat to the lane, word 0
 before word 1. A beat with no valid word is taken and sends nothing.
@@ -692,6 +701,10 @@ same way. Tiles that arrive while no band is
 open, because no ``BAND_FIRST`` tile has started one since the last band
 ended, was abandoned or the separation was enabled, are dropped.
 
+Clearing ``SEP_CTRL.ENABLE`` ends an open band without counting it as
+abandoned. Lines already finished may still be written, and the rest are
+dropped.
+
 AXI write master
 ----------------
 
@@ -707,8 +720,9 @@ APB registers
 
 Accesses to the core registers and the lane windows cross into the
 ``clk`` domain and take several ``pclk`` cycles. Writes with
-``apb_pstrb`` other than ``4'b1111`` are refused. A refused access ends
-with ``apb_pslverr`` at 1 and has no effect. Byte addresses:
+``apb_pstrb`` other than ``4'b1111`` are refused, and so is a write to a
+read-only register. A refused access ends with ``apb_pslverr`` at 1 and
+has no effect. Byte addresses:
 
 .. list-table::
    :header-rows: 1
@@ -788,7 +802,8 @@ with ``apb_pslverr`` at 1 and has no effect. Byte addresses:
      - Lane register ``a`` at ``0x8000 + 0x1000k + 4a``. A request the lane
        refuses ends with ``apb_pslverr``.
 
-Any other address is refused and reads as 0. ``SEP_OFFSET``,
+Any other address is refused and reads as 0. Every register bit not
+listed reads as 0, and writing it has no effect. ``SEP_OFFSET``,
 ``SEP_BASE``, ``SEP_PITCH`` and ``SEP_BAND`` can only be written while
 the separation is disabled. ``irq`` is 1 while any separation has both
 its ``IRQ_ENABLE`` bit and a ``SEP_STATUS`` bit set.
@@ -804,15 +819,18 @@ after the synchronizer releases it, so the APB side always sees it.
 A core reset alone clears all core state, the lanes' tables included,
 and abandons any AXI burst in flight. While the core is in reset
 ``s_axis_tready``, ``dma_credit``, ``m_axi_awvalid``, ``m_axi_wvalid``
-and ``m_axi_bready`` are 0, and an APB access to a ``clk`` register or
-lane window ends at once with ``apb_pslverr``. The DMA and the band
-memory controller share this reset.
+and ``m_axi_bready`` are 0. While ``APB_STATUS.CORE_RESET`` reads 1, an
+APB access to a ``clk`` register or lane window ends in its first access
+cycle with ``apb_pslverr`` and no effect. The DMA and the band memory
+controller share this reset.
 
 An APB reset alone leaves the core running and clears the APB side.
 The APB side leaves reset two ``pclk`` cycles after ``presetn`` rises.
 An access whose setup phase falls in those cycles is taken in its access
 phase, so an access may start in the first cycle after ``presetn``
 rises. At any other time an access starts only in its setup phase.
+``irq`` is 0 while the APB side is in reset and for two ``pclk`` cycles
+after it leaves reset.
 The APB side holds an access's address, direction, strobes and write
 data in registers that reset does not clear, loaded only when it raises
 a new request and kept until the core has finished or dropped that
@@ -831,8 +849,14 @@ Requests that meet
      - Outcome
    * - Table write while the lane is enabled
      - Refused with ``cfg_error`` (``apb_pslverr``), no effect.
-   * - APB access to a ``clk`` register during a core reset
-     - Ends at once with ``apb_pslverr``, no effect.
+   * - APB access to a ``clk`` register or lane window while
+       ``APB_STATUS.CORE_RESET`` reads 1
+     - Ends in its first access cycle with ``apb_pslverr``, no effect.
+       When its setup phase falls while the APB side is in reset, it
+       ends in the second cycle after the APB side leaves reset.
+   * - APB access that overlaps the assertion or release of a core reset
+     - It either completes as usual or ends with ``apb_pslverr`` and no
+       effect.
    * - APB reset during an access
      - The APB side drops it. A write the core has taken completes as
        issued.
@@ -840,7 +864,9 @@ Requests that meet
        while enabled
      - Refused with ``apb_pslverr``.
    * - Write to ``SEP_BACKGROUND`` during a band
-     - Used from the next band's first tile.
+     - Used from the next band's first tile. A write that completes
+       before a band's first record enters the stream is used for that
+       band.
    * - Chunk without a credit
      - Dropped, ``SEP_STATUS.OVERFLOW``.
    * - Beat into a half that holds an unwritten line of another segment
@@ -856,5 +882,6 @@ Requests that meet
      - The finished lines are written, the rest are dropped.
    * - Two responses with errors for one separation
      - ``AXI_ERROR`` stays set.
-   * - Write 1 to clear a ``SEP_STATUS`` bit in the cycle its event occurs
+   * - Write 1 to clear a ``SEP_STATUS`` or lane ``STATUS`` bit in the
+       cycle its event occurs
      - The event wins, and the bit stays set.

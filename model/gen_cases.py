@@ -373,7 +373,7 @@ def trimmed(separations, full_tables):
             for separation in separations]
 
 
-def write_top_case(name, separations, full_tables=()):
+def write_top_case(name, separations, full_tables=(), irq_enable=0):
     result = top.run_top(separations)
     smallest = top.run_top(separations, SMALLEST_HUFF_SYMBOLS)
     assert smallest.bursts == result.bursts, name
@@ -386,7 +386,7 @@ def write_top_case(name, separations, full_tables=()):
 
     folder = CASES / name
     folder.mkdir(parents=True)
-    write_hex(folder / "apb.hex", [address << 32 | data for address, data in top.apb_writes(separations)], 12)
+    write_hex(folder / "apb.hex", [address << 32 | data for address, data in top.apb_writes(separations, irq_enable)], 12)
     beats = [tdest << 145 | tlast << 144 | tkeep << 128 | tdata
              for tdest, tlast, tkeep, tdata in top.stream_beats(separations)]
     write_hex(folder / "stream.hex", beats, 37)
@@ -546,6 +546,44 @@ def top_workload_case():
     write_top_case(name, separations)
 
 
+def top_abandon_case():
+    # Separation 1 starts with a record whose marker is wrong, so its lane sends an
+    # abandon beat while no band is open, then a band of one tile
+    name = "top_abandon"
+    table_set = tables(SCALES[1])
+    records = Records(table_set, case_generator("%s_1" % name))
+    records.image("flat", lane.Header(0, True, False, 6, 3, 0))
+    records.words[0] ^= 0x0040 << 48
+    for word in records.words:
+        parsed = lane.parse_header(word)
+        assert parsed is None or not parsed.band_first
+    records.band(("gradient",), 6, 3, [1])
+    broken = top.Separation(index=1, tables=table_set, words=records.words, offset=12, background=0x66,
+                            base=0x1000_0000 + 0x0020_0000, pitch=pitch_for(12, 6), band=3)
+
+    # Run a clean band beside it
+    clean = top_separation(name, 3, SCALES[3], 20, 0x99, 8, ((("edge", "flat"), 2, 8, [2, 3]),))
+    write_top_case(name, [broken, clean], irq_enable=0b0010)
+
+
+def top_restart_case():
+    # Separation 0 starts a band of two tiles without BAND_LAST, then a band of one
+    # tile, whose BAND_FIRST abandons the first band. At offset 0 the first band's
+    # second tile finishes segment 0 and leaves segment 1 unfinished.
+    name = "top_restart"
+    table_set = tables(SCALES[0])
+    records = Records(table_set, case_generator("%s_0" % name))
+    records.image("gradient", lane.Header(0, True, False, 1, 4, 0))
+    records.image("text", lane.Header(1, False, False, 2, 4, 0))
+    records.band(("edge",), 5, 5, [2])
+    restarted = top.Separation(index=0, tables=table_set, words=records.words, offset=0, background=0x3C,
+                               base=0x1000_0000, pitch=pitch_for(0, 5), band=4)
+
+    # Run a clean band beside it
+    clean = top_separation(name, 2, SCALES[2], 16, 0xA5, 1, ((("flat", "gradient"), 4, 1, [3, 0]),))
+    write_top_case(name, [restarted, clean], irq_enable=0b0001)
+
+
 def main():
     if CASES.exists():
         shutil.rmtree(CASES)
@@ -570,6 +608,8 @@ def main():
     top_keep_case()
     top_control_case()
     top_workload_case()
+    top_abandon_case()
+    top_restart_case()
 
 
 if __name__ == "__main__":

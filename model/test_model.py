@@ -253,6 +253,45 @@ def check_errors():
     assert len(result.beats()) == 129
 
 
+def check_abandon_outcomes():
+    table_set = standard_tables()
+    generator = numpy.random.default_rng(11)
+    pitch = 512
+
+    def record(kind, rotation, band_first, band_last, column, band):
+        pixels = images.tile(kind, generator)
+        tokens = encoder.image_tokens(pixels, table_set)[1]
+        header = lane.Header(rotation, band_first, band_last, column, band, 0)
+        return encoder.record(header, encoder.payload_words(encoder.token_bits(tokens, table_set)))
+
+    def run(words):
+        separation = top.Separation(index=2, tables=table_set, words=words, offset=0, background=0x21,
+                                    base=0x8000, pitch=pitch, band=6)
+        return top.run_top([separation])
+
+    # Abandon beat with no band open: counted and reported, and the next band is whole
+    alone = record("gradient", 1, True, True, 3, 6)
+    bad = record("flat", 0, True, False, 2, 6)
+    bad[0] ^= 1 << 52
+    clean = run(alone)
+    result = run(bad + alone)
+    assert result.bursts == clean.bursts
+    assert result.status[2] == top.HEADER_ERROR | top.ABANDONED
+    assert result.abandoned[2] == 1
+    print("    abandon with no band open: SEP_STATUS %02X, SEP_ABANDONED %d" % (result.status[2], result.abandoned[2]))
+
+    # Band start inside an open band: the open band's finished segment 0 stays, its segment 1 is dropped
+    first = record("text", 0, True, False, 1, 6) + record("edge", 1, False, False, 2, 6)
+    result = run(first + alone)
+    segments = {(address - 0x8000) % pitch // 64 for address in result.bursts}
+    assert segments == {0, 1}
+    assert len(result.bursts) == 64
+    assert {address: data for address, data in result.bursts.items() if (address - 0x8000) % pitch // 64 == 1} == clean.bursts
+    assert result.status[2] == top.ABANDONED
+    assert result.abandoned[2] == 1
+    print("    band start inside an open band: SEP_STATUS %02X, SEP_ABANDONED %d" % (result.status[2], result.abandoned[2]))
+
+
 CHECKS = (
     ("transform constants and zigzag", check_constants),
     ("known-answer block at 0 and 90 degrees", check_known_block),
@@ -262,6 +301,7 @@ CHECKS = (
     ("round trip with a corrupted table fails", check_corrupted_table_fails),
     ("band placement against a band image", check_band_placement),
     ("decode and header errors", check_errors),
+    ("abandons with no band open and inside an open band", check_abandon_outcomes),
 )
 
 

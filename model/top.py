@@ -17,6 +17,7 @@ SEP_BAND = 0x0114
 SEP_STRIDE = 0x40
 LANE_WINDOW = 0x8000
 LANE_WINDOW_STRIDE = 0x1000
+IRQ_ENABLE = 0x0014
 
 # Status bits
 DECODE_ERROR = 1 << 0
@@ -50,9 +51,11 @@ class Separation:
     chunks: tuple = (FULL,)
 
 
-def apb_writes(separations):
+def apb_writes(separations, irq_enable=0):
     """Return the APB writes (byte address, data) that set up every separation."""
     writes = []
+    if irq_enable:
+        writes.append((IRQ_ENABLE, irq_enable))
     for separation in separations:
         window = LANE_WINDOW + LANE_WINDOW_STRIDE * separation.index
         for address, data in separation.tables.register_writes():
@@ -134,10 +137,12 @@ class BandWriter:
             self.open = False
 
     def _abandon(self):
+        # Count an abandon with no band open too, since its band was lost before its first tile
         self.open = False
         self.abandoned += 1
 
     def _open(self, header):
+        # Abandon an open band first, keeping the lines that it has finished
         if self.open:
             self._abandon()
         band = header.band & 0xF

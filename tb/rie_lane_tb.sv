@@ -12,6 +12,9 @@ module rie_lane_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int PROGRESS_LIMIT = 6000;
   localparam int TAIL_CYCLES = 300;
+  localparam int HEADER_IDLE_EDGES = 3;
+  localparam int READY_PERIOD = 3000;
+  localparam int READY_OPEN = 500;
   localparam logic [63:0] BLANK_ROW = 64'h8080_8080_8080_8080;
   localparam string CASE_FILES [4] = '{"words.hex", "beats.hex", "cfg.hex", "expect.hex"};
   localparam logic [9:0] UNMAPPED [19] = '{10'h002, 10'h003, 10'h005, 10'h021, 10'h03F, 10'h0A0, 10'h0AF, 10'h0C0,
@@ -144,6 +147,8 @@ module rie_lane_tb;
   int ready_low_cycles = 0;
   int valid_gap = 0;
   int offered_index = -1;
+  bit ready_window = 1'b0;
+  longint ready_origin = 0;
 
   // Monitor state
   longint cycle = 0;
@@ -166,6 +171,19 @@ module rie_lane_tb;
   logic last_pix_first = 1'b0;
   logic last_pix_last = 1'b0;
   bit last_link_live = 1'b0;
+
+  // Items in flight for the idle check
+  // An item is a tile or an abandon beat. It is in flight from the edge that
+  // takes its first word until its last beat, and the lane is given three
+  // edges to report a header word that it has taken.
+  bit item_start [0:MAX_WORDS-1];
+  bit idle_watch = 1'b0;
+  int items_open = 0;
+  longint items_since = 0;
+  int idle_cycles = 0;
+  int idle_items = 0;
+  longint idle_start = 0;
+  int idle_runs = 0;
 
   // Register requests
   localparam logic [1:0] ACCEPT = 2'd0;
@@ -231,6 +249,16 @@ module rie_lane_tb;
   // Count one passed check
   function automatic void pass();
     checks++;
+  endfunction
+
+  // Report a run of cycles in which status_idle was 1 with items in flight
+  function automatic void end_idle_run();
+    if (idle_cycles > 0) begin
+      fail($sformatf("status_idle was 1 for %0d cycles from cycle %0d while %0d items were in flight", idle_cycles,
+                     idle_start, idle_items));
+      idle_runs++;
+    end
+    idle_cycles = 0;
   endfunction
 
   // Draw a random word
@@ -322,8 +350,24 @@ module rie_lane_tb;
           fail("pixel beat changed while waiting for pix_ready");
       end
 
+      // Check status_idle while items are in flight
+      if (idle_watch && items_open > 0 && cycle - items_since >= HEADER_IDLE_EDGES && status_idle) begin
+        if (idle_cycles == 0) begin
+          idle_start = cycle;
+          idle_items = items_open;
+        end
+        idle_cycles = idle_cycles + 1;
+      end else begin
+        end_idle_run();
+      end
+
       // Take a record word
       if (tile_valid && tile_ready) begin
+        if (idle_watch && words_taken < source_count && item_start[words_taken]) begin
+          if (items_open == 0)
+            items_since = cycle;
+          items_open = items_open + 1;
+        end
         if (disabled_edges >= 3)
           fail("record word taken while cfg_enable is 0");
         if (words_taken >= source_count)
@@ -349,6 +393,8 @@ module rie_lane_tb;
         end
         beats_taken = beats_taken + 1;
         last_progress = cycle;
+        if (idle_watch && pix_last && items_open > 0)
+          items_open = items_open - 1;
 
         // Time the blocks
         if (pix_first && pix_last) begin
@@ -482,6 +528,8 @@ module rie_lane_tb;
     end
     ready_run--;
     pix_ready = !(stall_mode && ready_low);
+    if (ready_window)
+      pix_ready = (cycle - ready_origin) % READY_PERIOD >= READY_PERIOD - READY_OPEN;
 
     // Judge the answered request
     if (request_busy && cfg_done) begin
@@ -684,7 +732,9 @@ module rie_lane_tb;
   task automatic load_case(string name, output bit loaded);
     string folder;
     int handle;
+    int errors_before;
     loaded = 1'b0;
+    errors_before = errors;
     folder = {"tests/cases/", name, "/"};
     $display("loading case %s", folder);
     foreach (case_words[i])
@@ -729,7 +779,7 @@ module rie_lane_tb;
     $display("  %0d words, %0d beats, %0d register writes, %0d tiles (%0d dense), %0d decode and %0d header errors expected",
              case_word_count, case_beat_count, case_cfg_count, case_tiles, case_dense_tiles,
              case_decode_errors, case_header_errors);
-    loaded = errors == 0;
+    loaded = errors == errors_before;
   endtask
 
   // Hold the lane in reset
@@ -821,6 +871,8 @@ module rie_lane_tb;
     longint budget;
     start = cycle;
     budget = 4000 + 64'(source_count) * 8 + 64'(expected_count) * 24;
+    if (ready_window)
+      budget = budget * READY_PERIOD / READY_OPEN;
     while (beats_taken < expected_count || words_taken < source_count) begin
       tick();
       if (traffic && cycle % 29 == 0)
@@ -1959,6 +2011,174 @@ module rie_lane_tb;
     drain();
   endtask
 
+  // Hold rst_n low for a number of rising edges and raise it just after the last
+  // The driver sends nothing in the last reset cycle, so a queued request goes out in the first cycle after.
+  task automatic reset_after_edge(int edges);
+    @(negedge clk);
+    rst_n = 1'b0;
+    cfg_enable = 1'b0;
+    repeat (edges - 1) @(posedge clk);
+    reset_ending = 1'b1;
+    @(posedge clk);
+    #(period_ns / 20.0);
+    rst_n = 1'b1;
+    reset_ending = 1'b0;
+  endtask
+
+  // Send a request in the first cycle after rst_n rises
+  task automatic run_first_request();
+    logic [31:0] first_value;
+    stall_mode = 1'b0;
+    clear_stream();
+    $display("checking a request in the first cycle after rst_n rises");
+    for (int edges = 3; edges <= 6; edges++) begin
+      $display("  rst_n low for %0d cycles, then a read of PARAM", edges);
+      cfg_result = 32'h0;
+      fetch(PARAM);
+      reset_after_edge(edges);
+      drain();
+      first_value = fetched;
+      fetch(PARAM);
+      drain();
+      $display("  PARAM read %08h in the first cycle after reset and %08h after it", first_value, fetched);
+      if (first_value !== fetched || fetched[31:8] != 0 || fetched[7:0] < 96 || fetched[7:0] > 176)
+        fail($sformatf("PARAM read %08h in the first cycle after reset, expected HUFF_SYMBOLS (%08h)", first_value, fetched));
+      else
+        pass();
+    end
+
+    // Write a table entry in the first cycle, then read STATUS in the first cycle
+    $display("  rst_n low for 4 cycles, then a write of QUANT[9]");
+    write_ok(QUANT + 10'd9, 32'h5A);
+    reset_after_edge(4);
+    drain();
+    read_check(QUANT + 10'd9, 32'h5A);
+    drain();
+    $display("  rst_n low for 5 cycles, then a read of STATUS");
+    read_check(STATUS, 32'h8);
+    reset_after_edge(5);
+    drain();
+  endtask
+
+  // Mark the first word of each item and start the idle check
+  task automatic watch_items(int starts[$]);
+    foreach (item_start[i])
+      item_start[i] = 1'b0;
+    foreach (starts[i])
+      item_start[starts[i]] = 1'b1;
+    items_open = 0;
+    idle_cycles = 0;
+    idle_runs = 0;
+    idle_watch = 1'b1;
+  endtask
+
+  // Stop the idle check and report it
+  task automatic end_watch(string what);
+    end_idle_run();
+    idle_watch = 1'b0;
+    if (items_open != 0)
+      fail($sformatf("%s: %0d items still in flight", what, items_open));
+    else if (idle_runs == 0)
+      pass();
+    $display("  %s: status_idle was 1 with items in flight in %0d runs of cycles", what, idle_runs);
+  endtask
+
+  // Give the word count of the record that starts at a case word
+  function automatic int record_words(int first);
+    return 1 + int'(case_words[first + 1][11:0]);
+  endfunction
+
+  // Add the case's words and beats of one record
+  function automatic void add_case_record(int first_word, int first_beat);
+    for (int i = 0; i < record_words(first_word); i++)
+      add_word(case_words[first_word + i + 1]);
+    for (int i = 0; i < 128; i++)
+      expected_beats[expected_count + i] = case_beats[first_beat + i + 1];
+    expected_count += 128;
+  endfunction
+
+  // Check status_idle across the hand-over of a decoded tile to the back end
+  task automatic run_idle_handover(string name);
+    bit loaded;
+    int starts[$];
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    stall_mode = 1'b0;
+    clear_stream();
+    $display("resetting the lane");
+    reset_lane(10);
+    load_tables();
+    cfg_enable = 1'b1;
+    repeat (IDLE_LIMIT) tick();
+
+    // Send one band-start tile
+    $display("checking status_idle from the header to the last beat of one tile");
+    clear_stream();
+    add_case_record(0, 0);
+    starts.push_back(0);
+    watch_items(starts);
+    sending = 1'b1;
+    wait_stream("one tile", 1'b0);
+    end_watch("one tile");
+
+    // Send the whole band, whose later headers arrive while earlier tiles are in flight
+    $display("checking status_idle from the first header to the last beat of %s", name);
+    stream_case();
+    starts.delete();
+    for (int word = 0; word < case_word_count; word += record_words(word))
+      starts.push_back(word);
+    watch_items(starts);
+    wait_stream(name, 1'b0);
+    end_watch(name);
+    check_case_counts(name);
+  endtask
+
+  // Check status_idle while a tile, an abandon beat and two tiles wait for pix_ready
+  task automatic run_idle_backlog(string name);
+    bit loaded;
+    int starts[$];
+    int second;
+    logic [63:0] bad_word;
+    load_case(name, loaded);
+    if (!loaded)
+      return;
+    stall_mode = 1'b0;
+    clear_stream();
+    $display("resetting the lane");
+    reset_lane(10);
+    load_tables();
+    cfg_enable = 1'b1;
+    repeat (IDLE_LIMIT) tick();
+
+    // Build a band start, a word with a wrong marker, a band start and the band's next tile
+    $display("checking status_idle with pix_ready 1 only in the last %0d of every %0d cycles", READY_OPEN, READY_PERIOD);
+    clear_stream();
+    add_case_record(0, 0);
+    starts.push_back(0);
+    bad_word = case_words[1] ^ (64'h1 << 56);
+    starts.push_back(source_count);
+    add_word(bad_word);
+    add_beat(1'b1, 1'b1, 16'h0, 64'h0);
+    starts.push_back(source_count);
+    add_case_record(0, 0);
+    second = record_words(0);
+    starts.push_back(source_count);
+    add_case_record(second, 128);
+    $display("  %0d words and %0d beats, the abandon beat second", source_count, expected_count);
+    watch_items(starts);
+    ready_origin = cycle;
+    ready_window = 1'b1;
+    sending = 1'b1;
+    wait_stream("tile, abandon beat and two tiles", 1'b0);
+    ready_window = 1'b0;
+    end_watch("tile, abandon beat and two tiles");
+    if (decode_pulses != 0 || header_pulses != 1)
+      fail($sformatf("%0d decode and %0d header error pulses, expected 0 and 1", decode_pulses, header_pulses));
+    else
+      pass();
+  endtask
+
   // Run the register test
   task automatic run_config(string name);
     int symbols;
@@ -1987,21 +2207,75 @@ module rie_lane_tb;
     check_reset(name, 20 + int'(random32() % 40), 1'b1);
   endtask
 
-  // Choose the run
-  initial begin
-    int hash;
+  // Run one named test
+  task automatic run_test(string name);
     string case_name;
     bit stalls;
     bit timing;
+    case_name = "";
+    stalls = 1'b0;
+    timing = 1'b0;
+    case (name)
+      "rot0", "rot90", "rot180", "rot270", "zeroruns", "errors", "dense", "alternate": begin
+        case_name = {"lane_", name};
+        timing = name == "dense" || name == "alternate";
+      end
+      "stalls", "workload": begin
+        case_name = "lane_workload";
+        stalls = name == "stalls";
+        timing = name == "workload";
+      end
+      "config":
+        case_name = "lane_rot90";
+      "idle_handover", "idle_backlog":
+        case_name = "lane_rot0";
+      "tables", "first_request":
+        case_name = name;
+      default:
+        fail({"unknown test ", name});
+    endcase
+    if (name == "config")
+      run_config(case_name);
+    else if (name == "tables")
+      run_tables();
+    else if (name == "first_request")
+      run_first_request();
+    else if (name == "idle_handover")
+      run_idle_handover(case_name);
+    else if (name == "idle_backlog")
+      run_idle_backlog(case_name);
+    else if (case_name != "")
+      run_case(case_name, stalls, timing);
+
+    // Follow the errors with tables that are not canonical
+    if (name == "errors")
+      run_case("lane_noncanonical", 1'b0, 1'b0);
+  endtask
+
+  // Choose the runs
+  // +test takes one name or several separated by commas, which run in turn, each from its own reset.
+  initial begin
+    int hash;
+    string names [$];
+    int from;
     // Set the transform sizes at run time, so that Verilator keeps their loops rolled
     points = 8;
     tile_blocks = 16;
 
     if (!$value$plusargs("test=%s", test))
       test = "rot0";
+    from = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    // Seed from the first name, so that a test keeps its stimulus when others follow it
     hash = 17;
-    for (int i = 0; i < test.len(); i++)
-      hash = hash * 31 + test[i];
+    for (int i = 0; i < names[0].len(); i++)
+      hash = hash * 31 + names[0][i];
     seed = hash & 32'h7FFF_FFFF;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'(seed) ^ 32'h9E37_79B9;
@@ -2009,36 +2283,11 @@ module rie_lane_tb;
       random_state = 32'h1;
     $display("lane bench: test %s, seed %0d, clock %0.3f ns", test, seed, period_ns);
 
-    case_name = "";
-    stalls = 1'b0;
-    timing = 1'b0;
-    case (test)
-      "rot0", "rot90", "rot180", "rot270", "zeroruns", "errors", "dense", "alternate": begin
-        case_name = {"lane_", test};
-        timing = test == "dense" || test == "alternate";
-      end
-      "stalls", "workload": begin
-        case_name = "lane_workload";
-        stalls = test == "stalls";
-        timing = test == "workload";
-      end
-      "config":
-        case_name = "lane_rot90";
-      "tables":
-        case_name = "tables";
-      default:
-        fail({"unknown test ", test});
-    endcase
-    if (test == "config")
-      run_config(case_name);
-    else if (test == "tables")
-      run_tables();
-    else if (case_name != "")
-      run_case(case_name, stalls, timing);
-
-    // Follow the errors with tables that are not canonical
-    if (test == "errors")
-      run_case("lane_noncanonical", 1'b0, 1'b0);
+    foreach (names[i]) begin
+      if (names.size() > 1)
+        $display("running test %s", names[i]);
+      run_test(names[i]);
+    end
     finish_bench();
   end
 

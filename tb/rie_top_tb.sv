@@ -660,6 +660,7 @@ module rie_top_tb;
             rst_n = 1'b1;
             wait_core_up();
         end
+        irq_mode = 0;
     endtask
 
     task automatic wait_core_up();
@@ -1221,6 +1222,17 @@ module rie_top_tb;
         repeat (80) @(posedge clk);
     endtask
 
+    // Abandon reported for one separation, as the case's status and count give it
+    // The case must hold the values that the interface specification states,
+    // so that a regenerated case cannot weaken the test.
+    task automatic test_abandon(int k, logic [31:0] status, string what);
+        step($sformatf("%s in separation %0d: expecting SEP_STATUS %h, SEP_ABANDONED 1 and irq", what, k, status));
+        expect_true(expected_status[k] == status && expected_abandoned[k] == 1 && irq_enable_value[k],
+                    $sformatf("case top_%s gives SEP_STATUS %h, SEP_ABANDONED %0d and IRQ_ENABLE %b for separation %0d",
+                              case_name, expected_status[k], expected_abandoned[k], irq_enable_value, k));
+        test_plain();
+    endtask
+
     // Sustained workload with credits on a 12-cycle round trip
     task automatic test_workload();
         test_plain();
@@ -1623,28 +1635,18 @@ module rie_top_tb;
         $finish;
     endtask
 
-    // Run the test named by +test
-    initial begin
-        rst_n = 1'b0;
-        presetn = 1'b0;
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
-        apb_pwrite = 1'b0;
-        apb_paddr = '0;
-        apb_pwdata = '0;
-        apb_pstrb = '0;
-        apb_pprot = '0;
-        scan_en = 1'b0;
-        test_mode = 1'b0;
-        scan_in = '0;
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "basic";
+    // Run one named test
+    task automatic run_test(string name);
+        test_name = name;
         case (test_name)
-            "offset10", "offset16", "offset28", "lastseg", "errors", "tkeep", "workload": case_name = test_name;
+            "offset10", "offset16", "offset28", "lastseg", "errors", "tkeep", "workload", "abandon", "restart": case_name = test_name;
             "axi", "core_reset", "apb_reset": case_name = "control";
             default: case_name = "basic";
         endcase
         step($sformatf("test %s on case top_%s, clk period %0.3f ns", test_name, case_name, clk_period));
+
+        // Leave irq unchecked until the reset, since a test before may have left it set
+        irq_mode = 2;
         load_case();
         case (test_name)
             "basic": begin
@@ -1698,8 +1700,48 @@ module rie_top_tb;
                 configure(12, 0, 0, 10, 2, 12);
                 test_workload();
             end
+            "abandon": begin
+                configure(12, 0, 0, 10, 2, 13);
+                test_abandon(1, 32'h12, "abandon beat with no band open");
+            end
+            "restart": begin
+                configure(12, 0, 0, 10, 2, 14);
+                test_abandon(0, 32'h10, "band start inside an open band");
+            end
             default: report($sformatf("unknown test %s", test_name));
         endcase
+    endtask
+
+    // Run the tests named by +test
+    // +test takes one name or several separated by commas, which run in turn, each from its own reset.
+    initial begin
+        string tests;
+        string names [$];
+        int from;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = '0;
+        apb_pwdata = '0;
+        apb_pstrb = '0;
+        apb_pprot = '0;
+        scan_en = 1'b0;
+        test_mode = 1'b0;
+        scan_in = '0;
+        if (!$value$plusargs("test=%s", tests))
+            tests = "basic";
+        from = 0;
+        for (int i = 0; i <= tests.len(); i++) begin
+            if (i == tests.len() || tests[i] == ",") begin
+                names.push_back(tests.substr(from, i - 1));
+                from = i + 1;
+            end
+        end
+        foreach (names[i])
+            run_test(names[i]);
+        test_name = tests;
         finish_run();
     end
 
