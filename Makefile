@@ -96,6 +96,9 @@ $(LANE)/5_5_eco.odb: $(LANE)/5_4_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 $(LANE)/5_6_eco.odb: $(LANE)/5_5_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 	$(call lane_eco,5_5_eco,5_6_eco)
 
+$(LANE)/5_7_eco.odb: $(LANE)/5_6_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
+	$(call lane_eco,5_6_eco,5_7_eco)
+
 lane-final: $(LANE)/6_final.odb
 
 $(LANE)/6_final.odb: $(LANE)/$(LANE_ECO_LAST).odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl

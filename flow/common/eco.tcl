@@ -32,7 +32,11 @@ proc eco_repair {reports stage spef {edits {}}} {
   global_route -start_incremental
   eval $edits
   repair_design -cap_margin 20 -slew_margin 10
-  repair_timing -setup -max_passes 10 -repair_tns 50
+
+  # Keep buffers in
+  # The unbuffer move stops the incremental global route (GRT-0703), as
+  # remove_buffers does, so loop buffers are taken out by the edits.
+  repair_timing -setup -max_passes 10 -repair_tns 50 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.02
 
   # Legalize only the new and resized cells
