@@ -2013,10 +2013,10 @@ module rie_lane_tb;
 
   // Hold rst_n low for a number of rising edges and raise it just after the last
   // The driver sends nothing in the last reset cycle, so a queued request goes out in the first cycle after.
-  task automatic reset_after_edge(int edges);
+  task automatic reset_after_edge(int edges, bit enable = 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
-    cfg_enable = 1'b0;
+    cfg_enable = enable;
     repeat (edges - 1) @(posedge clk);
     reset_ending = 1'b1;
     @(posedge clk);
@@ -2058,6 +2058,18 @@ module rie_lane_tb;
     read_check(STATUS, 32'h8);
     reset_after_edge(5);
     drain();
+
+    // Write a table entry in the first cycle with cfg_enable at 1 from reset
+    for (int edges = 3; edges <= 6; edges++) begin
+      logic [9:0] address;
+      address = edges % 2 == 1 ? SYMBOL + 10'(edges) : QUANT + 10'(edges);
+      $display("  rst_n low for %0d cycles with cfg_enable at 1, then a write of %03h", edges, address);
+      write_refused(address, 32'hA5);
+      reset_after_edge(edges, 1'b1);
+      drain();
+      read_check(address, 32'h0);
+      drain();
+    end
   endtask
 
   // Mark the first word of each item and start the idle check

@@ -88,21 +88,15 @@ module lane_regs #(
     logic [7:0]  answer_quant;
 
     // Register the request and the enable at the boundary
-    // The request has the port's reset, so that a request in the first
-    // cycle after the port's reset ends is taken while the lane's own reset
-    // is still held for one more edge.
+    // Both have the port's reset, so that a request or an enable in the
+    // first cycle after the port's reset ends is taken while the lane's own
+    // reset is still held for one more edge.
     always_ff @(posedge clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
             request <= 1'b0;
-        end else begin
-            request <= cfg_req;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             lane_enable <= 1'b0;
         end else begin
+            request <= cfg_req;
             lane_enable <= cfg_enable;
         end
     end
