@@ -337,3 +337,12 @@ Runs
      - 0
      - 0 router markers; sign-off DRC not run
      - 9,444,235 with macros, 39%
+   * - :doc:`lane_ninth_route`
+     - lane
+     - RTL of 24ae9df (port-level mends); change passes keep buffers in; synthesis to GDS, whole sign-off (SIGNOFF FAIL on slack)
+     - -0.083 (sign-off, slow, extracted)
+     - -0.490
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC passes in the record
+     - 1,139,661 with macros, 60%
