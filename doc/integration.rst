@@ -12,10 +12,12 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-The design is not signed off yet as a whole; the lane is. The clock
-figures below come from the top's twelfth route, built on the eighth
-lane route (``runs/rie_top_twelfth_route.rst``), and other figures from
-the runs named beside them, some of them earlier routes. Every open item
+The design is not signed off. The lane's figures below come from its
+ninth route (``runs/lane_ninth_route.rst``), and the top's clock figures
+from the top's twelfth route, built on the eighth lane route and the RTL
+before the port-level mends (``runs/rie_top_twelfth_route.rst``); other
+figures come from the runs named beside them, some of them earlier
+routes. Every open item
 is listed at the end.
 
 Hand-off views
@@ -172,9 +174,9 @@ SDC works it out at each corner from the layout.
      - ``runs/rie_top_twelfth_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
-     - 1.771 ns, skew 0.361 ns
-     - 0.757 ns, skew 0.156 ns
-     - ``runs/lane_eighth_route.rst``
+     - 2.058 ns, skew 0.632 ns
+     - 0.852 ns, skew 0.230 ns
+     - ``runs/lane_ninth_route.rst``
 
 ``pclk`` is asynchronous to ``clk``, and no phase relation is needed. The
 APB accesses cross through a four-phase request and acknowledge pair with
@@ -419,6 +421,17 @@ table, or were never measured.
    * - Item
      - Figure
      - Run
+   * - Lane setup
+     - -0.083 ns at the slow corner on 9 endpoints of the symbol loop, TNS
+       -0.490 ns
+     - ``runs/lane_ninth_route.rst``
+   * - Lane clock tree at the slow corner
+     - insertion 2.058 ns against 2.0 ns and skew 0.632 ns against 0.4 ns
+       (plan)
+     - ``runs/lane_ninth_route.rst``
+   * - Top on the present RTL
+     - not built to sign-off on the ninth lane
+     - 
    * - Top clock-pin slew at the typical corner
      - 182 ps against 150 ps on one register, ``u_regs/gen_lane[0].data_value[27]``
      - ``runs/rie_top_twelfth_route.rst``
@@ -440,9 +453,9 @@ table, or were never measured.
        cells), and the lane's density was not checked
      - ``runs/lane_fifth_route.rst``
    * - Power
-     - 298.1 mW for the top (eleventh route) and 62.83 mW a lane (eighth
+     - 298.1 mW for the top (eleventh route) and 63.17 mW a lane (ninth
        lane route), estimates at the typical corner
-     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_eighth_route.rst``
+     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_ninth_route.rst``
    * - Scan fault coverage
      - not measured. 12,192 flops and the 16 SRAMs are outside the chains
      -
