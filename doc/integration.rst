@@ -430,8 +430,8 @@ table, or were never measured.
        (plan)
      - ``runs/lane_ninth_route.rst``
    * - Top on the present RTL
-     - not built to sign-off on the ninth lane
-     - 
+     - built through detailed routing on the ninth lane, not yet signed off
+     - ``runs/rie_top_thirteenth_route.rst``
    * - Top clock-pin slew at the typical corner
      - 182 ps against 150 ps on one register, ``u_regs/gen_lane[0].data_value[27]``
      - ``runs/rie_top_twelfth_route.rst``

@@ -346,3 +346,12 @@ Runs
      - 0
      - 0 router markers; DRC passes in the record
      - 1,139,661 with macros, 60%
+   * - :doc:`rie_top_thirteenth_route`
+     - top
+     - ninth lane, RTL of 24ae9df; synthesis through detailed routing (not finished)
+     - +0.11 (global route, slow, estimate)
+     - 0
+     - +0.08 (global route, fast, estimate)
+     - 0
+     - 0 router violations after the first detailed route
+     - not measured
