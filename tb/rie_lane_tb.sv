@@ -2109,10 +2109,8 @@ module rie_lane_tb;
     expected_count += 128;
   endfunction
 
-  // Check status_idle across the hand-over of a decoded tile to the back end
-  task automatic run_idle_handover(string name);
-    bit loaded;
-    int starts[$];
+  // Load a case and enable the lane on its tables from reset
+  task automatic enable_on_case(string name, output bit loaded);
     load_case(name, loaded);
     if (!loaded)
       return;
@@ -2123,6 +2121,15 @@ module rie_lane_tb;
     load_tables();
     cfg_enable = 1'b1;
     repeat (IDLE_LIMIT) tick();
+  endtask
+
+  // Check status_idle across the hand-over of a decoded tile to the back end
+  task automatic run_idle_handover(string name);
+    bit loaded;
+    int starts[$];
+    enable_on_case(name, loaded);
+    if (!loaded)
+      return;
 
     // Send one band-start tile
     $display("checking status_idle from the header to the last beat of one tile");
@@ -2152,16 +2159,9 @@ module rie_lane_tb;
     int starts[$];
     int second;
     logic [63:0] bad_word;
-    load_case(name, loaded);
+    enable_on_case(name, loaded);
     if (!loaded)
       return;
-    stall_mode = 1'b0;
-    clear_stream();
-    $display("resetting the lane");
-    reset_lane(10);
-    load_tables();
-    cfg_enable = 1'b1;
-    repeat (IDLE_LIMIT) tick();
 
     // Build a band start, a word with a wrong marker, a band start and the band's next tile
     $display("checking status_idle with pix_ready 1 only in the last %0d of every %0d cycles", READY_OPEN, READY_PERIOD);
