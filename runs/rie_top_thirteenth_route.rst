@@ -42,3 +42,6 @@ The final stage, the GDS, the top's sign-off run (whole or timing checks
 with levels) and the project's flat timing and clock checks on this
 route. Until they run, the top's sign-off figures in the README are the
 twelfth route's, on the RTL before the mends.
+
+.. image:: rie_top_thirteenth_grt.png
+   :alt: The top of the thirteenth route at global routing
