@@ -99,10 +99,18 @@ $(LANE)/5_6_eco.odb: $(LANE)/5_5_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 $(LANE)/5_7_eco.odb: $(LANE)/5_6_eco.odb $(STAGE_SCRIPTS) $(ECO_SCRIPTS)
 	$(call lane_eco,5_6_eco,5_7_eco)
 
+# Delay the symbol loop's window clock on the routed database
+# The stage puts two buffers ahead of the window registers' leaf buffers and
+# routes the changed nets again (flow/rie_lane/loop_clock.tcl).
+LANE_FINAL_FROM := 5_7_clock
+
+$(LANE)/5_7_clock.odb: $(LANE)/$(LANE_ECO_LAST).odb $(STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/common/eco.tcl flow/rie_lane/loop_clock.tcl
+	$(call lane_stage,loop_clock,CLOCK_FROM=$(LANE_ECO_LAST) CLOCK_TO=5_7_clock)
+
 lane-final: $(LANE)/6_final.odb
 
-$(LANE)/6_final.odb: $(LANE)/$(LANE_ECO_LAST).odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
-	$(call lane_stage,final,FINAL_FROM=$(LANE_ECO_LAST))
+$(LANE)/6_final.odb: $(LANE)/$(LANE_FINAL_FROM).odb $(STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_lane/final.tcl
+	$(call lane_stage,final,FINAL_FROM=$(LANE_FINAL_FROM))
 
 # Lane GDS
 # KLayout finds the LEFs from the DEF's folder, so the technology file is

@@ -346,6 +346,15 @@ Runs
      - 0
      - 0 router markers; DRC passes in the record
      - 1,139,661 with macros, 60%
+   * - :doc:`lane_tenth_route`
+     - lane
+     - ninth route plus the loop clock stage (two buffers delay the window registers' clock); whole sign-off (SIGNOFF PASS)
+     - +0.045 (sign-off, slow, extracted)
+     - 0
+     - +0.036 (sign-off, fast)
+     - 0
+     - 0 router markers; DRC passes in the record
+     - 1,139,690 with macros, 60%
    * - :doc:`rie_top_thirteenth_route`
      - top
      - ninth lane, RTL of 24ae9df; synthesis through detailed routing (not finished)

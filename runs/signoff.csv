@@ -1,17 +1,17 @@
 name,figure,value
 rie_lane,bench_block_cycles,64
-rie_lane,cell_area_um2,980221
+rie_lane,cell_area_um2,980250
 rie_lane,core_area_um2,1.89631e+06
 rie_lane,die_area_um2,1.94369e+06
 rie_lane,excepted_endpoints,0
 rie_lane,exceptions,4
 rie_lane,hold_slack_ns,0.036169
 rie_lane,period_ns,8.474
-rie_lane,power_mw,63.1666
-rie_lane,setup_slack_ns,-0.082684
+rie_lane,power_mw,63.1776
+rie_lane,setup_slack_ns,0.044714
 rie_lane,synth_cells,47077
 rie_lane,timed_endpoints,33840
-rie_lane,wire_length_um,2.85865e+06
+rie_lane,wire_length_um,2.85869e+06
 rie_top,bench_block_cycles,66
 rie_top,cell_area_um2,1.01459e+06
 rie_top,core_area_um2,2.41215e+07
