@@ -31,8 +31,8 @@ flat-timing:
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    case $$corner in slow) spef=$(SPEF_NAME_slow);; fast) spef=$(SPEF_NAME_fast);; esac; \
-	    MODE=$$mode CORNER=$$corner TOP=rie_top LANES="$(LANES)" \
+	    case $$corner in slow) spef=$(SPEF_NAME_slow) lib="$(SLOW_LIB_FILES)";; fast) spef=$(SPEF_NAME_fast) lib="$(FAST_LIB_FILES)";; esac; \
+	    MODE=$$mode CORNER=$$corner LIBERTY="$$lib" TOP=rie_top LANES="$(LANES)" \
 	      TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
 	      TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$$spef.spef \
 	      SDC=flow/rie_top/$$mode.sdc \
@@ -48,14 +48,14 @@ clock-tree:
 	mkdir -p $(CHECKS)
 	status=0; \
 	for corner in slow fast; do \
-	  case $$corner in slow) spef=$(SPEF_NAME_slow);; fast) spef=$(SPEF_NAME_fast);; esac; \
-	  CORNER=$$corner TOP=rie_top LANES="$(LANES)" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.7 LANE_PIN_LIMIT=3.1 \
+	  case $$corner in slow) spef=$(SPEF_NAME_slow) lib="$(SLOW_LIB_FILES)";; fast) spef=$(SPEF_NAME_fast) lib="$(FAST_LIB_FILES)";; esac; \
+	  CORNER=$$corner LIBERTY="$$lib" TOP=rie_top LANES="$(LANES)" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.7 LANE_PIN_LIMIT=3.1 \
 	    TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v LANE_NETLIST=$(LANE_SIGNOFF)/layout/final.v \
 	    TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$spef.spef LANE_SPEF=$(LANE_SIGNOFF)/parasitics/$$spef.spef \
 	    SDC=flow/rie_top/func.sdc \
 	    timeout 3600 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_top_$$corner.log 2>&1 || status=1; \
 	  grep '^clock_tree:' $(CHECKS)/clock_tree_top_$$corner.log || status=1; \
-	  CORNER=$$corner TOP=rie_lane INSERTION_LIMIT=2.0 SKEW_LIMIT=0.4 \
+	  CORNER=$$corner LIBERTY="$$lib" TOP=rie_lane INSERTION_LIMIT=2.0 SKEW_LIMIT=0.4 \
 	    TOP_NETLIST=$(LANE_SIGNOFF)/layout/final.v TOP_SPEF=$(LANE_SIGNOFF)/parasitics/$$spef.spef \
 	    SDC=flow/rie_lane/func.sdc \
 	    timeout 1800 $(STA) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl > $(CHECKS)/clock_tree_lane_$$corner.log 2>&1 || status=1; \

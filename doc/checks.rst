@@ -91,6 +91,17 @@ and not to the lane's Liberty view. The lane's SPEF is read once for each
 copy with ``read_spef -path``. One session times one mode at one corner,
 and the make target runs four.
 
+Both read the Liberty files named in ``LIBERTY``, and the make targets
+name those that sign-off reads at the corner: the flow's platform copy of
+the kit's cell Liberty (revision 0.1.3) and the kit's SRAM Liberty.
+Before ``LIBERTY`` came in, the scripts read the kit's own cell Liberty
+(revision 0.1.4). On the ninth lane route's netlist and parasitics that
+revision read the worst loop path 0.24 ns slower than the one sign-off
+reads (-0.323 against -0.080 ns, in ``sta`` and in ``openroad``, on the
+flow's extraction at sign-off's 1.12 capacitance scale). That is the
+cause of the gap between flat timing and the lane's sign-off that the
+twelfth top route's record lists as not found.
+
 The clock tree figures are nominal arrivals at the slow corner, since
 the script removes the constraints' 5% derates before it reads them. The
 lane alone is timed from its own constraints, which drive ``clk`` from

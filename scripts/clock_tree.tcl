@@ -27,17 +27,10 @@ if {[catch {
   set skew_limit [argument SKEW_LIMIT none]
   set lane_pin_limit [argument LANE_PIN_LIMIT none]
   set corner [argument CORNER]
-  switch $corner {
-    slow {
-      set cell_corner slow_1p08V_125C
-      set sram_corner slow_1p08V_125C
-    }
-    fast {
-      set cell_corner fast_1p32V_m40C
-      set sram_corner fast_1p32V_m55C
-    }
-    default {error "CORNER $corner is neither slow nor fast"}
+  if {$corner ni {slow fast}} {
+    error "CORNER $corner is neither slow nor fast"
   }
+  set libraries [argument LIBERTY]
   set top_netlist [input_file TOP_NETLIST]
   set top_spef [input_file TOP_SPEF]
   set sdc [input_file SDC]
@@ -47,10 +40,16 @@ if {[catch {
   }
   puts "clock_tree: $top, clock $clock, $corner corner"
 
-  # Kit Liberty at the corner
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
-  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_${sram_corner}.lib
+  # Liberty at the corner
+  # The caller names the files, the same that sign-off reads at the corner
+  # (the flow's platform copy of the kit's cell Liberty and the kit's SRAM
+  # Liberty; see scripts/flat_timing.tcl).
+  foreach library $libraries {
+    if {![file isfile $library]} {
+      error "missing LIBERTY file $library"
+    }
+    read_liberty $library
+  }
 
   # Link, the lanes as modules from their own netlist
   if {$lanes ne "none"} {

@@ -28,21 +28,20 @@ if {[catch {
   set sdc [input_file SDC]
   puts "flat_timing: $top, mode $mode, corner $corner"
 
-  # Kit Liberty for the corner
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set sram RM_IHPSG13_1P_512x32_c2_bm_bist
-  switch $corner {
-    slow {
-      set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
-    }
-    fast {
-      set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
-    }
-    default {
-      error "unknown corner $corner, which is slow or fast"
-    }
+  # Liberty for the corner
+  # The caller names the files, the same that sign-off reads at the corner
+  # (the flow's platform copy of the kit's cell Liberty, revision 0.1.3, and
+  # the kit's SRAM Liberty). The kit's own cell Liberty, revision 0.1.4, read
+  # the ninth lane's worst loop path 0.24 ns slower on the same netlist and
+  # parasitics.
+  if {$corner ni {slow fast}} {
+    error "unknown corner $corner, which is slow or fast"
   }
+  set libraries [argument LIBERTY]
   foreach library $libraries {
+    if {![file isfile $library]} {
+      error "missing LIBERTY file $library"
+    }
     read_liberty $library
   }
 

@@ -10,6 +10,16 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent / "timing"
 STA = os.environ.get("STA", "sta")
 
+# The small netlists need any Liberty of the kit's cells and SRAM at the corner
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+KIT_LIBERTY = {
+    "slow": [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib",
+             KIT / "sg13g2_sram" / "lib" / f"{SRAM}_slow_1p08V_125C.lib"],
+    "fast": [KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_fast_1p32V_m40C.lib",
+             KIT / "sg13g2_sram" / "lib" / f"{SRAM}_fast_1p32V_m55C.lib"],
+}
+
 # Four delay cells in front of the second lane's clock
 LATE_CLOCK = """  wire late_clock;
   wire [2:0] delayed;
@@ -26,6 +36,8 @@ def run_script(script, prefix, **settings):
                        TOP_SPEF=str(HERE / "top.spef"), LANE_SPEF=str(HERE / "lane.spef"),
                        SDC=str(HERE / "small.sdc"))
     environment.update({name: str(value) for name, value in settings.items()})
+    if "LIBERTY" not in settings and environment.get("CORNER") in KIT_LIBERTY:
+        environment["LIBERTY"] = " ".join(str(path) for path in KIT_LIBERTY[environment["CORNER"]])
     command = [STA, "-no_init", "-exit", str(ROOT / "scripts" / script)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300, env=environment)
     lines = [line for line in result.stdout.splitlines() if line.startswith(prefix)]
@@ -64,6 +76,24 @@ class TimingChecks(unittest.TestCase):
         code, output = run_script("flat_timing.tcl", "flat_timing", MODE="func", CORNER="slow", LANE_SPEF="missing.spef")
         self.assertNotEqual(code, 0)
         self.assertIn("missing LANE_SPEF", output)
+
+    def test_flat_timing_liberty(self):
+        # Fail with a Liberty file that is missing, and with none named
+        code, output = run_script("flat_timing.tcl", "flat_timing", MODE="func", CORNER="slow", LIBERTY="missing.lib")
+        self.assertNotEqual(code, 0)
+        self.assertIn("missing LIBERTY file missing.lib", output)
+        code, output = run_script("flat_timing.tcl", "flat_timing", MODE="func", CORNER="slow", LIBERTY="")
+        self.assertNotEqual(code, 0)
+        self.assertIn("set LIBERTY", output)
+
+    def test_clock_tree_liberty(self):
+        # Fail with a Liberty file that is missing, and with none named
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="slow", INSERTION_LIMIT=5.1, LIBERTY="missing.lib")
+        self.assertNotEqual(code, 0)
+        self.assertIn("missing LIBERTY file missing.lib", output)
+        code, output = run_script("clock_tree.tcl", "clock_tree", CORNER="slow", INSERTION_LIMIT=5.1, LIBERTY="")
+        self.assertNotEqual(code, 0)
+        self.assertIn("set LIBERTY", output)
 
     def test_clock_tree(self):
         # Pass at both corners, then fail skew with the second lane's clock late
