@@ -144,14 +144,20 @@ the synthesized and final netlists.
        with scan flops, 0.25 ns uncertainty and 5% derates
        (``runs/huffman_unit.rst``), then in the placed lane and in each
        lane route's sign-off.
-     - Open. The ninth lane route misses setup by 0.083 ns on the loop in
-       its sign-off (``runs/lane_ninth_route.rst``), listed in
-       ``signoff/pending``. The eighth route, on the RTL before the
-       port-level mends, passed by 0.093 ns (``runs/lane_eighth_route.rst``;
-       -0.390 ns on the sixth route, -0.200 ns on the seventh). The unit
-       alone missed by 0.41 ns after repair at placement. Flat timing
-       across both levels missed by 0.198 ns on the loop on the twelfth top
-       route (``runs/rie_top_twelfth_route.rst``).
+     - Pass in the lane's sign-off. The tenth lane route meets setup by
+       0.045 ns, window register to window register, once the window's
+       clock is delayed by two buffers (``runs/lane_tenth_route.rst``);
+       the ninth missed by 0.083 ns from ``u_record/remaining`` into the
+       window (``runs/lane_ninth_route.rst``), the eighth, on the RTL
+       before the port-level mends, passed by 0.093 ns
+       (``runs/lane_eighth_route.rst``; -0.390 ns on the sixth route,
+       -0.200 ns on the seventh). The unit alone missed by 0.41 ns after
+       repair at placement. Flat timing across both levels missed by
+       0.198 ns on the loop on the twelfth top route
+       (``runs/rie_top_twelfth_route.rst``), read with the kit's cell
+       Liberty revision 0.1.4, which reads the loop about 0.24 ns slower
+       than the revision sign-off reads (``doc/checks.rst``); it has not
+       been run again with sign-off's.
    * - DR-11
      - East-west TopMetal2 straps cannot via down to east-west Metal5 and
        Metal1, so the top's grid could not reach its own rows or SRAMs.
@@ -178,7 +184,7 @@ the synthesized and final netlists.
        0.032 ns on two address pins of ``u_writer3``'s SRAM
        (``runs/rie_top_twelfth_route.rst``,
        ``runs/rie_top_eleventh_route.rst``). The lane meets hold,
-       +0.036 ns, 0.39% (``runs/lane_ninth_route.rst``). Flat timing
+       +0.036 ns, 0.39% (``runs/lane_tenth_route.rst``). Flat timing
        misses hold by 0.048 ns on stream inputs, listed in
        ``signoff/pending``.
    * - DR-13

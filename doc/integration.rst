@@ -12,8 +12,8 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-The design is not signed off. The lane's figures below come from its
-ninth route (``runs/lane_ninth_route.rst``), and the top's clock figures
+The design is not signed off; the lane alone is. The lane's figures
+below come from its tenth route (``runs/lane_tenth_route.rst``), and the top's clock figures
 from the top's twelfth route, built on the eighth lane route and the RTL
 before the port-level mends (``runs/rie_top_twelfth_route.rst``); other
 figures come from the runs named beside them, some of them earlier
@@ -174,9 +174,9 @@ SDC works it out at each corner from the layout.
      - ``runs/rie_top_twelfth_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
-     - 2.058 ns, skew 0.632 ns
-     - 0.852 ns, skew 0.230 ns
-     - ``runs/lane_ninth_route.rst``
+     - 2.036 ns, skew 0.632 ns
+     - 0.838 ns, skew 0.230 ns
+     - ``runs/lane_tenth_route.rst``
 
 ``pclk`` is asynchronous to ``clk``, and no phase relation is needed. The
 APB accesses cross through a four-phase request and acknowledge pair with
@@ -421,14 +421,18 @@ table, or were never measured.
    * - Item
      - Figure
      - Run
-   * - Lane setup
-     - -0.083 ns at the slow corner on 9 endpoints of the symbol loop, TNS
-       -0.490 ns
-     - ``runs/lane_ninth_route.rst``
    * - Lane clock tree at the slow corner
-     - insertion 2.058 ns against 2.0 ns and skew 0.632 ns against 0.4 ns
+     - insertion 2.036 ns against 2.0 ns and skew 0.632 ns against 0.4 ns
        (plan)
-     - ``runs/lane_ninth_route.rst``
+     - ``runs/lane_tenth_route.rst``
+   * - Cell Liberty revision
+     - sign-off and the flow read the flow's copy of the kit's cell
+       Liberty, revision 0.1.3. The kit's own revision 0.1.4 read the
+       lane's worst loop path 0.24 ns slower on the ninth lane route, more
+       than the lane's margin of 0.045 ns, so timed with 0.1.4 the lane
+       would read about -0.2 ns (an estimate from the ninth route's
+       difference; not run)
+     - ``doc/checks.rst``
    * - Top on the present RTL
      - built through detailed routing on the ninth lane, not yet signed off
      - ``runs/rie_top_thirteenth_route.rst``
@@ -453,9 +457,9 @@ table, or were never measured.
        cells), and the lane's density was not checked
      - ``runs/lane_fifth_route.rst``
    * - Power
-     - 298.1 mW for the top (eleventh route) and 63.17 mW a lane (ninth
+     - 298.1 mW for the top (eleventh route) and 63.18 mW a lane (tenth
        lane route), estimates at the typical corner
-     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_ninth_route.rst``
+     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_tenth_route.rst``
    * - Scan fault coverage
      - not measured. 12,192 flops and the 16 SRAMs are outside the chains
      -

@@ -118,6 +118,32 @@ foreach item [signal_pins {[is_macro sram [$master getName]]} input] {
 }
 global_connect
 puts "global_route: $sram_buffers SRAM inputs buffered"
+
+# Buffer weak drivers of long wires on setup paths
+# On the thirteenth route this stage read u_writer3's beat-register paths at
+# +0.11 ns, with an o21ai_1 at 0.90 ns and a buf_2 at 0.54 ns of slew on
+# 0.06 to 0.20 pF, and the routed wires took them to -0.22 ns (a nand2_1 on
+# 0.167 pF at 1.48 ns). Every cell output with under 0.5 ns of setup slack and
+# over 0.35 ns of slew, read with Metal5 at the value above, gets a buf_8 at
+# its pin, which then drives the wire; 42 outputs on the thirteenth route.
+# Every driver is read before the first edit.
+set weak_drivers {}
+foreach item [signal_pins {[$master getType] eq "CORE"} output] {
+  lassign $item iterm pin
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack >= 0.5 || [get_property $pin slew_max] <= 0.35} {
+    continue
+  }
+  lappend weak_drivers [list $iterm [get_full_name $pin] $slack [get_property $pin slew_max]]
+}
+set weak_count 0
+foreach item $weak_drivers {
+  lassign $item iterm name slack slew
+  put_cell_behind $iterm sg13g2_buf_8 weak_driver_[incr weak_count]
+  puts [format "global_route: %s buffered at %.3f ns slack, %.3f ns slew" $name $slack $slew]
+}
+global_connect
+puts "global_route: $weak_count weak drivers buffered"
 detailed_placement -max_displacement {1500 1200}
 global_route -end_incremental -critical_nets_percentage 0
 
@@ -163,10 +189,15 @@ repair_antennas sg13g2_antennanp -iterations 5
 # buffer on the sixth route: it stopped at a lane output into u_regs
 # (RSZ-0064, 134 endpoints found, -0.16 ns left), and left the stream input
 # registers at +0.02 to +0.04 ns, which sign-off then read at -0.103 ns on
-# the routed top. Each endpoint still under 0.08 ns, under 0.25 ns where a
+# the routed top. Each endpoint still under 0.2 ns, under 0.25 ns where a
 # top port or a lane output feeds it, or under 0.5 ns where it is an SRAM
 # input, gets a delay cell at its pin, in up to two rounds with the changed
-# nets routed again between them. Lane outputs into u_writer3's skid registers read
+# nets routed again between them. The first target was 0.08 ns, and on the
+# thirteenth route the stream router's entry registers lost 0.167 ns of it
+# to the routed wires (u_router/gen_separation[0].gen_entry[3].data[9],
+# +0.090 ns here and -0.077 ns in the final stage at the fast corner): their
+# gated clock branch came 0.27 ns after the input registers' branch, against
+# 0.16 ns here. This stage read 2,525 endpoints under 0.2 ns on that route. Lane outputs into u_writer3's skid registers read
 # 0.08 ns or more here and -0.074 ns at sign-off's fast corner on the seventh
 # route, and u_writer0's SRAM byte mask -0.027 ns on the eighth. On the
 # eleventh route the SRAM inputs lost up to 0.50 ns of hold slack at the fast
@@ -180,7 +211,7 @@ source flow/rie_top/hold.tcl
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  set placed [mend_hold $round 0.08 0.25 0.5 1.0]
+  set placed [mend_hold $round 0.2 0.25 0.5 1.0]
   detailed_placement -max_displacement {1500 1200}
   global_route -end_incremental -critical_nets_percentage 0
   if {$placed == 0} {
