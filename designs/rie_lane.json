@@ -53,7 +53,7 @@
       "+test=alternate",
       "+test=errors",
       "+test=stalls",
-      "+test=config,first_request,idle_handover,idle_backlog",
+      "+test=config,first_request,idle_handover,idle_backlog,enabled_reset",
       "+test=tables",
       "+test=workload"
     ]

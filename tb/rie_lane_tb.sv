@@ -2191,6 +2191,81 @@ module rie_lane_tb;
       pass();
   endtask
 
+  // Reset the lane in the middle of a tile with cfg_enable held at 1
+  // With cfg_enable held, nothing but the reset drops the tiles and blocks in flight, so any left
+  // behind would show on the pixel link before or after the next tile. The cleared tables decode
+  // that tile as a blank tile with one decode error.
+  task automatic run_enabled_reset(string name);
+    bit loaded;
+    int reset_at;
+    int column;
+    enable_on_case(name, loaded);
+    if (!loaded)
+      return;
+    for (int trial = 0; trial < 2; trial++) begin
+      reset_at = 128 * trial + 20 + int'(random32() % 80);
+      column = 40 + trial;
+
+      // Stream the case up to the reset
+      $display("checking a reset after %0d beats with cfg_enable held at 1", reset_at);
+      stream_case();
+      while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
+        tick();
+        if (cycle - last_progress > PROGRESS_LIMIT) begin
+          fail("no beat before the reset");
+          return;
+        end
+      end
+      clear_stream();
+
+      // Offer the next record from the first cycle after the reset in the second trial
+      if (trial == 1) begin
+        add_word(header(trial + 1, 1'b1, 1'b0, column, 6, 0));
+        add_blank_tile(1'b1, 1'b0, column, 6);
+        sending = 1'b1;
+      end
+      reset_after_edge(4, 1'b1);
+
+      // Check that the lane stays quiet with no record sent
+      if (trial == 0) begin
+        repeat (TAIL_CYCLES) tick();
+        if (beats_taken != 0)
+          fail($sformatf("%0d pixel beats within %0d cycles of the reset with no record sent", beats_taken,
+                         TAIL_CYCLES));
+        else if (!status_idle)
+          fail("status_idle is 0 after the reset with no record sent");
+        else
+          pass();
+        read_check(STATUS, 32'h8);
+        read_check(QUANT + 10'd5, 32'h0);
+        read_check(DC_CODE, 32'h0);
+        drain();
+        add_word(header(trial + 1, 1'b1, 1'b0, column, 6, 0));
+        add_blank_tile(1'b1, 1'b0, column, 6);
+        sending = 1'b1;
+      end
+
+      // Decode the tile on the cleared tables
+      wait_stream("blank tile after the reset", 1'b0);
+      if (decode_pulses != 1 || header_pulses != 0)
+        fail($sformatf("%0d decode and %0d header error pulses after the reset, expected 1 and 0", decode_pulses,
+                       header_pulses));
+      else
+        pass();
+      read_check(STATUS, 32'h9);
+      write_ok(STATUS, 32'h1);
+      read_check(STATUS, 32'h8);
+      drain();
+
+      // Load the case's tables again
+      cfg_enable = 1'b0;
+      repeat (IDLE_LIMIT + 2) tick();
+      load_tables();
+      cfg_enable = 1'b1;
+      repeat (IDLE_LIMIT) tick();
+    end
+  endtask
+
   // Run the register test
   task automatic run_config(string name);
     int symbols;
@@ -2239,7 +2314,7 @@ module rie_lane_tb;
       end
       "config":
         case_name = "lane_rot90";
-      "idle_handover", "idle_backlog":
+      "idle_handover", "idle_backlog", "enabled_reset":
         case_name = "lane_rot0";
       "tables", "first_request":
         case_name = name;
@@ -2256,6 +2331,8 @@ module rie_lane_tb;
       run_idle_handover(case_name);
     else if (name == "idle_backlog")
       run_idle_backlog(case_name);
+    else if (name == "enabled_reset")
+      run_enabled_reset(case_name);
     else if (case_name != "")
       run_case(case_name, stalls, timing);
 
