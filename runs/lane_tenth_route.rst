@@ -102,7 +102,27 @@ notes and the last line:
 
 Size reads 43,604 cells with buffers and ties aside (36,000 in
 sign-off's setting, 54,000 allowed). Mutants caught 29 of 30 and 19 of
-20; the two survivors are listed in the README as open for a better test.
+20. The lane bench then got the test ``enabled_reset``, which resets the
+lane mid-tile with ``cfg_enable`` held at 1; it fails when the RTL's reset
+assignment of ``half_full`` or ``token_row`` is deleted (scratch copies of
+the RTL). ``signoff run --only bench,coverage,mutants`` with it still
+reads 29 of 30 and 19 of 20 with the same two survivors: sign-off's form
+of the mutant takes the register's reset away and lets its next-state
+logic run during reset, and the lane's flush, which follows
+``lane_enable`` and so the port reset at once, loads both registers with
+their reset values at every edge until the internal reset releases. A
+scratch copy of each mutant in that form, with a shadow of the original
+register compared at every edge, never differed out of reset over about
+three million edges of the bench. Both are equivalent under the
+specified reset.
+
+The same study found the bench itself failing on the unchanged RTL when
+Verilator starts registers at all ones or at random: the bench holds
+``rst_n`` low from time zero, so no falling edge runs the asynchronous
+reset branches in simulation. Started with ``rst_n`` high and then
+dropped, all-ones starts pass; some random seeds still read table entries
+other than zero after reset. This is listed as a bench weakness and was
+not changed.
 
 Project checks
 --------------
@@ -119,9 +139,19 @@ at the quantizer entries (1.404 ns). The window registers now sit at
 ``g_symbol[17]``'s clock gate drives its one buffer over 206 um (0.468 ns
 of slew on the gate's output, ninth route); 54 of the 96 symbol entries'
 gates sit more than 40 um from their buffer. Moving those buffers beside
-their gates is the likely mend, and was not tried: it moves the entries'
-clocks by up to 0.3 ns, and their scan paths have as little as 0.04 ns of
-hold.
+their gates is the likely mend. A study on a copy of this route's
+``5_7_clock.odb`` (a script outside the flow, four threads, not kept)
+moved the 57 gate buffers that sat over 40 um from their gate to the
+gate's place and routed the 114 changed nets again; the final stage read
+setup +0.04 ns and hold +0.06 ns, and ``scripts/clock_tree.tcl`` on its
+extraction (the flow's, at sign-off's capacitance scale) read insertion
+1.941 ns at the slow corner, within the plan, and skew 0.527 ns, still
+over 0.4 ns: the latest registers are now the window registers, at
+1.941 ns by the delay this stage gives them, and the earliest the
+quantizer entries at 1.414 ns. The plan's skew figure and the window's
+delay pull against each other unless the quantizer entries come later
+too. The study was not signed off and is not in the flow, since the top's
+fourteenth route was already built on this lane.
 
 The picture of :doc:`lane_ninth_route` stands for this route, which
 differs from it by two buffers.
