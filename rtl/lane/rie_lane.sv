@@ -322,8 +322,19 @@ module rie_lane #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (!reset_n) backend_items != 4'd15)
+    // The count is judged only once the lane has been in reset: before the
+    // first reset its registers hold whatever they started with.
+`ifndef SYNTHESIS
+    logic reset_seen;
+    initial reset_seen = 1'b0;
+    always @(posedge clk or negedge reset_n) begin
+        if (!reset_n)
+            reset_seen <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) backend_items != 4'd15)
         else $error("back-end item count out of range");
+`endif
 
     // tile_push covers the cycle between an item's pop from the record and
     // its count
