@@ -357,10 +357,19 @@ Runs
      - 1,139,690 with macros, 60%
    * - :doc:`rie_top_thirteenth_route`
      - top
-     - ninth lane, RTL of 24ae9df; synthesis through detailed routing (not finished)
-     - +0.11 (global route, slow, estimate)
+     - ninth lane, RTL of 24ae9df; synthesis to the final stage, not signed off
+     - -0.22 (final stage, slow, extracted)
+     - -2.51
+     - -0.08 (final stage, fast, extracted)
      - 0
-     - +0.08 (global route, fast, estimate)
-     - 0
-     - 0 router violations after the first detailed route
+     - 0 router violations
      - not measured
+   * - :doc:`rie_top_fourteenth_route`
+     - top
+     - tenth lane; global route buffers weak drivers, hold target 0.2 ns; whole sign-off (failed slack, electrical, gate-level runs)
+     - +0.601 (sign-off, slow, extracted)
+     - 0
+     - -0.056 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC not reported at landing
+     - 1,072,436 without macros, 39.32% with macros
