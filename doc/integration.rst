@@ -433,25 +433,29 @@ table, or were never measured.
        would read about -0.2 ns (an estimate from the ninth route's
        difference; not run)
      - ``doc/checks.rst``
-   * - Top on the present RTL
-     - built through detailed routing on the ninth lane, not yet signed off
-     - ``runs/rie_top_thirteenth_route.rst``
+   * - Top hold on stream inputs
+     - -0.056 ns at the fast corner on five ``s_axis_tdata`` inputs into
+       ``u_router/input_data``, against the port budgets; flat timing reads
+       -0.045 ns on the same paths
+     - ``runs/rie_top_fourteenth_route.rst``
+   * - Top net over capacitance
+     - ``fanout27590`` with about 60 antenna diodes: 348.5 fF against
+       300 fF and 2.80 ns of slew against 2.51 ns
+     - ``runs/rie_top_fourteenth_route.rst``
    * - Top clock-pin slew at the typical corner
      - 182 ps against 150 ps on one register, ``u_regs/gen_lane[0].data_value[27]``
      - ``runs/rie_top_twelfth_route.rst``
-   * - Flat setup across both levels
-     - -0.198 ns at the slow corner in ``func`` on the four lanes' symbol
-       loops, TNS -6.225 ns
-     - ``runs/rie_top_twelfth_route.rst``
    * - Flat hold across both levels
-     - -0.048 ns at the fast corner in both modes, TNS -0.562 ns, on
-       stream input registers (``u_router/input_data[88]``)
-     - ``runs/rie_top_twelfth_route.rst``
+     - -0.045 ns at the fast corner in both modes, TNS -0.130 ns, on
+       stream input registers (``u_router/input_data[53]``); flat setup
+       passes at +0.045 ns
+     - ``runs/rie_top_fourteenth_route.rst``
    * - Top sign-off as a whole
-     - not run on the twelfth route, where the timing checks and levels
-       ran. The eleventh route's whole run passed 28 checks, DRC and LVS
-       among them, and was open on slack and levels
-     - ``runs/rie_top_twelfth_route.rst``, ``runs/rie_top_eleventh_route.rst``
+     - the fourteenth route's whole run failed slack (hold), electrical
+       and gate-level runs (since mended by an assertion change); its DRC,
+       LVS, IR and clock checks had not reported at this writing. The
+       eleventh route's whole run passed DRC and LVS
+     - ``runs/rie_top_fourteenth_route.rst``, ``runs/rie_top_eleventh_route.rst``
    * - DRC coverage
      - the kit's extra rules are left out at both levels (over 10,000
        cells), and the lane's density was not checked
