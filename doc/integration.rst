@@ -13,9 +13,9 @@ specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
 The design is not signed off; the lane alone is. The lane's figures
-below come from its tenth route (``runs/lane_tenth_route.rst``), and the top's clock figures
-from the top's twelfth route, built on the eighth lane route and the RTL
-before the port-level mends (``runs/rie_top_twelfth_route.rst``); other
+below come from its tenth route (``runs/lane_tenth_route.rst``), and the
+top's clock figures from the top's fourteenth route, built on it
+(``runs/rie_top_fourteenth_route.rst``); other
 figures come from the runs named beside them, some of them earlier
 routes. Every open item
 is listed at the end.
@@ -159,19 +159,19 @@ SDC works it out at each corner from the layout.
      - Run
    * - ``clk`` pin to the latest register
      - 5.1 ns
-     - 3.693 ns
-     - 1.699 ns
-     - ``runs/rie_top_twelfth_route.rst``
-   * - Skew over 40,094 clock pins
+     - 3.889 ns
+     - 1.755 ns
+     - ``runs/rie_top_fourteenth_route.rst``
+   * - Skew over 40,102 clock pins
      - 0.7 ns
-     - 0.558 ns
-     - 0.250 ns
-     - ``runs/rie_top_twelfth_route.rst``
+     - 0.659 ns
+     - 0.319 ns
+     - ``runs/rie_top_fourteenth_route.rst``
    * - ``clk`` pin to the latest lane ``clk`` pin
      - 3.1 ns (plan)
-     - 2.063 ns
-     - 0.990 ns
-     - ``runs/rie_top_twelfth_route.rst``
+     - 2.133 ns
+     - 1.019 ns
+     - ``runs/rie_top_fourteenth_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
      - 2.036 ns, skew 0.632 ns
