@@ -1140,22 +1140,33 @@ module rie_lane_tb;
     drain();
   endtask
 
+  // Stream the case until the pixel link has taken count beats
+  // Fails, and returns reached 0, when no beat comes for too long before the named event.
+  task automatic stream_to_beat(int count, string event_name, output bit reached);
+    reached = 1'b0;
+    stream_case();
+    while (beats_taken < count && errors < ERROR_LIMIT) begin
+      tick();
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail({"no beat before the ", event_name});
+        return;
+      end
+    end
+    reached = 1'b1;
+  endtask
+
   // Drop the enable in the middle of a tile
   task automatic check_disable(string name);
+    bit reached;
     int drop_at;
     int idle_after;
     longint start;
     $display("checking cfg_enable dropped in the middle of a tile");
     drop_at = 40 + int'(random32() % 40);
     stall_mode = 1'b0;
-    stream_case();
-    while (beats_taken < drop_at && errors < ERROR_LIMIT) begin
-      tick();
-      if (cycle - last_progress > PROGRESS_LIMIT) begin
-        fail("no beat before the drop");
-        return;
-      end
-    end
+    stream_to_beat(drop_at, "drop", reached);
+    if (!reached)
+      return;
     cfg_enable = 1'b0;
     tile_valid = 1'b0;
     sending = 1'b0;
@@ -1192,15 +1203,11 @@ module rie_lane_tb;
 
   // Reset the lane in the middle of a tile
   task automatic check_reset(string name, int reset_at, bit bypass);
+    bit reached;
     $display("checking a reset after %0d beats%s", reset_at, bypass ? " with test_mode at 1" : "");
-    stream_case();
-    while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
-      tick();
-      if (cycle - last_progress > PROGRESS_LIMIT) begin
-        fail("no beat before the reset");
-        return;
-      end
-    end
+    stream_to_beat(reset_at, "reset", reached);
+    if (!reached)
+      return;
     rst_n = 1'b0;
     test_mode = bypass;
     cfg_enable = 1'b0;
@@ -2197,6 +2204,7 @@ module rie_lane_tb;
   // that tile as a blank tile with one decode error.
   task automatic run_enabled_reset(string name);
     bit loaded;
+    bit reached;
     int reset_at;
     int column;
     enable_on_case(name, loaded);
@@ -2208,14 +2216,9 @@ module rie_lane_tb;
 
       // Stream the case up to the reset
       $display("checking a reset after %0d beats with cfg_enable held at 1", reset_at);
-      stream_case();
-      while (beats_taken < reset_at && errors < ERROR_LIMIT) begin
-        tick();
-        if (cycle - last_progress > PROGRESS_LIMIT) begin
-          fail("no beat before the reset");
-          return;
-        end
-      end
+      stream_to_beat(reset_at, "reset", reached);
+      if (!reached)
+        return;
       clear_stream();
 
       // Offer the next record from the first cycle after the reset in the second trial
