@@ -86,14 +86,17 @@ $(TOP)/5_2_grt.odb: $(TOP)/5_1_cts.odb $(TOP_STAGE_SCRIPTS) flow/common/report.t
 
 top-drt: $(TOP)/5_3_drt.odb
 
-$(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/route.tcl flow/rie_top/detail_route.tcl
+$(TOP)/5_3_drt.odb: $(TOP)/5_2_grt.odb $(TOP_STAGE_SCRIPTS) flow/common/report.tcl flow/common/cells.tcl flow/common/extract.tcl \
+  flow/common/ports.tcl flow/common/corners.tcl flow/rie_top/detail_route.tcl flow/rie_top/routing.tcl flow/rie_top/mend.tcl \
+  flow/rie_top/mend_read.tcl flow/rie_top/hold.tcl flow/rie_top/func.sdc flow/rie_top/shift.sdc
 	$(call top_stage,detail_route)
 
 # Final database
-# The top has no change stage on its routed database. Routed again in a new
-# session, the detailed router cut trunk wires and the clk net's segment from
-# its pin (RCX-0114 at extraction), so the top's repairs are all made before
-# detailed routing.
+# The top has no change stage of its own on its routed database. Routed again
+# in a new session, the detailed router cut trunk wires and the clk net's
+# segment from its pin (RCX-0114 at extraction), so the repairs on the
+# extracted wires are made inside the detail-route stage, whose router keeps
+# its own design between passes (flow/rie_top/mend.tcl).
 top-final: $(TOP)/6_final.odb
 
 $(TOP)/6_final.odb: $(TOP)/5_3_drt.odb $(TOP_STAGE_SCRIPTS) flow/common/ports.tcl flow/common/corners.tcl flow/rie_top/final.tcl flow/rie_top/clock.tcl
