@@ -152,12 +152,9 @@ the synthesized and final netlists.
        before the port-level mends, passed by 0.093 ns
        (``runs/lane_eighth_route.rst``; -0.390 ns on the sixth route,
        -0.200 ns on the seventh). The unit alone missed by 0.41 ns after
-       repair at placement. Flat timing across both levels missed by
-       0.198 ns on the loop on the twelfth top route
-       (``runs/rie_top_twelfth_route.rst``), read with the kit's cell
-       Liberty revision 0.1.4, which reads the loop about 0.24 ns slower
-       than the revision sign-off reads (``doc/checks.rst``); it has not
-       been run again with sign-off's.
+       repair at placement. Flat timing across both levels, on sign-off's
+       cell Liberty, meets setup by 0.045 ns on the fifteenth top route
+       (``runs/rie_top_fifteenth_route.rst``).
    * - DR-11
      - East-west TopMetal2 straps cannot via down to east-west Metal5 and
        Metal1, so the top's grid could not reach its own rows or SRAMs.
@@ -178,15 +175,15 @@ the synthesized and final netlists.
      - Two delay cells per SRAM input, about 37,500 um2 over 16 macros.
      - Hold at both corners after the tree, and hold-buffer area per
        level (``scripts/hold_buffers.py``), in each route's record.
-     - Pass in both levels' sign-off timing. The twelfth top route meets
-       hold by 0.017 ns with SRAM inputs mended to 0.5 ns at global
-       routing, hold cells 3.58% of cell area; the eleventh missed by
+     - Pass in both levels' sign-off timing. The fifteenth top route
+       meets hold by 0.031 ns, hold cells 6.33% of cell area, with SRAM
+       inputs mended to 0.5 ns at global routing and the routed top's
+       remaining hold endpoints mended in the detail-route stage
+       (``runs/rie_top_fifteenth_route.rst``); the eleventh missed by
        0.032 ns on two address pins of ``u_writer3``'s SRAM
-       (``runs/rie_top_twelfth_route.rst``,
-       ``runs/rie_top_eleventh_route.rst``). The lane meets hold,
+       (``runs/rie_top_eleventh_route.rst``). The lane meets hold,
        +0.036 ns, 0.39% (``runs/lane_tenth_route.rst``). Flat timing
-       misses hold by 0.048 ns on stream inputs, listed in
-       ``signoff/pending``.
+       meets hold by 0.036 ns on the fifteenth top route.
    * - DR-13
      - With an offset of 28, tile 1 finishes segment 0 and tile 3 spills
        into segment 2, which reuses segment 0's half. Draining whole

@@ -14,8 +14,8 @@ in the design plan.
 
 The design is not signed off; the lane alone is. The lane's figures
 below come from its tenth route (``runs/lane_tenth_route.rst``), and the
-top's clock figures from the top's fourteenth route, built on it
-(``runs/rie_top_fourteenth_route.rst``); other
+top's clock figures from the top's fifteenth route, built on it
+(``runs/rie_top_fifteenth_route.rst``); other
 figures come from the runs named beside them, some of them earlier
 routes. Every open item
 is listed at the end.
@@ -161,17 +161,17 @@ SDC works it out at each corner from the layout.
      - 5.1 ns
      - 3.889 ns
      - 1.755 ns
-     - ``runs/rie_top_fourteenth_route.rst``
+     - ``runs/rie_top_fifteenth_route.rst``
    * - Skew over 40,102 clock pins
      - 0.7 ns
      - 0.659 ns
      - 0.319 ns
-     - ``runs/rie_top_fourteenth_route.rst``
+     - ``runs/rie_top_fifteenth_route.rst``
    * - ``clk`` pin to the latest lane ``clk`` pin
      - 3.1 ns (plan)
      - 2.133 ns
      - 1.019 ns
-     - ``runs/rie_top_fourteenth_route.rst``
+     - ``runs/rie_top_fifteenth_route.rst``
    * - Lane ``clk`` pin to its latest register
      - 2.0 ns, skew 0.4 ns (plan)
      - 2.036 ns, skew 0.632 ns
@@ -433,29 +433,14 @@ table, or were never measured.
        would read about -0.2 ns (an estimate from the ninth route's
        difference; not run)
      - ``doc/checks.rst``
-   * - Top hold on stream inputs
-     - -0.056 ns at the fast corner on five ``s_axis_tdata`` inputs into
-       ``u_router/input_data``, against the port budgets; flat timing reads
-       -0.045 ns on the same paths
-     - ``runs/rie_top_fourteenth_route.rst``
-   * - Top net over capacitance
-     - ``fanout27590`` with about 60 antenna diodes: 348.5 fF against
-       300 fF and 2.80 ns of slew against 2.51 ns
-     - ``runs/rie_top_fourteenth_route.rst``
-   * - Top clock-pin slew at the typical corner
-     - 182 ps against 150 ps on one register, ``u_regs/gen_lane[0].data_value[27]``
-     - ``runs/rie_top_twelfth_route.rst``
-   * - Flat hold across both levels
-     - -0.045 ns at the fast corner in both modes, TNS -0.130 ns, on
-       stream input registers (``u_router/input_data[53]``); flat setup
-       passes at +0.045 ns
-     - ``runs/rie_top_fourteenth_route.rst``
    * - Top sign-off as a whole
-     - the fourteenth route's whole run failed slack (hold), electrical
-       and gate-level runs (since mended by an assertion change); its DRC,
-       LVS, IR and clock checks had not reported at this writing. The
-       eleventh route's whole run passed DRC and LVS
-     - ``runs/rie_top_fourteenth_route.rst``, ``runs/rie_top_eleventh_route.rst``
+     - on the fifteenth route sign-off's slack (setup +0.805 ns, hold
+       +0.031 ns) and electrical pass, and so do flat timing, the clock
+       tree across both levels and current density. Its whole run had
+       passed 23 checks at this writing; LVS inside the lane and the DRC
+       decks had not been judged. The eleventh route's whole run passed
+       DRC and LVS
+     - ``runs/rie_top_fifteenth_route.rst``, ``runs/rie_top_eleventh_route.rst``
    * - DRC coverage
      - the kit's extra rules are left out at both levels (over 10,000
        cells), and the lane's density was not checked

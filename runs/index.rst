@@ -373,3 +373,12 @@ Runs
      - 0
      - 0 router violations; DRC not reported at landing
      - 1,072,436 without macros, 39.32% with macros
+   * - :doc:`rie_top_fifteenth_route`
+     - top
+     - fourteenth route's global route; detail-route stage mends hold and limits on its extracted wires, TopMetal2 kept 5 um from stripes; whole sign-off (DRC and lane LVS not judged at landing)
+     - +0.805 (sign-off, slow, extracted)
+     - 0
+     - +0.031 (sign-off, fast)
+     - 0
+     - 0 router violations; metal deck: no TM2.bR
+     - 1,072,857 without macros, 39.32% with macros

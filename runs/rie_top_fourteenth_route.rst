@@ -1,5 +1,5 @@
 Top: fourteenth route, on the tenth lane
-=======================================
+========================================
 
 This run builds the top on the RTL of ``24ae9df`` and the tenth lane
 route (:doc:`lane_tenth_route`, signed off), whose views it wrote first.
@@ -72,12 +72,16 @@ The assertion now waits for the lane's first reset (``1286376``; the
 synthesized netlists of both levels are byte for byte the same), and
 ``signoff run --only gatesim`` on this route then passed 24 of 24.
 
-Electrical: one net, ``fanout27590`` into bit 39 of
-``u_writer1/u_beats``'s eight beat registers, carries about 60 antenna
-diodes that the detailed-route stage's antenna repair added (50, 4 and 1
-nets in three rounds), and reads 348.5 fF against 300 fF and 2.80 ns of
-slew against 2.51 ns on its loads. The global-route stage repairs
-capacitance and slew before those diodes exist.
+Electrical: two nets. The data net of bit 39 of ``u_writer1/u_beats``'s
+eight beat registers, driven by an ``o21ai_1`` 355 um away, carries 64
+antenna diodes that the detailed-route stage's antenna repair added (50, 4
+and 1 nets in three rounds), and its loads read 2.80 ns of slew against
+2.51 ns. The ``sg13g2_buf_1`` ``fanout27590``, which the global-route
+stage's fanout repair added, drives 1.2 mm of wire to six loads of
+``u_regs``: 348.5 fF against 300 fF. The global-route stage repairs
+capacitance and slew on its estimate and before the diodes exist. (This
+record first gave both misses to the one net ``fanout27590``; the
+fifteenth route's record corrects it.)
 
 Timing, from the run's reports (worst slack in ns):
 
@@ -104,8 +108,8 @@ The five hold misses are top inputs into the stream router's input
 registers at the fast corner, ``s_axis_tdata[53]``, ``[16]``, ``[32]``,
 ``[114]`` and ``[126]`` to ``u_router/input_data``, -0.056 to -0.010 ns
 against the port budgets. The global-route stage mends such endpoints to
-0.25 ns, and the routed top lost more than 0.3 ns of it; why was not
-looked into.
+0.25 ns, and the routed top lost more than 0.3 ns of it. The cause and
+the mend are in :doc:`rie_top_fifteenth_route`.
 
 Mutants caught 26 of 30 and 14 of 20 with 10 survivors. Three of them
 are in the top's band writer (``top_band_writer.sv`` lines 567, 584 and
