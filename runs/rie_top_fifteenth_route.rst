@@ -185,8 +185,9 @@ DRC: the second run's metal deck finished with only
 heights inside the four lanes (lane coordinates x 429 to 1,279 um,
 y 972.5 and 973.1 um), where the lane's own DRC reports nothing, and no
 ``TM2.bR``; the same markers stood in the fourteenth route's report. The
-front-end deck was still running at landing. Whether sign-off counts
-these markers is in its verdict.
+front-end deck ended at 12:53 with no marker (7,496 s); the well deck
+was still running at landing. Whether sign-off counts the offgrid
+markers is in its verdict.
 
 Project checks
 --------------
