@@ -120,14 +120,14 @@ Sign-off
 
 First whole run, ``signoff run signoff/rie_top.toml -j 8 --record`` from
 09:12: its own process was killed by the kernel for want of memory at
-about 10:04 (the DRC decks, Magic's extraction and the IR session ran
-side by side, with 24 GB of swap), after lock, design, size, bench,
+about 10:04 (the DRC decks, Magic's extraction and an OpenROAD session
+ran side by side, with 24 GB of swap), after lock, design, size, bench,
 equiv, structure, coverage, rtl, gatesim, mutants, antenna, placement,
 grid, crossings and macros had passed. A second swap file of 24 GB was
 added.
 
-Second whole run, the same command, from 10:12. At landing (12:40) it
-had printed:
+Second whole run, the same command, from 10:12. At 12:40 it had
+printed:
 
 .. code-block:: text
 
@@ -193,7 +193,7 @@ Project checks
 --------------
 
 Flat timing and the clock tree read the netlists and parasitics of the
-first whole run below (copied after that run had written them); current
+first whole run above (copied after that run had written them); current
 density reads the second whole run's supply currents. Both runs read the
 same layout.
 
