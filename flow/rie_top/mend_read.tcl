@@ -44,11 +44,17 @@ switch $::env(MEND_CHECK) {
       if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
         error "mend_read: unread line in $report: $line"
       }
+      # A port's net comes from the database, since the timer gives none
       set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
-        set pin [get_ports $name]
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+          error "mend_read: $name is neither a cell pin nor a port on a net"
+        }
+        set net [get_nets -quiet [[$port getNet] getName]]
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {![llength $net]} {
         error "mend_read: $name is on no net"
       }
