@@ -73,8 +73,8 @@ the synthesized and final netlists.
        of DR-21.
      - Pass, tenth top route (``runs/rie_top_tenth_route.rst``). The last
        recorded ``block_cycles`` is 66, at the limit, band changes
-       included, from the eighth top route's whole run
-       (``runs/rie_top_eighth_route.rst``, ``runs/signoff.csv``).
+       included, from the fifteenth top route's whole run
+       (``runs/rie_top_fifteenth_route.rst``, ``runs/signoff.csv``).
    * - DR-5
      - Reading and refilling each word halves the segment drain, so four
        separations need 97 to 129% of the W channel.
@@ -194,7 +194,7 @@ the synthesized and final netlists.
      - ``top:offset28``, and ``top:workload``, which fails a separation
        over 66 cycles a block.
      - Pass, tenth top route (``runs/rie_top_tenth_route.rst``).
-       ``top:workload`` last gave 66 (``runs/rie_top_eighth_route.rst``,
+       ``top:workload`` last gave 66 (``runs/rie_top_fifteenth_route.rst``,
        ``runs/signoff.csv``).
    * - DR-14
      - With 540 tiles at an offset of 40, tile 538 writes the first 8
@@ -346,7 +346,7 @@ Findings from the top testbench
        is not a throughput figure.
      - Pass, tenth top route (``runs/rie_top_tenth_route.rst``). The last
        recorded ``block_cycles`` is 66, band changes included
-       (``runs/rie_top_eighth_route.rst``, ``runs/signoff.csv``).
+       (``runs/rie_top_fifteenth_route.rst``, ``runs/signoff.csv``).
 
 Two smaller points were folded into the plan, and neither has a test or
 run of its own: the transposed read needs a 32-coefficient input buffer

@@ -12,10 +12,11 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-The design is not signed off; the lane alone is. The lane's figures
-below come from its tenth route (``runs/lane_tenth_route.rst``), and the
-top's clock figures from the top's fifteenth route, built on it
-(``runs/rie_top_fifteenth_route.rst``); other
+Both levels are signed off: the lane's tenth route and the top's
+fifteenth route, built on it, each end their whole sign-off run with
+``SIGNOFF PASS``. The lane's figures below come from its tenth route
+(``runs/lane_tenth_route.rst``), and the top's clock figures from the
+top's fifteenth route (``runs/rie_top_fifteenth_route.rst``); other
 figures come from the runs named beside them, some of them earlier
 routes. Every open item
 is listed at the end.
@@ -254,7 +255,7 @@ across the SRAMs' Metal4 supply pins.
 The static drop limit of 3% a rail is shared out between the levels, since
 their drops add, with 1.2% for the lane and 1.8% for the top. The figures are
 for the sustained workload, whose power is an estimate at the typical
-corner (295.4 mW for the top with each lane at its own 62.52 mW). They are
+corner (299.4 mW for the top with each lane at its own 63.18 mW). They are
 measured from the feed points, so your own grid's drop to the strap ends
 comes on top of them.
 
@@ -268,22 +269,23 @@ comes on top of them.
      - Run
    * - ``rie_lane``
      - 1.2%
-     - 0.12% (1.44 mV) on VDD, fed over its TopMetal1 pins
-     - ``runs/lane_sixth_route.rst``
+     - 0.10% on VDD (1.15 mV) and on VSS (1.22 mV), fed over its
+       TopMetal1 pins
+     - lane sign-off, tenth lane route (``runs/lane_tenth_route.rst``)
    * - ``rie_top``
      - 1.8%
-     - 1.17% (14.1 mV, over ``u_lane2``) on VDD, 1.06% on VSS
-     - ``runs/rie_top_eighth_route.rst``
+     - 1.18% (14.2 mV, over ``u_lane1``) on VDD, 1.09% on VSS
+     - top sign-off, fifteenth route (``runs/rie_top_fifteenth_route.rst``)
    * - Both
      - 3%
-     - 1.29% on VDD
+     - 1.28% on VDD
      - sum of the two
 
-The tenth route's whole sign-off run passed its drop check as well, but
-its figures were not recorded. The highest supply current density is
-40.3% of the technology LEF's limit in the top (a TopMetal1 VSS strap at a
-feed point, ``runs/rie_top_eighth_route.rst``) and 13.3% in the lane (a
-Metal1 rail, ``runs/lane_sixth_route.rst``).
+The highest supply current density is
+36.1% of the technology LEF's limit in the top (a TopMetal1 VSS strap at a
+feed point on the west edge, ``runs/rie_top_fifteenth_route.rst``) and
+14.7% in the lane (a Metal1 rail), from ``make current-density`` on both
+levels' whole sign-off runs.
 
 Scan
 ----
@@ -433,22 +435,21 @@ table, or were never measured.
        would read about -0.2 ns (an estimate from the ninth route's
        difference; not run)
      - ``doc/checks.rst``
-   * - Top sign-off as a whole
-     - on the fifteenth route sign-off's slack (setup +0.805 ns, hold
-       +0.031 ns) and electrical pass, and so do flat timing, the clock
-       tree across both levels and current density. Its whole run had
-       passed 23 checks at this writing; LVS inside the lane and the DRC
-       decks had not been judged. The eleventh route's whole run passed
-       DRC and LVS
-     - ``runs/rie_top_fifteenth_route.rst``, ``runs/rie_top_eleventh_route.rst``
    * - DRC coverage
      - the kit's extra rules are left out at both levels (over 10,000
-       cells), and the lane's density was not checked
-     - ``runs/lane_fifth_route.rst``
+       cells), and density was checked at neither level
+     - ``runs/lane_fifth_route.rst``, ``runs/rie_top_fifteenth_route.rst``
+   * - Antennas at the lanes' inputs
+     - the top's sign-off leaves the nets into the lanes' inputs out of
+       its antenna check, since the lane's abstract gives no gate area.
+       The top's flow puts a diode beside each lane input and beside
+       each gate that a lane drives, the clock aside
+       (``flow/rie_top/global_route.tcl``)
+     - ``runs/rie_top_fifteenth_route.rst``
    * - Power
-     - 298.1 mW for the top (eleventh route) and 63.18 mW a lane (tenth
-       lane route), estimates at the typical corner
-     - ``runs/rie_top_eleventh_route.rst``, ``runs/lane_tenth_route.rst``
+     - 299.4 mW for the top, the lanes' 63.18 mW each included, and
+       63.18 mW a lane, estimates at the typical corner
+     - ``runs/rie_top_fifteenth_route.rst``, ``runs/lane_tenth_route.rst``
    * - Scan fault coverage
      - not measured. 12,192 flops and the 16 SRAMs are outside the chains
      -

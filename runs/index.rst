@@ -375,10 +375,10 @@ Runs
      - 1,072,436 without macros, 39.32% with macros
    * - :doc:`rie_top_fifteenth_route`
      - top
-     - fourteenth route's global route; detail-route stage mends hold and limits on its extracted wires, TopMetal2 kept 5 um from stripes; whole sign-off (DRC and lane LVS not judged at landing)
+     - fourteenth route's global route; detail-route stage mends hold and limits on its extracted wires, TopMetal2 kept 5 um from stripes; whole sign-off: SIGNOFF PASS, 30 checks
      - +0.805 (sign-off, slow, extracted)
      - 0
      - +0.031 (sign-off, fast)
      - 0
-     - 0 router violations; metal deck: no TM2.bR
+     - 0 router violations; DRC and LVS pass in the whole run
      - 1,072,857 without macros, 39.32% with macros

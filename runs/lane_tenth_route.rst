@@ -100,6 +100,14 @@ notes and the last line:
    figures: bench_block_cycles=64 synth_cells=47077 die_area_um2=1.9437e+06 core_area_um2=1.8963e+06 cell_area_um2=9.8025e+05 wire_length_um=2.8587e+06 power_mw=63.178 period_ns=8.474 setup_slack_ns=0.044714 hold_slack_ns=0.036169 timed_endpoints=33840 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS rie_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+That run read the lane's build under another path (``-D
+lane_build=...``), so its report named no digest of the lane's GDS, and
+the top's LVS could not take the lane as signed off. The same command on
+the default build path (eight threads, 20 minutes) again ended
+``SIGNOFF PASS rie_lane: 29 passed`` with the same figures, and its
+report names ``build/rie_lane/6_final.gds``. Its static drop reads 0.10%
+on VDD (1.15 mV) and on VSS (1.22 mV) (``ir/VDD.log``, ``ir/VSS.log``).
+
 Size reads 43,604 cells with buffers and ties aside (36,000 in
 sign-off's setting, 54,000 allowed). Mutants caught 29 of 30 and 19 of
 20. The lane bench then got the test ``enabled_reset``, which resets the

@@ -6,7 +6,8 @@ database (:doc:`rie_top_fourteenth_route`; RTL of ``24ae9df``, tenth lane,
 flow of ``9eec6a8`` up to global routing), with the detail-route stage of
 ``8b74300``: ``make top-gds`` from the detail-route stage on, at eight
 threads. Synthesis, floorplan, grid, placement, tree and global route are
-the fourteenth route's, whose inputs are unchanged.
+the fourteenth route's, whose inputs are unchanged. Its third whole
+sign-off run ends ``SIGNOFF PASS rie_top`` (below).
 
 Causes found on the fourteenth route
 ------------------------------------
@@ -93,6 +94,14 @@ routed the top. A reading of the fourteenth route's routed database gave
 sign-off's five hold misses to 0.1 ps (-0.0558 ns on
 ``input_data[53]``) and both electrical nets.
 
+The reading stopped with STA-0100 wherever a port stood among the limit
+violators, since the timer gives a port no net; ``2f32e21`` reads such a
+port's net from the database, and the tests of ``make checks-test``
+(``tests/checks/test_mend_read.py``) failed on the reading before that
+change. This route's readings listed two cell pins and then none (their
+reports in ``build/rie_top/mend/``), so the change leaves its result as
+built.
+
 Flow figures
 ------------
 
@@ -171,31 +180,70 @@ Those four pending rows and ``flat_timing`` are removed. With them out,
      - +13.994, +16.330, +17.672
      - +0.235, +0.122, +0.031
 
-LVS: the lane's sign-off report (``build/signoff/rie_lane/report.json``)
-comes from the tenth lane's whole run, which read the lane's build under
-another path (``-D lane_build=...``), so its inputs name no digest of
-``build/rie_lane/6_final.gds`` and the top's LVS can't take the lane as
-signed off. ``signoff run signoff/rie_lane.toml --only drc,lvs`` on the
-lane's own GDS (digest ``2223e7ac``, the same file) passed both, and
-``--only lvs`` of the top with ``-D lane_report`` naming that report was
-running at landing.
+The second run's LVS: the lane's sign-off report
+(``build/signoff/rie_lane/report.json``) then came from the tenth lane's
+whole run, which had read the lane's build under another path (``-D
+lane_build=...``), so its inputs named no digest of
+``build/rie_lane/6_final.gds`` and the top's LVS could not take the lane
+as signed off. Its metal deck reported only ``metal1_pin_Offgrid``
+markers (4,096, the report's cap), all inside the lanes' SRAMs (lane
+coordinates x 429 to 1,279 um, y 972.5 and 973.1 um), and no ``TM2.bR``;
+its front-end deck found none. The stop ended it in the well deck.
 
-DRC: the second run's metal deck finished with only
-``metal1_pin_Offgrid`` markers (4,096, the report's cap), all at two
-heights inside the four lanes (lane coordinates x 429 to 1,279 um,
-y 972.5 and 973.1 um), where the lane's own DRC reports nothing, and no
-``TM2.bR``; the same markers stood in the fourteenth route's report. The
-front-end deck ended at 12:53 with no marker (7,496 s); the well deck
-was still running at landing. Whether sign-off counts the offgrid
-markers is in its verdict.
+Third whole run
+---------------
+
+The lane's whole run again, on its default build path:
+``signoff run signoff/rie_lane.toml -j 8 --record``, from 13:32, 20
+minutes. It ended ``SIGNOFF PASS rie_lane: 29 passed`` with the same
+figures as before (setup +0.0447 ns, hold +0.0362 ns, 63.18 mW), and its
+inputs now name ``build/rie_lane/6_final.gds`` (digest ``2223e7ac``). The
+pending row ``rie_top:lvs:inside/rie_lane`` was then removed.
+
+The top's whole run, the same command as before, from 13:57 to 17:12 at
+eight threads, with nothing else heavy beside it (swap use read 19 GB at
+most where it was looked at). Its lines, cut to those that are not a
+plain pass:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 3550 s
+           note: timed by the project's Liberty views as given, not flat: rie_lane
+   PASS  antenna      1 of 1 items passed, 3617 s
+           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of rie_lane
+   PASS  power        4 of 4 items passed, 4992 s
+           note: each rie_lane counts with the 63.18 mW of its own run
+   PASS  lvs          11 of 11 items passed, 5146 s
+           note: black boxes, not checked inside: rie_lane (passed in build/signoff/rie_lane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed, 5790 s
+   PASS  drc          3 of 3 items passed, 10967 s
+           note: black boxes, not checked inside: rie_lane (passed in build/signoff/rie_lane/report.json)
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+           note: density was not checked
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: bench_block_cycles=66 synth_cells=37904 die_area_um2=2.4294e+07 core_area_um2=2.4121e+07 cell_area_um2=1.0729e+06 wire_length_um=5.798e+06 power_mw=299.42 period_ns=8.474 setup_slack_ns=0.8048 hold_slack_ns=0.031001 timed_endpoints=34910 exceptions=20 excepted_endpoints=4864 max_delays_ns=28.474
+   SIGNOFF PASS rie_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every check passed, the 23 of the second run among them, with the same
+timing: setup +0.8048 ns, hold +0.0310 ns. The three DRC decks ended
+with no marker: the metal deck in 2,454 s, the front-end deck in 3,526 s,
+the well deck in 8,968 s. With the lane's report naming its GDS, the
+decks and LVS take the lanes as signed-off blocks, so the offgrid
+markers inside their SRAMs are no longer in the checked layout. IR drop
+is 1.18% on VDD (14.2 mV, over ``u_lane1``) and 1.09% on VSS (13.1 mV),
+against 1.8%, from ``ir/VDD.log`` and ``ir/VSS.log`` (the second run's
+0.47% is discussed under the project checks). Power for the workload is
+299.4 mW, an estimate at the typical corner. The figures are in
+``runs/signoff.csv``.
 
 Project checks
 --------------
 
-Flat timing and the clock tree read the netlists and parasitics of the
-first whole run above (copied after that run had written them); current
-density reads the second whole run's supply currents. Both runs read the
-same layout.
+All three read the third whole run's netlists, parasitics and supply
+currents, with the lane's whole run beside it (``make flat-timing
+clock-tree current-density``, 17:15 to 17:30). Flat timing and the clock
+tree gave the same figures on the first whole run's outputs.
 
 - Flat timing (``make flat-timing``): setup +0.045 ns at the slow corner
   in ``func``, hold +0.036 ns at the fast corner in both modes; pass in
@@ -206,8 +254,15 @@ same layout.
   latest lane ``clk`` pin 2.133 ns (pass, as on the fourteenth route);
   the lane alone still misses the plan at the slow corner, 2.036 ns and
   0.632 ns.
-- Current density (``make current-density``): pass, at most 28.5% of a
-  limit (VSS Metal1 at (5,264.56, 2,056.01)); the lane 14.7%.
+- Current density (``make current-density``): pass, at most 36.1% of a
+  limit (VSS TopMetal1 at (32.8, 2,908.51), beside a west feed point),
+  35.2% on a VSS Metal1 rail at (5,264.56, 2,056.01); the lane 14.7%.
+  The second whole run's currents had read 28.5% at most, at that same
+  rail, and its drop 0.47%; its power and drop logs were overwritten by
+  the third run, so the cause of the difference was not read. The third
+  run's power counts each lane at its own run's 63.18 mW, which the
+  second run's lane report, naming no GDS, may not have allowed; that
+  was not checked.
 
 .. image:: rie_top_fifteenth_route.png
    :alt: The routed top of the fifteenth route, four lanes along the north edge

@@ -13,16 +13,16 @@ rie_lane,synth_cells,47077
 rie_lane,timed_endpoints,33840
 rie_lane,wire_length_um,2.85869e+06
 rie_top,bench_block_cycles,66
-rie_top,cell_area_um2,1.01459e+06
+rie_top,cell_area_um2,1.07286e+06
 rie_top,core_area_um2,2.41215e+07
 rie_top,die_area_um2,2.42935e+07
 rie_top,excepted_endpoints,4864
 rie_top,exceptions,20
-rie_top,hold_slack_ns,-0.031845
+rie_top,hold_slack_ns,0.031001
 rie_top,max_delays_ns,28.474
 rie_top,period_ns,8.474
-rie_top,power_mw,298.055
-rie_top,setup_slack_ns,0.252536
-rie_top,synth_cells,37804
+rie_top,power_mw,299.421
+rie_top,setup_slack_ns,0.804797
+rie_top,synth_cells,37904
 rie_top,timed_endpoints,34910
-rie_top,wire_length_um,5.66773e+06
+rie_top,wire_length_um,5.79802e+06
