@@ -263,6 +263,12 @@ tree gave the same figures on the first whole run's outputs.
   run's power counts each lane at its own run's 63.18 mW, which the
   second run's lane report, naming no GDS, may not have allowed; that
   was not checked.
+- Antennas at the lanes' inputs, which sign-off's antenna check leaves
+  out: a stricter copy of the kit's antenna deck (a diode counts as no
+  protection), run by KLayout on ``build/rie_top/6_final.gds`` from
+  17:31, had reached TopMetal1 of its thirteen layers at 19:06, about
+  seven minutes a layer, and had not ended at landing. No figure from it
+  is recorded.
 
 .. image:: rie_top_fifteenth_route.png
    :alt: The routed top of the fifteenth route, four lanes along the north edge
