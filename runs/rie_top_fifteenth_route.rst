@@ -188,7 +188,7 @@ lane_build=...``), so its inputs named no digest of
 as signed off. Its metal deck reported only ``metal1_pin_Offgrid``
 markers (4,096, the report's cap), all inside the lanes' SRAMs (lane
 coordinates x 429 to 1,279 um, y 972.5 and 973.1 um), and no ``TM2.bR``;
-its front-end deck found none. The stop ended it in the well deck.
+its front-end deck found none. It was ended unfinished in the well deck.
 
 Third whole run
 ---------------
