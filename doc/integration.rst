@@ -12,8 +12,10 @@ its supply grid is on TopMetal2. The ports, registers and formats are
 specified in the interface specification, and the floorplan and clocking
 in the design plan.
 
-Both levels are signed off: the lane's tenth route and the top's
-fifteenth route, built on it, each end their whole sign-off run with
+The design is not signed off, because the lane's own clock tree misses
+the plan at the slow corner and no ``make signoff`` from a clean checkout
+has been run, although the lane's tenth route and the top's fifteenth
+route, built on it, each end their whole sign-off run with
 ``SIGNOFF PASS``. The lane's figures below come from its tenth route
 (``runs/lane_tenth_route.rst``), and the top's clock figures from the
 top's fifteenth route (``runs/rie_top_fifteenth_route.rst``); other
