@@ -447,8 +447,8 @@ table, or were never measured.
        The top's flow puts a diode beside each lane input and beside
        each gate that a lane drives, the clock aside
        (``flow/rie_top/global_route.tcl``). A stricter copy of the kit's
-       antenna deck, which does not count a diode as protection, had not
-       ended on the top's GDS at this writing
+       antenna deck, which does not count a diode as protection, was
+       stopped on the top's GDS before it ended, so it gives no figure
      - ``runs/rie_top_fifteenth_route.rst``
    * - Power
      - 299.4 mW for the top, the lanes' 63.18 mW each included, and
